@@ -1,0 +1,88 @@
+# PLACE AND ROUTE COMMAND
+# tools/tools.mk names the team's place-and-route command in PNR_EXE. Until it does, the open tool that
+# takes the same scripts stands in.
+PNR_EXE ?= openroad
+FLOW_PYTHON ?= python3
+FLOW_BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CELLSET_REMOVED ?= cellset/removed.txt
+FLOW_LEVELS := scheduler_queue instruction_window
+
+# LEVEL INPUTS
+NETLIST_scheduler_queue ?= build/scheduler_queue/synth/synth.v
+NETLIST_instruction_window ?= build/instruction_window/synth/synth.v
+SDC_scheduler_queue ?= constraints/scheduler_queue.func.sdc
+SDC_instruction_window ?= constraints/instruction_window.func.sdc
+RTL_FILELIST_scheduler_queue ?= rtl/scheduler_queue.f
+RTL_FILELIST_instruction_window ?= rtl/instruction_window.f
+MACRO_LEFS_scheduler_queue := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS_scheduler_queue := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LEFS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef
+MACRO_LIBS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lib
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/pins.tcl $(CELLSET_REMOVED)
+FLOORPLAN_COMMON := flow/taps.tcl flow/scan_swap.tcl
+PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of its inputs change, so stages redo on content, not on dates.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "layout: $(1) $(2)"
+	@env LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RTL_FILELIST=$(RTL_FILELIST_$(1)) \
+	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	  INPUT_DB=$(3) OUTPUT_DB=$(FLOW_BUILD)/$(1)/$(2).odb OUTPUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def \
+	  $(PNR_EXE) -no_init -exit $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# STAGES
+define level_rules
+$(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force
+	$$(call write_stamp,$$@,$(NETLIST_$(1)) $(SDC_$(1)) $(RTL_FILELIST_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(FLOORPLAN_COMMON) $(wildcard flow/pdn_*.tcl) $(wildcard flow/$(1)/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.stamp
+	$$(call run_stage,$(1),floorplan,,flow/$(1)/floorplan.tcl)
+
+$(FLOW_BUILD)/$(1)/place.stamp: flow-force $(FLOW_BUILD)/$(1)/floorplan.odb
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(PLACE_COMMON),$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.stamp
+	$$(call run_stage,$(1),place,$(FLOW_BUILD)/$(1)/floorplan.odb,flow/place.tcl)
+
+.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.odb
+place-$(1): $(FLOW_BUILD)/$(1)/place.odb
+
+picture-$(1): $(FLOW_BUILD)/$(1)/place.odb
+	@env QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/$(1)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE=$(abspath $(FLOW_BUILD)/$(1)/layout.png) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1; }
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/place.odb
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level $(1) --def $(FLOW_BUILD)/$(1)/place.def \
+	  --chains $(FLOW_BUILD)/$(1)/scan_chains.txt --settings flow/settings.tcl
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# The top reads the partition as a block through these views, written from its latest stage.
+$(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef: $(FLOW_BUILD)/scheduler_queue/place.odb flow/abstract.tcl
+	$(call run_stage,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/place.odb,flow/abstract.tcl)
+
+$(FLOW_BUILD)/scheduler_queue/scheduler_queue.lib: $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef
+
+.PHONY: floorplan place
+floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))

@@ -1,0 +1,51 @@
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+# The platform's clock wire value is for M2 and overstates the tree's wires, which run on M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# FIRST PLACEMENT
+global_placement -density $place_density($level)
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -routability_driven -density $place_density($level)
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+set report $::env(BUILD_DIR)/reports/place_timing.rpt
+estimate_parasitics -placement
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set summary [open $report a]
+puts $summary "slvt share: $slvt of $cells cells ([format %.1f [expr {100.0 * $slvt / $cells}]]%)"
+close $summary
+puts "slvt share: $slvt of $cells cells"
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,111 @@
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# OUTLINE
+# The core holds the synthesized cells and the macros at the planned utilization, in the planned aspect.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_area [expr {$cell_area / $partition_utilization}]
+set core_width [expr {sqrt($core_area / $partition_aspect)}]
+set die_width [expr {ceil(($core_width + 2 * $core_margin) / $width_pitch) * $width_pitch}]
+set die_height [expr {ceil(($core_area / ($die_width - 2 * $core_margin) + 2 * $core_margin) / $placement_pitch) * $placement_pitch}]
+puts "outline: cells and macros [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# The operand file goes at the bottom, the two payload files above it, all flush with the east edge of the
+# core. The first one starts within a halo of the core's bottom edge, so no rows are left below it.
+set core [$block getCoreArea]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set macro_order {fakeregfile_128x64 fakeregfile_32x46}
+set column {}
+foreach master_name $macro_order {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend column $inst
+    }
+  }
+}
+if {[llength $column] != [llength $macros]} {
+  error "macros of unplanned masters: [llength $macros] found, [llength $column] planned"
+}
+set y [expr {ceil($core_bottom / $placement_pitch) * $placement_pitch}]
+foreach inst $column {
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set x [expr {floor(($core_right - $width) / $macro_x_pitch) * $macro_x_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {ceil(($y + $height + $macro_gap) / $placement_pitch) * $placement_pitch}]
+}
+
+# Rows stop a halo short of each macro. West of the halo, on the pin side, a soft blockage keeps the
+# placer's cells away and leaves room for the router to reach the pins and for the hold buffers that the
+# macro inputs need.
+set pin_side_width [expr {2 * $macro_halo}]
+foreach inst $column {
+  set box [$inst getBBox]
+  set llx [expr {double([$box xMin]) / $dbu}]
+  set lly [expr {double([$box yMin]) / $dbu}]
+  set urx [expr {double([$box xMax]) / $dbu}]
+  set ury [expr {double([$box yMax]) / $dbu}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  create_blockage -inst [$inst getName] -region [list [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] [expr {min($urx + $macro_halo, $die_width)}] [expr {$ury + $macro_halo}]]
+  create_blockage -inst [$inst getName] -soft \
+    -region [list [expr {$llx - $macro_halo - $pin_side_width}] $lly [expr {$llx - $macro_halo}] $ury]
+}
+
+# PINS
+source $::env(FLOW_DIR)/pins.tcl
+set north {}
+set south {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[has_prefix $name $partition_south_prefixes]} {
+    lappend south $name
+  } elseif {[has_prefix $name $partition_north_prefixes]} {
+    lappend north $name
+  } else {
+    lappend unplanned $name
+  }
+}
+if {[llength $unplanned] > 0} {
+  error "ports without a planned edge: [lrange $unplanned 0 19]"
+}
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+source $::env(FLOW_DIR)/taps.tcl
+
+# POWER GRID
+source $::env(FLOW_DIR)/pdn_partition.tcl
+
+# SCAN
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
