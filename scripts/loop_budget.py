@@ -356,21 +356,27 @@ def short(name):
     return f"{base} {SUFFIX[flavour]}"
 
 
-def report(loop, timing):
+def stage_table(timing):
     body = [(label, short(cell), f"{load:.1f}", f"{slew:.0f}", f"{delay:.1f}", f"{wire:.1f}")
             for label, cell, load, delay, slew, wire in timing["rows"]]
-    stages = table(("Stage", "Cell", "Load (fF)", "Slew (ps)", "Delay (ps)", "Of which wire (ps)"), body)
-    summary = table(("Item", "ps"), [
-        ("Clock to output and logic", f"{timing['data_path']:.0f}"),
-        ("Of which wire", f"{timing['wire']:.0f}"),
-        ("Setup of the ready flop", f"{timing['setup']:.0f}"),
-        ("Setup uncertainty", f"{UNCERTAINTY_PS:.0f}"),
-        ("Clock skew estimate", f"{timing['skew']:.0f}"),
-        ("OCV, 5% of data and unshared clock path", f"{timing['derate']:.0f}"),
-        ("Period", f"{PERIOD_PS:.0f}"),
-        ("Margin", f"{timing['margin']:.0f}"),
+    return table(("Stage", "Cell", "Load (fF)", "Slew (ps)", "Delay (ps)", "Of which wire (ps)"), body)
+
+
+def summary_table(timings, rvt_timings):
+    def row(item, key):
+        return (item, *(f"{timing[key]:.0f}" for timing in timings))
+
+    return table(("Item (ps)", "Local loop", "Spine loop"), [
+        row("Clock to output and logic", "data_path"),
+        row("Of which wire", "wire"),
+        row("Setup of the ready flop", "setup"),
+        ("Setup uncertainty", *(f"{UNCERTAINTY_PS:.0f}" for _ in timings)),
+        row("Clock skew estimate", "skew"),
+        row("OCV, 5% of data and unshared clock", "derate"),
+        ("Period", *(f"{PERIOD_PS:.0f}" for _ in timings)),
+        row("Margin", "margin"),
+        ("Margin with RVT cells only", *(f"{timing['margin']:.0f}" for timing in rvt_timings)),
     ])
-    return f"{loop['title']}\n\n{stages}\n\n{summary}\n"
 
 
 def main():
@@ -384,13 +390,13 @@ def main():
     try:
         kit = Kit(arguments.lib_dir, arguments.corner)
         layers = read_wire_rc(arguments.rc)
-        summary = []
+        timings = []
+        rvt_timings = []
         for loop in (local_loop(), spine_loop()):
-            planned = time_loop(kit, layers, loop)
-            print(report(loop, planned))
-            rvt = time_loop(kit, layers, all_rvt(loop))
-            summary.append((loop["title"].split(" (")[0], f"{planned['margin']:.0f}", f"{rvt['margin']:.0f}"))
-        print(table(("Loop", "Margin as planned (ps)", "Margin with RVT only (ps)"), summary))
+            timings.append(time_loop(kit, layers, loop))
+            rvt_timings.append(time_loop(kit, layers, all_rvt(loop)))
+            print(f"{loop['title']}\n\n{stage_table(timings[-1])}\n")
+        print(summary_table(timings, rvt_timings))
     except KitError as error:
         print(f"loop_budget: {error}", file=sys.stderr)
         return 1
