@@ -153,6 +153,7 @@ class WindowModel:
 
     def _clear_core(self):
         self.edge = 0
+        self.retired = 0
         self.dispatch_register = [None] * DISPATCH_WIDTH
         self.dispatch_stage = []
         self.partition_input = []
@@ -253,6 +254,7 @@ class WindowModel:
             self.head = (self.head + 1) % ROB_DEPTH
             self.count -= 1
         rob_added += len(retired)
+        self.retired += len(retired)
         for operation in kept:
             slot = operation.slot
             self.rob[operation.rob_index] = RobEntry(
