@@ -1,0 +1,80 @@
+# GENERAL
+set level $::env(LEVEL)
+set platform_dir $::env(PLATFORM_DIR)
+set thread_count 4
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set cell_vts {R L SL}
+
+# FLOORPLAN
+set partition_master scheduler_queue
+set partition_utilization 0.48
+set partition_aspect [expr {134.0 / 58.0}]
+set core_margin 0.54
+# Heights and macro origins go on a 2.16 um pitch, where rows (0.27) and M4 tracks (0.048) agree, and
+# widths on 0.432 um, where sites (0.054) and the M1, M3 and M5 tracks agree.
+set placement_pitch 2.16
+set width_pitch 0.432
+set macro_x_pitch 0.108
+set macro_order {fakeregfile_128x64 fakeregfile_32x46}
+set macro_halo 2.16
+set macro_gap 0.0
+set partition_instances {u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5}
+set top_band_height 23.76
+set top_south_strip 6.48
+set top_side_margin 3.24
+set channel_width 10.368
+set max_channel_width 12.0
+
+# PINS
+set partition_north_prefixes {disp_ wake_ bcast_ done_ record_ credit_ flush clk rst_n scan_ test_mode}
+set partition_south_prefixes {issue_ cmpl_}
+set pin_hor_layer M4
+set pin_ver_layer M5
+set top_north_prefixes {apb_ clk apb_clk rst_n apb_rst_n scan_en scan_in scan_out test_mode}
+set top_south_prefixes {issue_ cmpl_ disp_ credit_ retire_ ldret_}
+set top_exec_prefixes {issue_ cmpl_}
+set top_rename_prefixes {disp_ credit_ retire_ ldret_}
+set top_exec_pin_layer M5
+set top_rename_pin_layer M7
+
+# ROUTING LAYERS
+set max_routing_layer(scheduler_queue) M7
+set max_routing_layer(instruction_window) M7
+set min_routing_layer M2
+set min_clock_layer M4
+
+# TAPS
+# Taps are spaced well inside the 30 um rule so that rows cut short beside macros stay covered.
+set tap_distance 25.0
+set tap_rule 30.0
+
+# POWER GRID
+set rail_width 0.018
+set partition_m5_width 0.12
+set partition_m5_pitch 5.4
+set partition_m6_width 0.288
+set partition_m6_pitch 5.4
+set top_m7_width 0.544
+set top_m7_pitch 10.8
+set top_m8_width 1.6
+set top_m9_width 1.6
+set top_m8_pitch 25.0
+set top_m9_pitch 25.0
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# SCAN
+set scan_max_chain_length 400
+set scan_exclude_modules {sync_* reset_sync}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_inverter INVx2_ASAP7_75t_R
+
+# PLACEMENT
+set place_density(scheduler_queue) 0.62
+set place_density(instruction_window) 0.55
+set place_slvt 0
+set layer_adjustment 0.25
+set clock_wire_layer M5
