@@ -167,7 +167,7 @@ class DirectedBench:
         self.execution.add_completion(max(edge + behaviour.completion_delay, returned), port, completion)
         return Plan(manual=True)
 
-    # Operations
+    # OPERATIONS
 
     def op(self, queue, sources=(), destination=None, latency=1, **behaviour):
         payload = self.random.getrandbits(92)
@@ -187,7 +187,7 @@ class DirectedBench:
     def register(self):
         return self.random.randrange(ARCHITECTURAL_REGISTERS)
 
-    # Cycles
+    # CYCLES
 
     def cycle(self, slots=(), load_returns=()):
         self.occupancy.advance(self.edge)
@@ -516,6 +516,8 @@ def main(arguments=None):
         raise StimulusError(f"replay differs at line {mismatch[0]}: {', '.join(mismatch[1])}")
     summary = audit(bench.stim)
 
+    # The line format leaves no room for a header, so tb/vectors/README.rst
+    # states that these two files are generated here.
     options.output.mkdir(parents=True, exist_ok=True)
     write_vectors(options.output / "directed.stim", bench.stim, STIM_DIGITS)
     write_vectors(options.output / "directed.expect", bench.expect, EXPECT_DIGITS)
