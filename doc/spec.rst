@@ -1,0 +1,642 @@
+Instruction window
+==================
+
+The instruction window holds the out-of-order state of one server core. Rename
+hands it up to four operations a cycle, each already renamed and steered to
+one of six execution ports. The window marks each new destination register
+busy, holds every operation in the scheduler queue of its port until its
+sources are ready, and issues the oldest ready operation of each queue to its
+port. It collects the completions, retires operations in program order and
+returns their previous registers to the free list.
+
+The design is built on the ASAP7 kit with the customer's restricted cell set.
+It runs on one core clock of 850 MHz (1176 ps) and a 100 MHz APB clock. The
+ports, their timing in cycles, the outcome wherever requests meet, and the
+registers are defined in the interface specification. This note gives the
+structure behind them, the two loops that set the clock, the sizes that follow
+from them, and the floorplan, clocking and power plan.
+
+Overview
+--------
+
+The window is hardened as two levels. Six identical partitions, one scheduler
+queue per execution port, stand under a top that holds everything shared.
+
+=========  ======================  =====================  =====================================
+Level      Module                  Instances              Contents
+=========  ======================  =====================  =====================================
+Partition  ``scheduler_queue``     ``u_queue0`` to        One 32-entry queue, its payload and
+                                   ``u_queue5``           record memories (three macros).
+                                                          About 24,000 cells.
+Top        ``instruction_window``                         Dispatch, busy table, reorder buffer,
+                                                          crossbar, tag spine, retirement,
+                                                          credits, flush, APB block. About
+                                                          16,000 cells of its own.
+=========  ======================  =====================  =====================================
+
+Queue k serves issue port k and completion port k. The whole block holds about
+160,000 placed cells and 18 SRAM macros.
+
+The sustained rates are four dispatches, six issues (one per queue) and four
+retirements per cycle. Each queue accepts at most one operation a cycle,
+because its payload memory has one write port, so the slots of one dispatch
+group name different queues. An operation whose sources are ready reaches its
+port six cycles after rename's slot is sampled, unless older ready entries of
+its queue are ahead of it.
+
+Partition units
+---------------
+
+Entries
+~~~~~~~
+
+Each of the ``QUEUE_DEPTH`` entries holds in flops its valid bit, three source
+tags with their ready bits, the destination tag and its valid bit, the 2-bit
+latency and the 7-bit ROB index. The payload sits in the payload memory at the
+entry's index. A new operation takes the lowest free entry. An entry that
+leaves at select is seen free only from the following cycle.
+
+Wakeup
+~~~~~~
+
+Every source compares its tag with nine tags in each cycle. Eight are the
+spine tags on ``wake_`` (the six queues' broadcasts and the two load returns)
+and the ninth is the queue's own latency-1 winner of the same cycle. A match
+sets the ready bit at the next edge. At depth 32 this is 96 sources, 864 tag
+compares and 6,912 compare bits per queue.
+
+The bundle in the partition's input register (D2) compares its sources with
+the spine tags too, and the entry written at the end of D3 also sees the own
+winner of that cycle. No broadcast is missed between rename and the entry.
+
+Age matrix and select
+~~~~~~~~~~~~~~~~~~~~~
+
+One flop per pair of entries records which of the two is older (496 flops at
+depth 32). An entry written at D3 is younger than every valid entry. An entry
+requests when it is valid, its three sources are ready, its broadcast slot is
+free and no hold is in force. It is granted when no older entry requests, so
+at most one entry a cycle wins, and it is always the oldest eligible one.
+
+We keep all per-entry work ahead of the one stage that looks at every entry,
+and we time the loop from its cross section, the path through one entry, one
+select row and one comparator (Custom circuit design as a driver of
+microprocessor performance, Section 6).
+
+Broadcast register and latency rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The winner's latency decides when its tag goes on the spine. A latency-1 tag
+is loaded into the ``bcast_`` register at the edge after select, wakes its own
+queue at that same edge through the local loop, and wakes all queues one edge
+later. A latency-2 or latency-3 tag waits in one or two pending stages first,
+so it reaches ``bcast_`` one or two cycles later. A latency-0 winner (a load)
+broadcasts nothing, and its tag comes back on ``ldret_``. The cycle-exact
+table is in the interface specification under Wakeup and select.
+
+Each queue owns one broadcast register, so only one of its tags can be on the
+spine in a cycle. Select passes over an entry whose tag would need a spine
+cycle that an earlier winner of the same queue has already taken.
+
+Issue stage
+~~~~~~~~~~~
+
+The winner leaves the queue at the edge after select. At that edge its index
+becomes the payload memory's read address and its tags and ROB index move to
+a staging register. The memory delivers the payload in the next cycle, and
+the issue register is loaded at the following edge and drives ``issue_``
+directly.
+
+Payload memory
+~~~~~~~~~~~~~~
+
+The ``payload_ram`` wrapper holds the 92-bit payload in two
+``fakeregfile_32x46`` macros, bits 45 to 0 in one and 91 to 46 in the other.
+It is written at D3 and read at D5. Because a freed entry is reused one cycle
+later at the earliest, a write never meets the read of the same word on one
+edge.
+
+Record memory
+~~~~~~~~~~~~~
+
+The ``record_ram`` wrapper holds one 64-bit completion record per ROB index
+in a ``fakeregfile_128x64`` macro. It is written from the completion register
+and read over APB through ``record_read`` and ``record_index``, with the data
+two cycles after the request. A read and a completion write of one index on
+one edge return the old record.
+
+Completion and done
+~~~~~~~~~~~~~~~~~~~
+
+``cmpl_`` is registered on arrival at the partition's south edge. That
+register drives ``done_`` to the reorder buffer, which marks the entry done at
+the next edge, and the record is written into the record memory at the same
+edge. Completions go to the queue whose port issued the operation, so every
+queue writes only its own record memory.
+
+Credits
+~~~~~~~
+
+Each queue keeps a count of credits still owed to rename and returns one on
+``credit_valid`` in every cycle in which the count is not zero. The count
+grows by one for every entry that leaves (at select or at a flush) and by the
+number of slots that the top dropped for this queue (``credit_drop``). After a
+reset the count starts at the queue depth.
+
+Flush inputs
+~~~~~~~~~~~~
+
+``flush_hold`` stops select. ``flush_clear`` is a one-cycle pulse that clears
+every entry and the pending broadcast stages, and adds one credit for every
+entry it clears.
+
+Top units
+---------
+
+Dispatch register (D0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four ``disp_`` slots are registered on arrival in the strip along the south
+edge, next to their pins, and carried north on M7 to the band.
+
+D1 stage
+~~~~~~~~
+
+At the centre of the band, D1 does the following in one cycle for the whole
+group.
+
+* It reads the busy bits of all twelve sources.
+* It marks a source not ready when an older slot of the same group writes its
+  tag.
+* It makes a source ready when it matches a spine tag of the same cycle.
+* It finds the first conflicting slot (a queue number of 6 or 7, or a queue
+  that an older slot already names) and drops it with every younger slot.
+* It allocates the next ROB index to each kept slot in slot order.
+* It steers each kept slot through the crossbar to its queue's bundle.
+* It sets the busy bit of each kept destination.
+
+Its results are registered at the end of D1 and reach the partitions' input
+registers at the end of D2.
+
+Busy table
+~~~~~~~~~~
+
+The busy table holds one flop per tag (256). A kept destination sets its bit
+at the end of D1. Each of the eight spine tags clears its bit at the edge after
+its spine cycle. When a set and a clear of one tag meet, the set wins, because
+the clear belongs to the tag's previous producer.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The ROB holds 128 entries in flops (valid, issued, done, exception, previous
+tag and its valid bit, queue number). It is interleaved four ways by the two
+low index bits, so the four allocations of a group and the four retirements of
+a cycle each touch one entry per bank. Indices are allocated in order from 0
+after a reset or a flush.
+
+Dispatch crossbar
+~~~~~~~~~~~~~~~~~
+
+The crossbar takes four slots to six queue bundles. Because no two kept slots
+name one queue, each bundle is a one-hot select of at most one slot, with its
+ROB index and its source ready bits as seen in D1.
+
+Tag spine
+~~~~~~~~~
+
+The spine carries eight tags across the band in every cycle. Six come from the
+queues' ``bcast_`` registers and two from the load-return registers, which
+register ``ldret_`` on arrival at the spine's centre. The spine feeds every
+queue's ``wake_`` inputs, the busy table and the dispatch snoop in D1 to D3.
+
+Retirement
+~~~~~~~~~~
+
+Up to four done entries retire per cycle in order from the head. Retirement
+stops at the first entry that is not done and never passes an entry with its
+exception flag, whose ROB index and record can then be read over APB.
+Retired entries with a destination free their previous tag on ``retire_``.
+
+Credits and credit reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top forwards each queue's ``credit_valid`` to ``credit_queue``. It keeps
+the ROB's own count of owed credits and returns up to four a cycle on
+``credit_rob``. ``credit_reset`` rises at once with the core reset and falls
+one edge after the whole window has left reset.
+
+Flush sequence
+~~~~~~~~~~~~~~
+
+A write to ``COMMAND.flush`` starts the sequence below. Rename must have
+stopped first.
+
+#. Assert ``flush_hold`` in every queue and set ``STATUS.flush_busy``.
+#. Let D0 to D3 empty, so that every dispatched operation sits in its queue.
+#. Wait until every ROB entry that has issued is done.
+#. Pulse ``flush_clear``, clear the ROB and the busy table, and owe one credit
+   for every cleared entry.
+#. Clear ``STATUS.flush_busy``.
+
+Retirement goes on during steps 1 to 3.
+
+APB block
+~~~~~~~~~
+
+The APB block runs on ``apb_clk`` and holds ``ID``, ``APB_STATUS`` and
+``SCRATCH`` itself. It reaches the core registers through a four-phase request
+and acknowledge handshake over two-flop synchronizers, with the address and
+data held stable while the request is up. While the synchronized
+``core_in_reset`` is high, an access to a core register completes at once with
+PSLVERR.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has one ``reset_sync`` (asserted at once, released on the clock),
+which is the design's only asynchronous reset. Every other register resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The core
+reset is registered once in the top for each partition and once more at the
+partition's input. The top's own registers take a second stage to match, so
+the top and all six partitions leave reset on one edge. ``test_mode`` takes
+the synchronizers out of the path so that scan controls the resets.
+
+Dispatch pipeline
+-----------------
+
+An operation sampled at edge s with ready sources and no older ready entry
+ahead goes through these stages.
+
+=====  =================  ===========  ==========================================
+Stage  Place              Ends at      Work
+=====  =================  ===========  ==========================================
+D0     top, south strip   edge s       ``disp_`` registered on arrival
+D1     top, band centre   edge s+1     busy lookup, group dependences, conflicts,
+                                       ROB allocation, crossbar, busy set
+D2     band to partition  edge s+2     bundle crosses to the queue's north edge
+                                       and is registered there
+D3     partition          edge s+3     entry and age row written, payload written
+D4     partition          edge s+4     select, own latency-1 wakeup, payload
+                                       read address registered
+D5     partition          edge s+5     payload read, ``bcast_`` on the spine,
+                                       issue register loaded
+D6     partition, south   edge s+6     ``issue_`` driven, sampled by execution
+=====  =================  ===========  ==========================================
+
+Every stage from D1 to D3 snoops the spine, so a source woken while its
+consumer is in flight is ready when the entry is written.
+
+One-cycle loops
+---------------
+
+Two loops must close in one cycle, or back-to-back dependents cannot issue in
+consecutive cycles.
+
+* The local loop runs from an entry's ready flops through its request, select,
+  the winner-tag mux and the queue's own 96 comparators back into the ready
+  flops. A dependent in the same queue issues in the next cycle.
+* The spine loop runs from one queue's ``bcast_`` register across the band to
+  every comparator in all six queues and into their ready flops. A dependent
+  in another queue issues a cycle later than one in the same queue.
+
+We derive both budgets from the kit's SS Liberty (0.63 V, 100 C) and its
+per-layer wire RC. The three tables below are generated by
+``scripts/loop_budget.py`` and copied here unchanged. The script reads the
+Liberty tables and sums each stage at the load and input slew given, so it is
+rerun after any change to a stage. It assumes the following.
+
+* Each stage drives the pins listed in the script plus a wire of the stated
+  length on the stated layer, with the pins lumped at the far end.
+* The clock slew at the flops is 40 ps.
+* OCV is 5% of the data path plus 5% of the clock path that launch and capture
+  do not share, taken as 60 ps each way inside a partition and 150 ps each way
+  between partitions.
+* Skew is 5 ps inside a queue and 15 ps between queues.
+* The path is hand-mapped. Synthesis restructuring, placement detours and
+  crosstalk are not included, and the margin is what they may take.
+
+The worst local path starts at a ready flop at one end of the entry array.
+The select block and the winner-tag mux sit in the middle of the array, so the
+request and the winner's tag each travel at most half the array height (about
+60 um). Select, the mux and the own-winner compares use SLVT cells.
+
+========================  ============  =========  =========  ==========  ==================
+Stage                     Cell          Load (fF)  Slew (ps)  Delay (ps)  Of which wire (ps)
+========================  ============  =========  =========  ==========  ==================
+clock to output           SDFHx1 LVT    1.8        36         70.5        0.2
+all sources ready         NOR3x1 LVT    2.2        41         24.6        0.1
+request, to select block  NAND2x2 LVT   13.8       93         58.4        7.3
+request fan-out           INVx6 SLVT    37.5       96         59.1        18.1
+select, older pairs       AOI22x1 SLVT  1.4        49         30.1        0.1
+select, older of 4        NAND2x1 SLVT  1.4        31         9.8         0.1
+select, older of 8        NOR2x1 SLVT   1.5        24         14.4        0.1
+select, older of 16       NAND2x1 SLVT  3.4        45         16.4        0.4
+grant                     NOR3x2 SLVT   12.2       71         38.0        2.9
+tag mux, pairs            AOI22x1 SLVT  1.7        42         23.5        0.2
+tag mux, 4                NAND2x1 SLVT  1.7        33         12.6        0.2
+tag mux, 8                NOR2x1 SLVT   2.1        29         19.5        0.3
+tag mux, 16               NAND2x1 SLVT  2.1        35         23.0        0.3
+winner tag bit            NOR2x1 SLVT   2.9        35         23.1        0.3
+tag trunk, half array     BUFx12f SLVT  24.9       58         45.0        16.2
+tag branch, 12 sources    BUFx4 SLVT    20.6       64         62.4        7.4
+compare bit               XOR2x1 SLVT   1.4        32         32.5        0.1
+compare, 2 bits           NOR2x1 SLVT   1.4        24         13.0        0.1
+compare, 4 bits           NAND2x1 SLVT  1.7        29         10.7        0.1
+own match                 NOR3x1 SLVT   1.1        22         12.1        0.1
+ready set                 AO21x1 LVT    0.9        17         25.6        0.0
+========================  ============  =========  =========  ==========  ==================
+
+The worst spine path starts at queue 0's broadcast register and ends at the
+far entry of queue 5. It runs about 340 um along the band on M6 through five
+repeaters, drops into queue 5 at its north edge and runs 120 um down the entry
+array on M5 to the last group of comparators. All its cells are LVT.
+
+=======================  ===========  =========  =========  ==========  ==================
+Stage                    Cell         Load (fF)  Slew (ps)  Delay (ps)  Of which wire (ps)
+=======================  ===========  =========  =========  ==========  ==================
+clock to output          SDFHx2 LVT   2.8        38         78.1        0.2
+partition output driver  INVx4 LVT    6.9        31         23.4        1.7
+spine repeater 0         BUFx12f LVT  20.4       37         38.7        8.3
+spine repeater 1         BUFx12f LVT  20.4       37         40.1        8.3
+spine repeater 2         BUFx12f LVT  20.4       37         40.2        8.3
+spine repeater 3         BUFx12f LVT  20.4       37         40.2        8.3
+spine repeater 4         BUFx12f LVT  20.4       37         40.2        8.3
+drop into queue 5        BUFx12f LVT  6.0        14         25.7        1.3
+tag trunk, whole array   BUFx12f LVT  24.8       80         53.5        24.8
+tag branch, 12 sources   BUFx4 LVT    20.0       70         76.4        7.1
+compare bit              XOR2x1 LVT   1.3        26         39.2        0.1
+compare, 2 bits          NOR2x1 LVT   1.3        22         16.5        0.1
+compare, 4 bits          NAND2x1 LVT  1.6        31         17.4        0.1
+spine match              NOR3x1 LVT   1.8        32         21.4        0.2
+any of three             NOR3x1 LVT   1.6        32         19.2        0.1
+any match                NAND3x1 LVT  0.9        21         13.8        0.0
+ready set                AO21x1 LVT   0.9        15         25.2        0.0
+=======================  ===========  =========  =========  ==========  ==================
+
+==================================  ==========  ==========
+Item (ps)                           Local loop  Spine loop
+==================================  ==========  ==========
+Clock to output and logic           624         609
+Of which wire                       54          77
+Setup of the ready flop             37          37
+Setup uncertainty                   35          35
+Clock skew estimate                 5           15
+OCV, 5% of data and unshared clock  37          45
+Period                              1176        1176
+Margin                              437         434
+Margin with RVT cells only          106         226
+==================================  ==========  ==========
+
+Both loops close with over 400 ps of margin at SS on this model. With RVT
+cells only, the local loop keeps about 100 ps, which a synthesized path with
+its placement detours could well use up. The SLVT cells on select, the mux and
+the own compares therefore stay in the plan. We synthesize and place the
+partition first, and its placed timing at SS replaces these figures.
+
+Latency rule
+------------
+
+The 2-bit latency field of a dispatch slot travels with the operation into the
+entry. A value of 1 to 3 is a fixed latency in cycles, and the tag is held back
+so that it reaches the spine no earlier than the result can be used. A value
+of 0 marks a load or another variable-latency operation, whose tag arrives
+later on ``ldret_``.
+
+Without this rule a three-cycle multiply that issued at cycle T would wake its
+dependents at once, and a dependent could issue at T+1 on a value that is ready
+only near T+5. With it, every dependent of a latency-2 or latency-3 producer
+issues L+1 cycles after the producer at the earliest.
+
+Special cases
+-------------
+
+Dispatch conflicts
+~~~~~~~~~~~~~~~~~~
+
+When two valid slots of a group name one queue, or a slot names queue 6 or 7,
+D1 keeps the slots older than the first conflicting slot and drops that slot
+and every younger one. Dropped slots set no busy bit and take no ROB or queue
+entry, and their credits are owed back at once (``credit_drop`` to the queue,
+the ROB count in the top). ``STATUS.dispatch_error`` is set. Architectural
+state is undefined until a flush, but the window neither hangs nor loses a
+credit.
+
+Dropping only the second slot would not do. That slot's credits would be
+lost, and a younger consumer of its destination in the same group would wait
+forever for a tag that is never broadcast.
+
+Credits after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Credits are the only flow control. ``credit_reset`` holds rename's counters at
+zero from the start of a core reset until the window has left it. The window
+then returns one credit per queue entry and per ROB entry, one per queue and
+four for the ROB per cycle, so the totals are exact.
+
+Without ``credit_reset`` a core reset in mid-traffic would over-grant. Rename
+would keep the credits it still held and receive every credit again.
+
+Flush
+~~~~~
+
+The flush first drains and only then clears. Two faults follow from clearing at
+once. An operation still in D2 would enter a queue whose producers were
+cleared and wait forever, and a load's late completion would mark a reused ROB
+index done. Waiting for every issued entry to be done means no completion or
+load return of a flushed operation can still arrive. Flushed operations free
+no tag on ``retire_``, because rename restores its own free list.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears every queue, the ROB, the busy table, the core registers
+and the owed credits, and sets every core output but ``credit_reset`` to 0.
+``disp_``, ``cmpl_`` and ``ldret_`` are ignored while it lasts. Each queue's
+count then starts at its depth and the ROB's at 128. The APB domain keeps
+running, and core register accesses meanwhile end with PSLVERR.
+
+``rst_n`` is held for at least 16 core cycles. The reset reaches the last
+register within a few edges (two synchronizer stages and two register stages
+on the way to the partitions), and every ``clock_gate`` is forced open while
+its domain is in reset, so that a register behind a shut gate still sees its
+synchronous reset. The execution side must not deliver a completion or load
+return after the reset for an operation issued before it.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset clears ``SCRATCH`` and any APB access in progress and leaves the
+core domain and its traffic alone. A core-register access that was waiting on
+the handshake is abandoned, and the core side finishes its half of the
+handshake by itself, so the next access after the reset works normally.
+
+Sizes
+-----
+
+Queue depth
+~~~~~~~~~~~
+
+``QUEUE_DEPTH`` is 32 in the plan, and any value from 24 to 32 is allowed,
+with the same throughput. We set it once, from the cell count of the first
+synthesis of ``scheduler_queue`` at depth 32, to the depth whose count comes
+nearest 24,000 cells. Most cells scale with the depth and the age matrix with
+its square. The measured count will be entered here from the record of that
+first synthesis run in ``runs/``.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The first estimate of the partition's area at depth 32 uses RVT cells with no
+drive below x1.
+
+================================================================  ======  ===========
+Item                                                              Count   Area (um2)
+================================================================  ======  ===========
+Scan flops (SDFHx1)                                               2,350   857
+Compare bits (XOR2x1)                                             6,912   1,209
+Compare trees (six 2-input cells and a NOR3 per compare)          864     592
+Select, mux, ready update, tag buffers, hold buffers and control          about 600
+All cells                                                                 about 3,260
+Macros (two of 6.08 x 16.8 um, one of 8.36 x 33.6 um)             3       485
+Total                                                                     about 3,745
+================================================================  ======  ===========
+
+At 48% utilization this needs about 7,800 um2. The width is set by six
+partitions and five channels in one row along a 408 um edge, about 58 um, so
+the first outline is about 58 x 134 um (7,770 um2, 48.2%). The flops are the
+entry state (1,472), the age matrix (496) and the input, issue, completion and
+broadcast registers. The outline will be redrawn at 48% from the cell area of
+the first synthesis (the same run that sets the depth) and fixed at RTL freeze.
+
+Top band
+~~~~~~~~
+
+No top wire can run east to west over a partition, because the partitions own
+M1 to M6 and M8 and M9 carry only power. The band's height is set by its worst
+cut, just west of the centre.
+
+* Three dispatch bundles to queues 0 to 2, 138 bits each (414).
+* The spine, eight tags of 9 bits (72).
+* ``done_`` of all six queues, since any queue completes into any ROB bank
+  (54).
+* The record read data of queues 0 to 2, merged by an AND-OR next to the
+  queues into one 64-bit bus, and its request (72).
+* Allocation and head wires of the two western ROB banks, and the credits and
+  flush controls of queues 0 to 2 (about 60).
+
+That is about 670 wires.
+
+=====  ==========  ==========  =============
+Layer  Pitch (um)  Tracks/um   Usable/um
+=====  ==========  ==========  =============
+M2     0.036       27.8        about 14
+M4     0.048       20.8        about 19
+M6     0.064       15.6        about 13
+=====  ==========  ==========  =============
+
+We count half of M2 as lost to the band's own rails and pin access and about a
+tenth of M4 and M6 to straps, about 46 usable tracks per um in all. At this
+one cut we let long wires take about 60% of them, since the band's own 22,000
+cells route mostly inside their blocks either side of it. So the band needs
+670 / (0.6 x 46), about 24 um. An 11 um band would offer about 500 tracks in
+all, fewer than the wires of this cut alone.
+
+Channels, strip and die
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ====================================================
+Item           Size
+=============  ====================================================
+Partition      about 58 x 134 um, six in a row
+Channels       10 um between partitions (12 um at most)
+Side margins   5 um east and west
+Top band       about 24 um, along the north
+South strip    about 5 um, port buffers and D0 registers
+Die            about 408 x 165 um, 2.5 to 1
+=============  ====================================================
+
+The width is 6 x 58 + 5 x 10 + 2 x 5 = 408 um and the height 134 + 24 + 5 plus
+the rows at the edges, about 165 um.
+
+Floorplan
+---------
+
+The six partitions stand in one row along the south edge in port order, queue
+0 at the west. Each partition's issue and completion pins face the top's own
+``issue_`` and ``cmpl_`` pins directly below it, so an execution port never
+crosses another partition. The rename-facing pins and ``ldret_`` sit in the
+middle of the south edge on M7, which the top may use over the partitions,
+and run north on M7 to the band. The integration notes give the pin order.
+
+The band along the north holds the top's own logic. Dispatch, D1 and the busy
+table sit at the centre, the ROB banks either side of them, and the spine runs
+the full width. The APB block and the clock and reset entry sit at the centre
+of the north edge. The south strip holds the port buffers, the D0 registers
+and nothing else.
+
+Inside a partition, the dispatch bundle, the spine tags and ``bcast_`` cross
+the north edge. The entry array runs north to south with the tag buses
+vertical over it on M5. The select block and the winner-tag mux sit in the
+middle of the array. The issue stage and the completion register sit at the
+south, next to their pins. The three macros stand in a column on the east side
+at the south end, pins facing west into the logic, with a routing halo on the
+pin side. The 10 um channels and the side margins get their taps from our own
+script, because the stock tap step leaves rows that short without any.
+
+Clocking and scan
+-----------------
+
+``clk`` enters at the centre of the north edge. The top's tree runs along the
+band and drops to each partition's clock pin on its north edge and to the
+south strip. It is balanced against each partition's own insertion delay,
+which comes from the partition's timing view. ``apb_clk`` has its own small
+tree around the APB block. The two clocks are asynchronous and cross only
+through the handshake's two-flop synchronizers (``sync_bit``).
+
+Every clock gate is the kit's ICG (RVT) behind the ``clock_gate`` wrapper, with
+its test enable tied to ``scan_en`` and its enable forced on while its domain
+is in reset. Synchronizers and macros are behind wrappers too.
+
+Scan uses muxed scan flops, with one set of chains per clock domain. No chain
+mixes clocks, and no chain ends on a synchronizer's first stage. Each
+partition has eight chains of about 300 flops. The top has twelve core-clock
+chains and one APB chain. Every chain holds at most about 400 flops, so a load
+at the 100 MHz shift clock takes at most about 4 us.
+
+Power grid and IR drop
+----------------------
+
+Each partition's grid uses M1 to M6, with its supply pins on M6. The top adds
+M7 over everything, and M8 and M9 for power only. The top is fed from points
+on its M9 straps that stand for the die's bumps above the block. Each bump is
+a row of points along about 16 um of strap, at a bump pitch of at most 50 um
+per rail. A single point per bump read 2.7% at 1.6 W/mm2 on this kit, while
+the block runs near 2 W/mm2, so a lone point is never used. Neither is a point
+on every strap crossing, because the package feeds the die only at its bumps.
+
+The static IR limit of 3% per rail is shared as 1% inside a partition and 2%
+in the top, because a cell in a partition sees both drops in series. The IR
+analysis takes 3 mW for each ``fakeregfile_32x46`` and 6 mW for each
+``fakeregfile_128x64``, since their models carry no power.
+
+Cell set and SLVT
+-----------------
+
+Every signed netlist uses only the approved cell set. It drops the kit's
+fractional-drive cells, AOI and OAI cells of more than six inputs, the adder
+and majority cells, and every SLVT flop, latch and clock gate. The loops above
+are built from cells that remain. The kit has NAND4 and NOR4 only in
+fractional drives, so the compare and select trees use 2- and 3-input cells.
+
+SLVT cells may make up at most 25% of the instances at each level. In each
+partition they go to the local loop alone: the select rows (about 1,000
+cells), the winner-tag mux (about 300) and the own-winner compares with their
+trees (about 1,450), about 2,800 cells or 12% of the partition. The top needs
+none for the spine loop, which closes on LVT.
+
+Timing budgets
+--------------
+
+The port budgets, the constraints by mode and the timing exceptions with their
+reasons are in the timing note, ``doc/timing.rst``.
