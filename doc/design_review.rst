@@ -1,0 +1,110 @@
+Design review
+=============
+
+Each fault below was found by working a concrete case through the plan before
+design work, and the plan was fixed before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A partition of 46 x 119 um at 48% holds 2,628 um2 of cells and macros.
+       Its flops, compare bits, select, mux, hold buffers and 485 um2 of
+       macros need about 3,750 um2, which is 69%.
+     - Serious
+     - Outline of about 58 x 134 um from an area tally, die of about
+       408 x 165 um, both redrawn from the first synthesis.
+     - Utilization in the floorplan check in CI, ``signoff`` placement.
+   * - A top band of 11 um offers about 500 usable east-west tracks, but the
+       cut west of the centre carries about 670 wires (three dispatch
+       bundles, the spine, ``done_`` and the record bus).
+     - Serious
+     - Band height set by its worst cut, about 24 um.
+     - Global-route overflow of the top in the flow, ``signoff`` routing.
+   * - One feed point per bump read 2.7% IR drop at 1.6 W/mm2, over the top's
+       2% share, and the block runs near 2 W/mm2.
+     - Serious
+     - Each bump fed as a row of points along about 16 um of M9 strap, at a
+       bump pitch of at most 50 um per rail.
+     - ``signoff`` ir at the top.
+   * - The local select and wakeup loop had about 20 ps of slack in an early
+       SS estimate, before OCV and routing detours.
+     - Minor
+     - Loop budget derived from the SS Liberty (437 ps of margin with SLVT on
+       select, mux and own compares, 106 ps with RVT only). The partition is
+       synthesized and placed first.
+     - ``signoff`` slack on ``scheduler_queue``, SLVT share from
+       ``scripts/check_cells.py``.
+   * - Rows in the 10 um channels and the side margins get no taps from the
+       stock step, so any buffer placed there breaks the tap distance.
+     - Minor
+     - Taps inserted by our own script, or a placement blockage where no
+       cell belongs.
+     - ``signoff`` placement, ``signoff --early`` in CI.
+   * - The issue-rate run waited for six full queues (192 operations) behind
+       one load, but the ROB holds 128 operations, so the testbench hangs.
+     - Serious
+     - Burst built from a full ROB spread over six queues while rename keeps
+       dispatching, measured over a fixed window of at least 48 cycles.
+     - ``+test=workload`` (``FIGURE issue_per_cycle``), ``signoff`` goals.
+   * - A three-cycle multiply issued at T woke its dependents at issue, so a
+       dependent issued at T+1 on a value ready near T+5.
+     - Serious
+     - 2-bit latency field in ``disp_`` and the entry, broadcast held for
+       latency minus one cycles, select passes over a taken spine cycle,
+       latency 0 woken by ``ldret_``.
+     - ``+test=latency``, whose scoreboard fails any operation issued before
+       its producer's result is usable.
+   * - The eight-cycle bound from dispatch to issue cannot hold with older
+       ready entries ahead. After one load wakes 20 entries of one queue the
+       last issues about 26 cycles after dispatch.
+     - Minor
+     - Bound stated with that condition. The workload run also prints the
+       worst case including queueing.
+     - ``+test=workload`` (``FIGURE ready_issue_cycles``), ``signoff`` goals.
+   * - Two slots of one group name one queue. Dropping only the second slot
+       lost its queue and ROB credits for good, and a younger consumer in the
+       group waited forever for a tag that is never broadcast.
+     - Serious
+     - Drop the first conflicting slot and every younger one, set no busy
+       bit for them, return their credits, set a sticky error bit.
+     - ``+test=conflict``, which checks the credit totals and that the window
+       drains.
+   * - A load's ``ldret_`` arrives after its ``cmpl_``. The load retires, its
+       register is freed and reused, and the late tag clears the new
+       producer's busy bit, so its consumers issue early.
+     - Serious
+     - Interface rule that ``ldret_`` comes no later than ``cmpl_``. The
+       window cannot tell a late tag from a new one, so no hardware check is
+       added.
+     - Assertion at the testbench's execution driver, active in every run.
+   * - A flush cleared at once. An operation still in D2 then waits forever on
+       a cleared producer, and a load's late ``cmpl_`` marks a reused ROB
+       index done.
+     - Serious
+     - Flush only after rename stops. Select stops, D0 to D3 drain, the
+       window waits until every issued ROB entry is done, then clears and
+       returns the credits.
+     - ``+test=flush``, with loads outstanding at the flush, checking that no
+       stale completion lands and the credits balance.
+   * - A core reset alone over-granted credits (rename kept 10 and then got
+       32 more), and the partitions left reset a cycle after the top, so a
+       ``cmpl_`` in that cycle vanished.
+     - Serious
+     - ``credit_reset`` holds rename's counters at zero, the top and the
+       partitions leave reset on one edge, and no completion of an operation
+       issued before a reset arrives after it.
+     - ``+test=core_reset`` and ``+test=apb_reset``, each in mid-traffic with
+       a transfer on every port in the first cycle after the reset ends.
+   * - A register behind a shut clock gate never sees its synchronous reset.
+       Valid flops keep random power-up values, and ``issue_`` goes valid
+       with no dispatch in gate simulation from a random start.
+     - Serious
+     - Every ``clock_gate`` forced open while its domain is in reset, and
+       ``rst_n`` held for at least 16 core cycles.
+     - ``signoff`` gatesim from random starts, and the four-state simulation
+       after reset.
