@@ -298,6 +298,7 @@ class WindowModel:
             for queue in range(QUEUES):
                 queue_added[queue] += len(self.queues[queue])
                 self.queues[queue] = []
+                self.broadcast_slots[queue] = {}
             rob_added += self.count
             self.rob = [None] * ROB_DEPTH
             self.head = 0
