@@ -149,6 +149,7 @@ class DirectedBench:
         self.edge = 0
         self.stim = []
         self.expect = []
+        self.sent = []
         self.issued = {}
         self.sections = []
         self.counts = dict(dispatched=0, issued=0, retired=0, load_returns=0, completions=0, exceptions=0)
@@ -196,6 +197,7 @@ class DirectedBench:
             self.rename.take_credit(slot.queue)
         if min(self.rename.queue_credits) < 0 or self.rename.rob_credits < 0:
             raise StimulusError(f"line {self.edge}: dispatch without a credit")
+        self.sent += [(self.edge, slot) for slot in slots]
         inputs = group_inputs(slots)
         self.execution.fill(inputs, self.edge)
         for tag in load_returns:

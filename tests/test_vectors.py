@@ -7,7 +7,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from gen_vectors import QUEUE_LIMIT, ROB_LIMIT, SETTLE_CYCLES, StimulusError, audit  # noqa: E402
+from gen_vectors import QUEUE_LIMIT, ROB_LIMIT, SEED, SETTLE_CYCLES, StimulusError, audit, generate  # noqa: E402
 from vector_format import (  # noqa: E402
     VectorFormatError,
     expect_fields,
@@ -112,6 +112,26 @@ def test_six_issues_per_cycle_after_one_load_return(expect):
         run = run + 1 if count == QUEUES else 0
         longest = max(longest, run)
     assert longest >= 16
+
+
+def test_spine_section_lands_in_every_dispatch_stage():
+    bench = generate(SEED)
+    sections = dict(bench.sections)
+    first, last = sections["spine during dispatch"], sections["load returns"]
+    sent = [(edge, slot) for edge, slot in bench.sent if first <= edge < last]
+    producers = {}
+    offsets = set()
+    for edge, slot in sent:
+        if not any(slot.src_valid):
+            producers[slot.dst_tag] = (edge, slot)
+            continue
+        producer_edge, producer = producers[slot.src_tag[0]]
+        same_queue = producer.queue == slot.queue
+        distance = 1 if same_queue and producer.latency == 1 else producer.latency + 1
+        expected = max(edge + 6, bench.issued[producer.payload] + distance)
+        assert bench.issued[slot.payload] == expected
+        offsets.add((producer.latency, same_queue, edge - producer_edge))
+    assert len(offsets) == 3 * 13
 
 
 # BAD INPUTS
