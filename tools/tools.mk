@@ -1,0 +1,14 @@
+# TOOLS
+TOOL_THREADS := 4
+SYNTH_EXE := gatesyn
+PNR_EXE := laypnr
+SIM_EXE := poppy
+EQCHECK_EXE := eqcheck
+
+# COMMON OPTIONS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH := $(SYNTH_EXE) $(SYNTH_SCRIPT)
+PNR := $(PNR_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+SIM := $(SIM_EXE) sim
+EQCHECK := tools/eqcheck.sh
+EQCHECK_BUDGET_S := 1800
