@@ -1,0 +1,271 @@
+Integration notes
+=================
+
+``instruction_window`` is delivered as one hard block for each core. Its wide
+interfaces sit on the south edge, facing rename in the middle and the six
+execution ports either side. APB, clocks, resets and scan sit on the north
+edge. These notes give what chip integration needs to place, feed, clock and
+test the block. Port behaviour and timing in cycles are in the interface
+specification.
+
+Outline
+-------
+
+The outline is about 408 x 165 um, with its origin at the south-west corner.
+It is the first estimate and is fixed at RTL freeze, and the pin positions
+below are given for it. The six partitions stand in a row above the south
+strip, partition k from x = 68k + 5 um to x = 68k + 63 um.
+
+The block uses M1 to M7 for signals and owns them across its outline. M8 and
+M9 carry only its power straps.
+
+Pin placement
+-------------
+
+Each group of pins starts at its start x and steps east by its pitch, in the
+order given, bit 0 of each field first. Pin n of a group sits at start x plus
+n times the pitch, snapped to the nearest track of its layer. The x ranges in
+the tables are rounded to 0.01 um. Pins on the north and south edges are on
+vertical layers.
+
+South edge, execution ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each execution port k (k = 0 to 5) has its issue pins and then its completion
+pins, directly below partition k, on M5 at a pitch of 0.24 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Group
+     - Pins
+     - Order
+   * - Issue port k
+     - 133
+     - ``issue_valid[k]``, ``issue_payload`` bits 92k to 92k+91,
+       ``issue_src_tag`` bits 24k to 24k+23, ``issue_dst_tag`` bits 8k to
+       8k+7, ``issue_dst_valid[k]``, ``issue_rob_index`` bits 7k to 7k+6
+   * - Completion port k
+     - 73
+     - ``cmpl_valid[k]``, ``cmpl_rob_index`` bits 7k to 7k+6,
+       ``cmpl_exception[k]``, ``cmpl_record`` bits 64k to 64k+63
+
+The issue group starts at x = 68k + 9.40 um and the completion group at
+x = 68k + 41.32 um.
+
+====  ===============  ================  =====================
+Port  Partition (um)   Issue (um)        Completion (um)
+====  ===============  ================  =====================
+0     5 to 63          9.40 to 41.08     41.32 to 58.60
+1     73 to 131        77.40 to 109.08   109.32 to 126.60
+2     141 to 199       145.40 to 177.08  177.32 to 194.60
+3     209 to 267       213.40 to 245.08  245.32 to 262.60
+4     277 to 335       281.40 to 313.08  313.32 to 330.60
+5     345 to 403       349.40 to 381.08  381.32 to 398.60
+====  ===============  ================  =====================
+
+South edge, rename and load return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rename-facing pins and ``ldret_`` form one block of 632 pins in the middle
+of the edge, on M7 at a pitch of 0.128 um, starting at x = 163.60 um. They
+overlap the execution pins of ports 2 and 3 in x and stay clear of them by
+layer. The groups follow each other in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 58 20
+
+   * - Group
+     - Pins
+     - Order
+     - x (um)
+   * - ``disp_`` slot 0
+     - 142
+     - ``disp_valid[i]``, ``disp_queue`` bits 3i to 3i+2, ``disp_src_tag``
+       bits 24i to 24i+23, ``disp_src_valid`` bits 3i to 3i+2,
+       ``disp_dst_tag`` bits 8i to 8i+7, ``disp_dst_valid[i]``,
+       ``disp_prev_tag`` bits 8i to 8i+7, ``disp_latency`` bits 2i to 2i+1,
+       ``disp_payload`` bits 92i to 92i+91, for slot i
+     - 163.60 to 181.65
+   * - ``disp_`` slot 1
+     - 142
+     - as slot 0
+     - 181.78 to 199.82
+   * - ``disp_`` slot 2
+     - 142
+     - as slot 0
+     - 199.95 to 218.00
+   * - ``disp_`` slot 3
+     - 142
+     - as slot 0
+     - 218.13 to 236.18
+   * - ``credit_``
+     - 10
+     - ``credit_queue`` bits 0 to 5, ``credit_rob`` bits 0 to 2,
+       ``credit_reset``
+     - 236.30 to 237.46
+   * - ``retire_`` slot 0
+     - 9
+     - ``retire_valid[i]``, ``retire_tag`` bits 8i to 8i+7, for slot i
+     - 237.58 to 238.61
+   * - ``retire_`` slot 1
+     - 9
+     - as slot 0
+     - 238.74 to 239.76
+   * - ``retire_`` slot 2
+     - 9
+     - as slot 0
+     - 239.89 to 240.91
+   * - ``retire_`` slot 3
+     - 9
+     - as slot 0
+     - 241.04 to 242.06
+   * - ``ldret_`` port 0
+     - 9
+     - ``ldret_valid[p]``, ``ldret_tag`` bits 8p to 8p+7, for port p
+     - 242.19 to 243.22
+   * - ``ldret_`` port 1
+     - 9
+     - as port 0
+     - 243.34 to 244.37
+
+Within a field the lowest bit is the westmost pin, so ``disp_payload[92i]``
+comes before ``disp_payload[92i+91]``.
+
+North edge
+~~~~~~~~~~
+
+Every north pin is on M5 at a pitch of 0.24 um. The scan pins of partition k
+sit above it, so its chains need no long wire. The rest form one group at the
+centre, with ``clk`` at x = 204.00 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 58 20
+
+   * - Group
+     - Pins
+     - Order
+     - x (um)
+   * - Scan of partition k
+     - 16
+     - ``scan_in`` bits 8k to 8k+7, ``scan_out`` bits 8k to 8k+7
+     - 68k + 32.20 to 68k + 35.80
+   * - Centre
+     - 120
+     - ``scan_in`` bits 48 to 59, ``scan_out`` bits 48 to 59, ``scan_en``,
+       ``test_mode``, ``rst_n``, ``clk``, ``apb_clk``, ``apb_rst_n``,
+       ``scan_in[60]``, ``scan_out[60]``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr`` bits 0 to 11, ``apb_pwdata`` bits 0 to
+       31, ``apb_pstrb`` bits 0 to 3, ``apb_pprot`` bits 0 to 2,
+       ``apb_prdata`` bits 0 to 31, ``apb_pready``, ``apb_pslverr``
+     - 197.52 to 226.08
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and timed at
+0.63 V. It draws its power only from the chip's bumps above it, through its
+own M9 straps. We assume the following of the chip.
+
+* A ``VDD`` and a ``VSS`` bump lie over the block at a pitch of at most 50 um
+  for each rail, so about 24 of each over the outline.
+* Each bump lands on one M9 strap of its rail and feeds it as a row of points
+  along about 16 um of that strap.
+* The chip's own drop up to the bumps is outside the block's budget.
+
+Inside the block the static IR drop stays within 3% per rail, 2% in the top
+and 1% inside a partition. The M9 strap positions will be stated here from
+the first routed layout.
+
+Clocks
+------
+
+===========  ====================================  ============================
+Clock        Functional mode (``func``)            Scan shift mode (``shift``)
+===========  ====================================  ============================
+``clk``      850 MHz (1176 ps)                     100 MHz
+``apb_clk``  100 MHz, asynchronous to ``clk``      100 MHz
+===========  ====================================  ============================
+
+The chip's clock uncertainty at the pins is taken as 35 ps for setup and 10 ps
+for hold. The block's clock trees start at the pins. The insertion delay from
+each clock pin to the registers will be stated here from the first routed
+layout, with its record in ``runs/``.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins. Each
+is synchronized inside its own domain, asserted at once and released on the
+clock. Every other register resets synchronously, so each clock must run while
+its reset is low.
+
+* ``rst_n`` must be held low for at least 16 ``clk`` cycles.
+* ``apb_rst_n`` must be held low for at least 4 ``apb_clk`` cycles.
+* Either reset may be applied alone. A core reset leaves the APB domain
+  running, and an APB reset leaves core traffic running.
+* ``credit_reset`` tells rename when the core side is out of reset, as the
+  interface specification defines.
+
+In functional mode ``scan_en`` and ``test_mode`` are held low. ``test_mode``
+takes both synchronizers out of the reset path, so the tester drives the
+resets directly.
+
+Scan
+----
+
+The block has 61 chains of muxed scan flops. No chain mixes clock domains.
+
+==========  ===========  ===========================  ===============
+Scan bits   Domain       Owner                        Flops per chain
+==========  ===========  ===========================  ===============
+8k to 8k+7  ``clk``      partition k (k = 0 to 5)     about 300
+48 to 59    ``clk``      top                          about 330
+60          ``apb_clk``  top, APB block               about 130
+==========  ===========  ===========================  ===============
+
+Every chain holds at most about 400 flops. At the 100 MHz shift clock one load
+takes at most about 4 us, and both clocks run at 100 MHz during shift.
+``scan_en`` is buffered inside the block.
+
+Execution-side rules
+--------------------
+
+The execution ports must keep these rules. The window does not check them,
+and a breach leaves its state undefined.
+
+* An operation issued on port k completes on completion port k.
+* Each issued operation completes exactly once.
+* A load's ``ldret_`` is sampled no later than its ``cmpl_``. A later tag
+  would clear the busy bit of a register that has already been reused.
+* No completion or load return of an operation issued before a core reset
+  arrives after that reset has started.
+
+Rename must send at most one valid slot per queue in a cycle, must own a queue
+and a ROB credit for every slot it sends, and must not dispatch while
+``credit_reset`` is high or a flush is in progress.
+
+Delivered views
+---------------
+
+=============  =============================================================
+View           Contents
+=============  =============================================================
+GDS            The merged layout of the top, the six partitions and their
+               macros.
+LEF            Abstract with every pin, obstructions on M1 to M7 over the
+               outline, and the ``VDD`` and ``VSS`` pins on the M9 straps.
+Liberty        Timing model of the block in mode ``func``, one for each
+               corner: SS at 0.63 V and 100 C, FF at 0.77 V and 0 C.
+Netlist        Verilog of the top with the six partition netlists, scan
+               stitched, with the chain order.
+SPEF           Parasitics of the top and of the partition, at the maximum and
+               minimum RC corners.
+SDC            Constraints of both modes, ``func`` and ``shift``.
+=============  =============================================================
+
+The register-file macros come with abstract timing models only, so every
+figure of the views that runs through them is an estimate.
