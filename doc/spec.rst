@@ -31,7 +31,8 @@ Partition  ``scheduler_queue``     ``u_queue0`` to        One 32-entry queue, it
 Top        ``instruction_window``                         Dispatch, busy table, reorder buffer,
                                                           crossbar, tag spine, retirement,
                                                           credits, flush, APB block. About
-                                                          16,000 cells of its own.
+                                                          16,000 cells of its own, about
+                                                          22,000 once placed and buffered.
 =========  ======================  =====================  =====================================
 
 Queue k serves issue port k and completion port k. The whole block holds about
