@@ -8,6 +8,7 @@ EQCHECK_EXE := eqcheck
 # COMMON OPTIONS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH := $(SYNTH_EXE) $(SYNTH_SCRIPT)
+SYNTH_SUMMARY := grep -h -E 'FLOW-04[0-2]'
 PNR := $(PNR_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 SIM := $(SIM_EXE) sim
 EQCHECK := tools/eqcheck.sh
