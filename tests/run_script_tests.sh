@@ -2,6 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The synthesis and equivalence commands come from tools/tools.mk through make test-scripts.
+: "${SYNTH:?run through make test-scripts}" "${EQCHECK:?run through make test-scripts}"
+
 work=build/test-scripts
 rm -rf "$work"
 mkdir -p "$work"
@@ -60,6 +63,21 @@ expect netlist_unreadable 2 python3 scripts/check_cells.py tests/cases/netlist_u
 expect netlist_missing 2 python3 scripts/check_cells.py tests/cases/netlist_missing.v "${allow[@]}"
 expect netlist_missing_list 2 python3 scripts/check_cells.py tests/cases/netlist_good.v \
     --approved "$work/no_such_list.txt" "${allow[@]}"
+
+# EQUIVALENCE JOB
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+libs=()
+for group in AO INVBUF OA SIMPLE SEQ; do
+    libs+=(--lib "$(ls "$kit"/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib*)")
+done
+expect equivalence_synthesis 0 $SYNTH top=eq_case file_list=tests/cases/eq_case.f \
+    sdc=tests/cases/eq_case.sdc dont_use=cellset/dont_use.txt kit="$kit" out="$work/equivalence_case" flavours=RVT
+eq_job=(--top eq_case --hints "$work/equivalence_case/hints" --files tests/cases/eq_case.f --clock clk
+        --constant scan_en=0 --remove-port scan_out --budget 300 "${libs[@]}")
+expect equivalence_synthesized 0 $EQCHECK --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_good" "${eq_job[@]}"
+expect equivalence_wrong_netlist 1 $EQCHECK --netlist tests/cases/eq_case_wrong.v --work "$work/equivalence_wrong" "${eq_job[@]}"
+expect equivalence_missing_hints 2 $EQCHECK --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_none" \
+    "${eq_job[@]}" --hints "$work/no_hints"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,100 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD := build
+KIT := $(FLOW_HOME)/platforms/asap7
+LEVELS := scheduler_queue instruction_window
+
+.PHONY: all cellset test-scripts content-force
+all: $(foreach level,$(LEVELS),check-cells-$(level))
+content-force:
+
+# CONTENT STAMPS
+# The stamp file changes only when the sha256 sums of its inputs or its settings change, so a stage
+# that depends on it redoes on content, not on dates.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# CELL SET
+cellset:
+	$(PYTHON) scripts/cellset.py --kit $(KIT) --out $(BUILD)/cellset
+
+test-scripts:
+	SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" tests/run_script_tests.sh
+
+# SYNTHESIS SETTINGS
+SYNTH_FLAVOURS ?= RVT LVT SLVT
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?=
+SDC_READ_DIRS ?= /opt/signoff
+SLVT_CAP ?= 25
+MACRO_CELLS := fakeregfile_32x46 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACRO_CELLS),$(KIT)/lib/NLDM/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACRO_CELLS),$(KIT)/lef/$(macro).lef)
+CELL_LIBS := $(foreach flavour,$(SYNTH_FLAVOURS),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+
+BLACKBOXES_scheduler_queue :=
+BLACKBOXES_instruction_window := scheduler_queue
+CLOCKS_scheduler_queue := clk
+CLOCKS_instruction_window := clk apb_clk
+SCAN_OUTPUTS_scheduler_queue := scan_out
+SCAN_OUTPUTS_instruction_window := scan_out
+
+# STAND-IN CONSTRAINTS
+# Synthesis reads constraints/<level>.func.sdc. Until that file exists, a stand-in with the core
+# clock and flat port budgets is written under build/, which is enough to size the logic.
+synth_sdc = $(if $(wildcard constraints/$(1).func.sdc),constraints/$(1).func.sdc,$(BUILD)/$(1)/standin.func.sdc)
+
+$(BUILD)/%/standin.func.sdc:
+	@mkdir -p $(dir $@)
+	@printf '%s\n' \
+	  'create_clock -name core_clk -period 1176 [get_ports clk]' \
+	  'if {[llength [get_ports -quiet apb_clk]]} {' \
+	  '  create_clock -name apb_clk -period 10000 [get_ports apb_clk]' \
+	  '  set_clock_groups -asynchronous -group core_clk -group apb_clk' \
+	  '}' \
+	  'set_clock_uncertainty 35 [all_clocks]' \
+	  'set_input_delay 530 -clock core_clk [delete_from_list [all_inputs] [get_ports {clk apb_clk}]]' \
+	  'set_output_delay 590 -clock core_clk [all_outputs]' > $@
+
+# SYNTHESIS, CELL CHECK AND EQUIVALENCE
+define level_rules
+$(BUILD)/$(1)/synth.stamp: content-force $(call synth_sdc,$(1))
+	$$(call content_stamp,$$@,rtl/$(1).f $$(shell cat rtl/$(1).f 2>/dev/null) $(call synth_sdc,$(1)) \
+	  cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) $(SYNTH_EFFORT) \
+	  $(SYNTH_LEAK_PRICE) $(BLACKBOXES_$(1)) $(CELL_LIBS) $(MACRO_LIBS) $$(shell $(SYNTH_EXE) --version))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "synthesis: $(1)"
+	@$(SYNTH) top=$(1) file_list=rtl/$(1).f sdc=$(call synth_sdc,$(1)) dont_use=cellset/dont_use.txt \
+	  kit=$(KIT) out=$(BUILD)/$(1)/synth threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) \
+	  "flavours=$(SYNTH_FLAVOURS)" "blackboxes=$(BLACKBOXES_$(1))" "macro_libs=$(MACRO_LIBS)" \
+	  "macro_lefs=$(MACRO_LEFS)" "sdc_dirs=$(SDC_READ_DIRS)" leak_price=$(SYNTH_LEAK_PRICE) \
+	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth.log
+
+.PHONY: synth-$(1) check-cells-$(1) eqcheck-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+
+check-cells-$(1): $(BUILD)/$(1)/synth/synth.v
+	$(PYTHON) scripts/check_cells.py $$< --top $(1) --slvt-cap $(SLVT_CAP) \
+	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(1)),--allow $(cell))
+
+eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v
+	$(EQCHECK) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
+	  --work $(BUILD)/$(1)/equivalence --budget $(EQCHECK_BUDGET_S) --threads $(TOOL_THREADS) \
+	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
+	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# LAYOUT
+# The floorplan, placement and routing targets live in flow/flow.mk, which reads the synthesized
+# netlists above as build/<level>/synth/synth.v.
+-include flow/flow.mk

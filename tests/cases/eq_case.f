@@ -1,0 +1,1 @@
+tests/cases/eq_case.sv
