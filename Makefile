@@ -62,7 +62,7 @@ $(BUILD)/%/standin.func.sdc:
 	  'set_output_delay 590 -clock core_clk [all_outputs]' > $@
 
 # SYNTHESIS, CELL CHECK AND EQUIVALENCE
-define level_rules
+define synth_rules
 $(BUILD)/$(1)/synth.stamp: content-force $(call synth_sdc,$(1))
 	$$(call content_stamp,$$@,rtl/$(1).f $$(shell cat rtl/$(1).f 2>/dev/null) $(call synth_sdc,$(1)) \
 	  cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) $(SYNTH_EFFORT) \
@@ -92,7 +92,7 @@ eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v
 	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # LAYOUT
 # The floorplan, placement and routing targets live in flow/flow.mk, which reads the synthesized
