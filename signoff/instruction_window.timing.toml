@@ -1,0 +1,1 @@
+# Modes and crossings of instruction_window, kept with the constraints

@@ -1,0 +1,1853 @@
+// Self-checking top-level testbench of the instruction window.
+module tb;
+  import window_model_pkg::*;
+
+  localparam int ARCH_REGS = 32;
+  localparam int STIM_BITS = 1024;
+  localparam int EXPECT_BITS = 834;
+  localparam int VECTOR_LINES = 8192;
+  localparam int APB_TIMEOUT = 64;
+
+  // CLOCKS
+  real period_ns;
+  logic clk = 0;
+  logic apb_clk = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 apb_clk = ~apb_clk;
+
+
+  // DESIGN
+  logic rst_n = 0;
+  logic apb_rst_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [60:0] scan_in = '0;
+  logic [60:0] scan_out;
+
+  logic [3:0] disp_valid;
+  logic [11:0] disp_queue;
+  logic [95:0] disp_src_tag;
+  logic [11:0] disp_src_valid;
+  logic [31:0] disp_dst_tag;
+  logic [3:0] disp_dst_valid;
+  logic [31:0] disp_prev_tag;
+  logic [7:0] disp_latency;
+  logic [367:0] disp_payload;
+  logic [5:0] credit_queue;
+  logic [2:0] credit_rob;
+  logic credit_reset;
+  logic [5:0] issue_valid;
+  logic [551:0] issue_payload;
+  logic [143:0] issue_src_tag;
+  logic [47:0] issue_dst_tag;
+  logic [5:0] issue_dst_valid;
+  logic [41:0] issue_rob_index;
+  logic [5:0] cmpl_valid;
+  logic [41:0] cmpl_rob_index;
+  logic [5:0] cmpl_exception;
+  logic [383:0] cmpl_record;
+  logic [1:0] ldret_valid;
+  logic [15:0] ldret_tag;
+  logic [3:0] retire_valid;
+  logic [31:0] retire_tag;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  initial begin
+    #45.0;
+    apb_rst_n = 1;
+  end
+
+  instruction_window dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .disp_valid     (disp_valid),
+    .disp_queue     (disp_queue),
+    .disp_src_tag   (disp_src_tag),
+    .disp_src_valid (disp_src_valid),
+    .disp_dst_tag   (disp_dst_tag),
+    .disp_dst_valid (disp_dst_valid),
+    .disp_prev_tag  (disp_prev_tag),
+    .disp_latency   (disp_latency),
+    .disp_payload   (disp_payload),
+    .credit_queue   (credit_queue),
+    .credit_rob     (credit_rob),
+    .credit_reset   (credit_reset),
+    .issue_valid    (issue_valid),
+    .issue_payload  (issue_payload),
+    .issue_src_tag  (issue_src_tag),
+    .issue_dst_tag  (issue_dst_tag),
+    .issue_dst_valid(issue_dst_valid),
+    .issue_rob_index(issue_rob_index),
+    .cmpl_valid     (cmpl_valid),
+    .cmpl_rob_index (cmpl_rob_index),
+    .cmpl_exception (cmpl_exception),
+    .cmpl_record    (cmpl_record),
+    .ldret_valid    (ldret_valid),
+    .ldret_tag      (ldret_tag),
+    .retire_valid   (retire_valid),
+    .retire_tag     (retire_tag),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int seed;
+  int errors = 0;
+  int unsigned cycle = 0;
+  event cycle_done;
+  bit trace = 0;
+  bit vector_mode = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    int limit_us;
+    limit_us = 400;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: no end after %0d us", limit_us);
+    $finish;
+  end
+
+  // OPERATIONS
+  typedef struct {
+    int unsigned id;
+    slot_t slot;
+    int dst_arch;
+    int producer [3];
+    int epoch;
+    bit kept;
+    bit dropped;
+    int dispatch_cycle;
+    int issue_cycle;
+    int ldret_cycle;
+    int cmpl_cycle;
+    bit exception;
+    bit [63:0] record;
+    bit hold;          // completion held by the test
+    int ldret_delay;
+    int cmpl_delay;
+  } operation_t;
+
+  operation_t ops [int unsigned];
+  int unsigned labelled [int];
+  int unsigned next_id = 1;
+  int epoch = 0;
+  int unsigned op_rob_index [int unsigned];
+
+  // A directed request, turned into a slot by rename.
+  typedef struct {
+    int queue;
+    int latency;
+    int dst_arch;       // -1: no destination
+    int src_arch [3];   // -1: source unused
+    bit exception;
+    bit hold;
+    int ldret_delay;
+    int cmpl_delay;
+    int label;          // 0: none, else a name for the test to find the operation
+  } request_t;
+
+  typedef struct {
+    request_t slot [4];
+    bit valid [4];
+  } group_t;
+
+  group_t directed [$];
+
+  // RENAME
+  int queue_credits [QUEUES];
+  int rob_credits;
+  bit [7:0] rename_map [ARCH_REGS];
+  bit [7:0] committed_map [ARCH_REGS];
+  bit [7:0] free_tags [$];
+  int tag_producer [256];
+
+  // Stimulus knobs
+  bit generate_traffic = 0;
+  int slot_percent = 70;
+  int latency_weight [4] = '{1, 1, 1, 1};
+  int dst_percent = 85;
+  int src_percent = 60;
+  int arch_span = ARCH_REGS;
+  int conflict_percent = 0;
+  int queue_focus = -1;
+  int focus_percent = 0;
+  bit workload_pattern = 0;
+  int workload_group = 0;
+  bit workload_sources = 1;
+  int cmpl_delay_min = 1;
+  int cmpl_delay_max = 4;
+  int ldret_delay_min = 1;
+  int ldret_delay_max = 8;
+  bit hold_all_completions = 0;
+
+  function automatic int pick_latency();
+    int total;
+    int draw;
+    total = 0;
+    foreach (latency_weight[i])
+      total += latency_weight[i];
+    draw = $urandom_range(total - 1);
+    foreach (latency_weight[i]) begin
+      if (draw < latency_weight[i])
+        return i;
+      draw -= latency_weight[i];
+    end
+    return 1;
+  endfunction
+
+  function automatic void rename_reset();
+    for (int a = 0; a < ARCH_REGS; a++) begin
+      rename_map[a] = a[7:0];
+      committed_map[a] = a[7:0];
+    end
+    free_tags.delete();
+    for (int t = ARCH_REGS; t < 256; t++)
+      free_tags.push_back(t[7:0]);
+    foreach (tag_producer[t])
+      tag_producer[t] = -1;
+    foreach (queue_credits[q])
+      queue_credits[q] = 0;
+    rob_credits = 0;
+  endfunction
+
+  // Rename gets back its committed map after a flush.
+  function automatic void rename_restore();
+    bit mapped [256];
+    foreach (mapped[t])
+      mapped[t] = 0;
+    for (int a = 0; a < ARCH_REGS; a++) begin
+      rename_map[a] = committed_map[a];
+      mapped[committed_map[a]] = 1;
+    end
+    free_tags.delete();
+    for (int t = 0; t < 256; t++)
+      if (!mapped[t])
+        free_tags.push_back(t[7:0]);
+    foreach (tag_producer[t])
+      tag_producer[t] = -1;
+  endfunction
+
+  function automatic request_t random_request(int queue, int group_index, int slot_index);
+    request_t request;
+    request.queue = queue;
+    request.latency = pick_latency();
+    request.exception = 0;
+    request.hold = 0;
+    request.ldret_delay = $urandom_range(ldret_delay_max, ldret_delay_min);
+    request.cmpl_delay = $urandom_range(cmpl_delay_max, cmpl_delay_min);
+    request.label = 0;
+    if (workload_pattern) begin
+      request.dst_arch = (4 * group_index + slot_index) % ARCH_REGS;
+      for (int j = 0; j < 3; j++) begin
+        int age;
+        age = $urandom_range(7, 5);
+        request.src_arch[j] = workload_sources && $urandom_range(99) < src_percent
+                              ? (4 * (group_index - age) + $urandom_range(3) + 4 * ARCH_REGS) % ARCH_REGS : -1;
+      end
+    end else begin
+      request.dst_arch = $urandom_range(99) < dst_percent ? $urandom_range(arch_span - 1) : -1;
+      for (int j = 0; j < 3; j++)
+        request.src_arch[j] = $urandom_range(99) < src_percent ? $urandom_range(arch_span - 1) : -1;
+    end
+    return request;
+  endfunction
+
+  // Builds the slot of one request and books it in the operation table.
+  function automatic slot_t rename_slot(request_t request, int dispatch_cycle);
+    operation_t op;
+    slot_t slot;
+    op.id = next_id++;
+    slot = '0;
+    slot.queue = request.queue[2:0];
+    slot.latency = request.latency[1:0];
+    for (int j = 0; j < 3; j++) begin
+      op.producer[j] = -1;
+      if (request.src_arch[j] >= 0) begin
+        slot.src_valid[j] = 1;
+        slot.src_tag[j] = rename_map[request.src_arch[j]];
+        op.producer[j] = tag_producer[slot.src_tag[j]];
+      end else begin
+        slot.src_tag[j] = $urandom_range(255);
+      end
+    end
+    op.dst_arch = request.dst_arch;
+    if (request.dst_arch >= 0 && free_tags.size() > 0) begin
+      slot.dst_valid = 1;
+      slot.dst_tag = free_tags.pop_front();
+      slot.prev_tag = rename_map[request.dst_arch];
+      rename_map[request.dst_arch] = slot.dst_tag;
+      tag_producer[slot.dst_tag] = op.id;
+    end else begin
+      op.dst_arch = -1;
+      slot.dst_tag = $urandom_range(255);
+      slot.prev_tag = $urandom_range(255);
+    end
+    slot.payload = {$urandom(), $urandom(), 28'($urandom()), op.id};
+    op.slot = slot;
+    op.epoch = epoch;
+    op.kept = 0;
+    op.dropped = 0;
+    op.dispatch_cycle = dispatch_cycle;
+    op.issue_cycle = -1;
+    op.ldret_cycle = -1;
+    op.cmpl_cycle = -1;
+    op.exception = request.exception;
+    op.record = {$urandom(), $urandom()};
+    op.hold = request.hold;
+    op.ldret_delay = request.ldret_delay;
+    op.cmpl_delay = request.cmpl_delay;
+    ops[op.id] = op;
+    if (request.label != 0)
+      labelled[request.label] = op.id;
+    return slot;
+  endfunction
+
+  // One dispatch group for the coming edge, within the credits rename owns.
+  function automatic void rename_group(ref edge_inputs_t drive, input int dispatch_cycle);
+    bit [5:0] used;
+    int rob_left;
+    int queue_left [QUEUES];
+    int conflict_slot;
+    drive.disp_valid = '0;
+    for (int k = 0; k < SLOTS; k++)
+      drive.slot[k] = junk_slot();
+    used = '0;
+    rob_left = rob_credits;
+    foreach (queue_left[q])
+      queue_left[q] = queue_credits[q];
+
+    if (directed.size() > 0) begin
+      group_t group;
+      bit fits;
+      group = directed[0];
+      fits = 1;
+      for (int k = 0; k < SLOTS; k++)
+        if (group.valid[k]) begin
+          if (rob_left == 0)
+            fits = 0;
+          rob_left--;
+          if (group.slot[k].queue < QUEUES) begin
+            if (queue_left[group.slot[k].queue] == 0)
+              fits = 0;
+            queue_left[group.slot[k].queue]--;
+          end
+          if (group.slot[k].dst_arch >= 0 && free_tags.size() < 4)
+            fits = 0;
+        end
+      if (!fits)
+        return;
+      void'(directed.pop_front());
+      for (int k = 0; k < SLOTS; k++)
+        if (group.valid[k]) begin
+          drive.disp_valid[k] = 1;
+          drive.slot[k] = rename_slot(group.slot[k], dispatch_cycle);
+          take_credits(group.slot[k].queue);
+        end
+      return;
+    end
+
+    if (!generate_traffic)
+      return;
+    conflict_slot = conflict_percent > 0 && $urandom_range(99) < conflict_percent ? $urandom_range(SLOTS - 1) : -1;
+    for (int k = 0; k < SLOTS; k++) begin
+      int queue;
+      request_t request;
+      if (workload_pattern) begin
+        queue = (4 * workload_group + k) % QUEUES;
+      end else if (k == conflict_slot) begin
+        // A used queue or a queue number of 6 or 7
+        queue = $urandom_range(7);
+        if (queue < QUEUES && queue_left[queue] == 0)
+          continue;
+        if (queue >= QUEUES) begin
+          if (rob_left == 0 || free_tags.size() < 8)
+            continue;
+          rob_left--;
+          request = random_request(queue, 0, k);
+          drive.disp_valid[k] = 1;
+          drive.slot[k] = rename_slot(request, dispatch_cycle);
+          take_credits(queue);
+          continue;
+        end
+      end else begin
+        if ($urandom_range(99) >= slot_percent)
+          continue;
+        if (queue_focus >= 0 && $urandom_range(99) < focus_percent)
+          queue = queue_focus;
+        else
+          queue = $urandom_range(QUEUES - 1);
+        if (used[queue])
+          continue;
+      end
+      if (queue_left[queue] == 0 || rob_left == 0 || free_tags.size() < 8)
+        continue;
+      used[queue] = 1;
+      queue_left[queue]--;
+      rob_left--;
+      request = random_request(queue, workload_group, k);
+      if (workload_pattern)
+        request.latency = queue % 4;
+      drive.disp_valid[k] = 1;
+      drive.slot[k] = rename_slot(request, dispatch_cycle);
+      take_credits(queue);
+    end
+    if (workload_pattern && drive.disp_valid == 4'b1111)
+      workload_group++;
+  endfunction
+
+  function automatic void take_credits(int queue);
+    if (queue < QUEUES) begin
+      if (queue_credits[queue] <= 0)
+        $error("rename: slot for queue %0d sent without a queue credit", queue);
+      queue_credits[queue]--;
+    end
+    if (rob_credits <= 0)
+      $error("rename: slot sent without a ROB credit");
+    rob_credits--;
+  endfunction
+
+  // EXECUTION
+  typedef struct {
+    int unsigned id;
+    int due;
+  } pending_t;
+
+  pending_t cmpl_pending [QUEUES][$];
+  pending_t ldret_pending [$];
+  int ldret_sent_cycle [int unsigned];
+
+  function automatic void execution_reset();
+    for (int q = 0; q < QUEUES; q++)
+      cmpl_pending[q].delete();
+    ldret_pending.delete();
+  endfunction
+
+  function automatic bit execution_idle();
+    for (int q = 0; q < QUEUES; q++)
+      if (cmpl_pending[q].size() > 0)
+        return 0;
+    return ldret_pending.size() == 0;
+  endfunction
+
+  // Issued operations seen at this cycle are scheduled for completion.
+  function automatic void execution_accept(int port, int unsigned id);
+    pending_t item;
+    operation_t op;
+    op = ops[id];
+    item.id = id;
+    if (op.slot.latency == 0 && op.slot.dst_valid) begin
+      item.due = cycle + op.ldret_delay;
+      ldret_pending.push_back(item);
+      item.due = cycle + op.ldret_delay + op.cmpl_delay - 1;
+    end else begin
+      item.due = cycle + op.cmpl_delay;
+    end
+    cmpl_pending[port].push_back(item);
+  endfunction
+
+  // Completions and load returns for the coming edge.
+  function automatic void execution_drive(ref edge_inputs_t drive);
+    int sent;
+    drive.cmpl_valid = '0;
+    drive.ldret_valid = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      drive.cmpl_rob_index[q] = $urandom_range(127);
+      drive.cmpl_exception[q] = $urandom_range(1);
+      drive.cmpl_record[q] = {$urandom(), $urandom()};
+    end
+    for (int p = 0; p < LOAD_PORTS; p++)
+      drive.ldret_tag[p] = $urandom_range(255);
+
+    sent = 0;
+    for (int i = 0; i < ldret_pending.size() && sent < LOAD_PORTS; i++) begin
+      operation_t op;
+      op = ops[ldret_pending[i].id];
+      if (ldret_pending[i].due > cycle || op.hold || hold_all_completions)
+        continue;
+      assert (op.epoch == epoch)
+        else $error("execution: load return of operation %0d issued before a core reset", op.id);
+      drive.ldret_valid[sent] = 1;
+      drive.ldret_tag[sent] = op.slot.dst_tag;
+      ops[op.id].ldret_cycle = cycle;
+      ldret_pending.delete(i);
+      i--;
+      sent++;
+    end
+
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < cmpl_pending[q].size(); i++) begin
+        operation_t op;
+        op = ops[cmpl_pending[q][i].id];
+        if (cmpl_pending[q][i].due > cycle || op.hold || hold_all_completions)
+          continue;
+        if (op.slot.latency == 0 && op.slot.dst_valid && op.ldret_cycle < 0)
+          continue;
+        // Ordering rules of the execution side
+        assert (!(op.slot.latency == 0 && op.slot.dst_valid) || (op.ldret_cycle >= 0 && op.ldret_cycle <= cycle))
+          else $error("execution: completion of load %0d before its load return", op.id);
+        assert (op.epoch == epoch)
+          else $error("execution: completion of operation %0d issued before a core reset", op.id);
+        drive.cmpl_valid[q] = 1;
+        drive.cmpl_rob_index[q] = op_rob_index[op.id];
+        drive.cmpl_exception[q] = op.exception;
+        drive.cmpl_record[q] = op.record;
+        ops[op.id].cmpl_cycle = cycle;
+        cmpl_pending[q].delete(i);
+        break;
+      end
+  endfunction
+
+
+  function automatic slot_t junk_slot();
+    slot_t slot;
+    slot.queue = $urandom_range(7);
+    slot.src_tag = {$urandom(), $urandom()};
+    slot.src_valid = $urandom_range(7);
+    slot.dst_tag = $urandom_range(255);
+    slot.dst_valid = $urandom_range(1);
+    slot.prev_tag = $urandom_range(255);
+    slot.latency = $urandom_range(3);
+    slot.payload = {$urandom(), $urandom(), $urandom()};
+    return slot;
+  endfunction
+
+  // SCOREBOARD
+  window_model model;
+  window_model snapshot [$];
+  edge_inputs_t snapshot_inputs [$];
+  edge_inputs_t drive;
+  edge_inputs_t last_drive;
+  bit active = 0;             // model running against the design
+  bit in_reset = 1;
+  int reset_cycles = 0;
+  bit hold_now = 0;
+  bit hold_window = 0;
+  bit hold_target = 0;
+  bit credit_check = 1;
+  bit flush_drop = 0;
+  int dut_queue_credits [QUEUES];
+  int dut_rob_credits;
+  int credit_reset_cycles = 0;
+  bit reset_transfers = 0;
+  bit reset_transfers_now = 0;
+  bit stray_completion = 0;
+
+  // Figures
+  bit measure = 0;
+  int measured_cycles = 0;
+  int measured_dispatch = 0;
+  int measured_retire = 0;
+  bit burst_measure = 0;
+  int burst_cycles = 0;
+  int burst_issues = 0;
+  int ready_issue_worst = 0;
+  int queued_issue_worst = 0;
+
+  function automatic int compare_outputs(bit report);
+    int mismatches;
+    mismatches = 0;
+    if (issue_valid !== model.issue_valid) begin
+      mismatches++;
+      if (report)
+        fail($sformatf("issue_valid expected %b seen %b", model.issue_valid, issue_valid));
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      entry_t expected;
+      expected = model.issue_entry[q];
+      if (issue_payload[q*92 +: 92] !== expected.op.payload
+          || issue_src_tag[q*24 +: 24] !== expected.op.src_tag
+          || issue_dst_tag[q*8 +: 8] !== expected.op.dst_tag
+          || issue_dst_valid[q] !== expected.op.dst_valid
+          || issue_rob_index[q*7 +: 7] !== expected.rob_index) begin
+        mismatches++;
+        if (report)
+          fail($sformatf("issue port %0d expected op %0d rob %0d src %h dst %h/%b, seen op %0d rob %0d src %h dst %h/%b",
+                         q, expected.op.payload[31:0], expected.rob_index, expected.op.src_tag,
+                         expected.op.dst_tag, expected.op.dst_valid, issue_payload[q*92 +: 32],
+                         issue_rob_index[q*7 +: 7], issue_src_tag[q*24 +: 24], issue_dst_tag[q*8 +: 8],
+                         issue_dst_valid[q]));
+      end
+    end
+    return mismatches;
+  endfunction
+
+  function automatic void compare_retire();
+    if (retire_valid !== model.retire_valid)
+      fail($sformatf("retire_valid expected %b seen %b", model.retire_valid, retire_valid));
+    for (int k = 0; k < SLOTS; k++)
+      if (retire_tag[k*8 +: 8] !== model.retire_tag[k])
+        fail($sformatf("retire slot %0d tag expected %h seen %h", k, model.retire_tag[k], retire_tag[k*8 +: 8]));
+  endfunction
+
+  function automatic void compare_credits();
+    if (credit_reset !== 1'b0)
+      fail("credit_reset high outside a core reset");
+    if (!credit_check)
+      return;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (dut_queue_credits[q] > model.queue_sent[q])
+        fail($sformatf("queue %0d returned %0d credits, only %0d entries were free", q,
+                       dut_queue_credits[q], model.queue_sent[q]));
+      if (dut_queue_credits[q] < model.queue_history[q][CREDIT_LAG])
+        fail($sformatf("queue %0d returned %0d credits, %0d were owed %0d cycles ago", q,
+                       dut_queue_credits[q], model.queue_history[q][CREDIT_LAG], CREDIT_LAG));
+    end
+    if (dut_rob_credits > model.rob_sent)
+      fail($sformatf("ROB returned %0d credits, only %0d entries were free", dut_rob_credits, model.rob_sent));
+    if (dut_rob_credits < model.rob_history[CREDIT_LAG])
+      fail($sformatf("ROB returned %0d credits, %0d were owed %0d cycles ago", dut_rob_credits,
+                     model.rob_history[CREDIT_LAG], CREDIT_LAG));
+  endfunction
+
+  // A source must be usable when its consumer is seen on issue_.
+  function automatic void check_sources(int unsigned id);
+    operation_t op;
+    op = ops[id];
+    for (int j = 0; j < 3; j++) begin
+      operation_t producer;
+      if (!op.slot.src_valid[j] || op.producer[j] < 0)
+        continue;
+      producer = ops[op.producer[j]];
+      if (producer.dropped || producer.epoch != op.epoch)
+        continue;
+      if (producer.issue_cycle < 0) begin
+        fail($sformatf("op %0d issued before its producer %0d of tag %h", id, producer.id, op.slot.src_tag[j]));
+      end else if (producer.slot.latency != 0) begin
+        if (cycle < producer.issue_cycle + producer.slot.latency)
+          fail($sformatf("op %0d issued %0d cycles after its latency-%0d producer %0d", id,
+                         cycle - producer.issue_cycle, producer.slot.latency, producer.id));
+      end else if (producer.ldret_cycle < 0 || cycle < producer.ldret_cycle + 4) begin
+        fail($sformatf("op %0d issued at %0d before the load return of its producer %0d (at %0d)", id, cycle,
+                       producer.id, producer.ldret_cycle));
+      end
+    end
+  endfunction
+
+  function automatic void observe_issue();
+    for (int q = 0; q < QUEUES; q++) begin
+      int unsigned id;
+      int delay;
+      if (issue_valid[q] !== 1'b1)
+        continue;
+      id = issue_payload[q*92 +: 32];
+      if (!ops.exists(id) || ops[id].epoch != epoch || !ops[id].kept) begin
+        fail($sformatf("issue port %0d shows operation %0d that is not in the window", q, id));
+        continue;
+      end
+      if (ops[id].issue_cycle >= 0) begin
+        fail($sformatf("operation %0d issued twice", id));
+        continue;
+      end
+      if (ops[id].slot.queue != q)
+        fail($sformatf("operation %0d of queue %0d issued on port %0d", id, ops[id].slot.queue, q));
+      ops[id].issue_cycle = cycle;
+      check_sources(id);
+      delay = cycle - ops[id].dispatch_cycle;
+      if (delay > queued_issue_worst)
+        queued_issue_worst = delay;
+      if (model.rob[issue_rob_index[q*7 +: 7]].clear_path && delay > ready_issue_worst)
+        ready_issue_worst = delay;
+      if (burst_measure)
+        burst_issues++;
+      execution_accept(q, id);
+    end
+  endfunction
+
+  // Retired and dropped operations reported by the model's last edge.
+  function automatic void observe_model_events();
+    foreach (model.kept_ids[i]) begin
+      ops[model.kept_ids[i]].kept = 1;
+      op_rob_index[model.kept_ids[i]] = model.kept_index[i];
+    end
+    foreach (model.dropped_ids[i])
+      ops[model.dropped_ids[i]].dropped = 1;
+    foreach (model.retired_ids[i]) begin
+      operation_t op;
+      op = ops[model.retired_ids[i]];
+      if (op.slot.dst_valid && op.dst_arch >= 0) begin
+        free_tags.push_back(op.slot.prev_tag);
+        committed_map[op.dst_arch] = op.slot.dst_tag;
+      end
+    end
+    if (measure) begin
+      measured_dispatch += model.kept_ids.size();
+    end
+  endfunction
+
+  // The model's hold changed within the last two edges: replay them with it.
+  function automatic bit replay_hold();
+    window_model trial;
+    if (snapshot.size() < 2)
+      return 0;
+    trial = snapshot[snapshot.size() - 2].copy();
+    for (int i = snapshot_inputs.size() - 2; i < snapshot_inputs.size(); i++) begin
+      edge_inputs_t replayed;
+      replayed = snapshot_inputs[i];
+      replayed.hold = hold_target;
+      trial.step(replayed);
+    end
+    begin
+      window_model saved;
+      int mismatches;
+      saved = model;
+      model = trial;
+      mismatches = compare_outputs(0);
+      if (mismatches != 0) begin
+        model = saved;
+        return 0;
+      end
+    end
+    hold_now = hold_target;
+    hold_window = 0;
+    return 1;
+  endfunction
+
+  // CORE CYCLE
+  // Outputs are read at the falling edge, which holds the values that the
+  // next rising edge samples, and inputs for that edge are driven right after.
+  initial begin
+    int process_seed;
+    if (!$value$plusargs("seed=%d", process_seed))
+      process_seed = 1;
+    void'($urandom(process_seed * 7919 + 13));
+    model = new();
+    drive = '0;
+    last_drive = '0;
+    apply_drive();
+    forever begin
+      @(negedge clk);
+      cycle++;
+      core_cycle();
+      apply_drive();
+      -> cycle_done;
+    end
+  end
+
+  function automatic void apply_drive();
+    for (int k = 0; k < SLOTS; k++) begin
+      disp_queue[k*3 +: 3] = drive.slot[k].queue;
+      disp_src_tag[k*24 +: 24] = drive.slot[k].src_tag;
+      disp_src_valid[k*3 +: 3] = drive.slot[k].src_valid;
+      disp_dst_tag[k*8 +: 8] = drive.slot[k].dst_tag;
+      disp_dst_valid[k] = drive.slot[k].dst_valid;
+      disp_prev_tag[k*8 +: 8] = drive.slot[k].prev_tag;
+      disp_latency[k*2 +: 2] = drive.slot[k].latency;
+      disp_payload[k*92 +: 92] = drive.slot[k].payload;
+    end
+    disp_valid = drive.disp_valid;
+    for (int q = 0; q < QUEUES; q++) begin
+      cmpl_rob_index[q*7 +: 7] = drive.cmpl_rob_index[q];
+      cmpl_exception[q] = drive.cmpl_exception[q];
+      cmpl_record[q*64 +: 64] = drive.cmpl_record[q];
+    end
+    cmpl_valid = drive.cmpl_valid;
+    ldret_valid = drive.ldret_valid;
+    ldret_tag = {drive.ldret_tag[1], drive.ldret_tag[0]};
+  endfunction
+
+
+  function automatic void core_cycle();
+    edge_inputs_t sampled;
+    sampled = last_drive;
+    last_drive = '0;
+
+    if (vector_mode) begin
+      vector_cycle();
+      last_drive = drive;
+      return;
+    end
+
+    // Reset in progress: no output is judged before the reset has acted
+    if (in_reset || (active == 0 && credit_reset !== 1'b0)) begin
+      reset_cycles++;
+      drive = '0;
+      if (!rst_n && reset_cycles >= 3 && credit_reset !== 1'b1)
+        fail("credit_reset low during a core reset");
+      if (!rst_n && reset_cycles >= 16 && (issue_valid !== '0 || retire_valid !== '0
+                                          || credit_queue !== '0 || credit_rob !== '0))
+        fail("outputs not 0 after 16 cycles of core reset");
+      if (rst_n) begin
+        credit_reset_cycles++;
+        if (credit_reset_cycles > 40)
+          fail("credit_reset still high 40 cycles after the core reset ended");
+      end
+      if (rst_n && credit_reset === 1'b0) begin
+        in_reset = 0;
+        start_window();
+      end else begin
+        return;
+      end
+    end else if (!active) begin
+      drive = '0;
+      return;
+    end else begin
+      // EDGE OF THE SAMPLED INPUTS
+      if (hold_window) begin
+        snapshot.push_back(model.copy());
+        if (snapshot.size() > 3)
+          void'(snapshot.pop_front());
+      end
+      sampled.hold = hold_now;
+      model.step(sampled);
+      if (hold_window) begin
+        snapshot_inputs.push_back(sampled);
+        if (snapshot_inputs.size() > 3)
+          void'(snapshot_inputs.pop_front());
+      end
+      observe_model_events();
+    end
+
+    if (trace)
+      trace_cycle(sampled);
+
+    // OUTPUTS DRIVEN FROM THAT EDGE
+    for (int q = 0; q < QUEUES; q++)
+      dut_queue_credits[q] += credit_queue[q] === 1'b1;
+    dut_rob_credits += credit_rob;
+    if (credit_rob > 4)
+      fail($sformatf("credit_rob %0d above 4", credit_rob));
+    if (compare_outputs(0) != 0) begin
+      if (!(hold_window && replay_hold()))
+        void'(compare_outputs(1));
+    end
+    compare_retire();
+    compare_credits();
+    observe_issue();
+    if (measure) begin
+      measured_cycles++;
+      for (int k = 0; k < SLOTS; k++)
+        measured_retire += retire_valid[k] === 1'b1;
+    end
+    if (burst_measure)
+      burst_cycles++;
+
+    // INPUTS FOR THE NEXT EDGE
+    drive = '0;
+    rename_group(drive, cycle);
+    execution_drive(drive);
+    if (reset_transfers_now) begin
+      // A completion and a load return on every port in the first cycle
+      reset_transfers_now = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        drive.cmpl_valid[q] = 1;
+        drive.cmpl_rob_index[q] = 7'(q * 9 + 3);
+      end
+      drive.ldret_valid = '1;
+    end
+    if (stray_completion) begin
+      stray_completion = 0;
+      drive.cmpl_valid[5] = 1;
+      drive.cmpl_rob_index[5] = model.tail + 7'd10;
+      drive.cmpl_exception[5] = 0;
+    end
+    drive.drop = flush_drop;
+    last_drive = drive;
+
+    // Credits seen now are owned from the next cycle on
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_credits[q] += credit_queue[q] === 1'b1;
+      if (queue_credits[q] > DEPTH)
+        fail($sformatf("rename holds %0d credits for queue %0d", queue_credits[q], q));
+    end
+    rob_credits += credit_rob;
+    if (rob_credits > ROB_SIZE)
+      fail($sformatf("rename holds %0d ROB credits", rob_credits));
+  endfunction
+
+  // First cycle with credit_reset low: the model starts from its reset state.
+  function automatic void start_window();
+    model.reset();
+    model.leave_reset();
+    snapshot.delete();
+    snapshot_inputs.delete();
+    foreach (dut_queue_credits[q])
+      dut_queue_credits[q] = 0;
+    dut_rob_credits = 0;
+    active = 1;
+    credit_reset_cycles = 0;
+    reset_cycles = 0;
+    hold_now = 0;
+    hold_window = 0;
+    credit_check = 1;
+    flush_drop = 0;
+    reset_transfers_now = reset_transfers;
+    reset_transfers = 0;
+  endfunction
+
+
+  // Cycle trace for a failing run (+trace)
+  function automatic void trace_cycle(edge_inputs_t sampled);
+    string line;
+    line = $sformatf("trace %0d hold %0d", cycle, sampled.hold);
+    for (int k = 0; k < SLOTS; k++)
+      if (sampled.disp_valid[k])
+        line = {line, $sformatf(" | disp q%0d op %0d src %h/%b dst %h/%b lat %0d", sampled.slot[k].queue,
+                                sampled.slot[k].payload[31:0], sampled.slot[k].src_tag, sampled.slot[k].src_valid,
+                                sampled.slot[k].dst_tag, sampled.slot[k].dst_valid, sampled.slot[k].latency)};
+    for (int q = 0; q < QUEUES; q++) begin
+      if (sampled.cmpl_valid[q])
+        line = {line, $sformatf(" | cmpl p%0d rob %0d", q, sampled.cmpl_rob_index[q])};
+      if (issue_valid[q] === 1'b1 || model.issue_valid[q])
+        line = {line, $sformatf(" | issue p%0d seen %0d/%0d model %0d/%0d", q, issue_valid[q],
+                                issue_payload[q*92 +: 32], model.issue_valid[q], model.issue_entry[q].op.payload[31:0])};
+    end
+    for (int p = 0; p < LOAD_PORTS; p++)
+      if (sampled.ldret_valid[p])
+        line = {line, $sformatf(" | ldret %h", sampled.ldret_tag[p])};
+    if (retire_valid !== '0 || model.retire_valid != '0)
+      line = {line, $sformatf(" | retire seen %b model %b", retire_valid, model.retire_valid)};
+    $display("%s", line);
+  endfunction
+
+  // CORE RESET
+  task automatic core_reset(int length, bit transfers);
+    rst_n = 0;
+    in_reset = 1;
+    active = 0;
+    reset_cycles = 0;
+    epoch++;
+    generate_traffic = 0;
+    directed.delete();
+    rename_reset();
+    execution_reset();
+    drive = '0;
+    last_drive = '0;
+    apply_drive();
+    if (transfers) begin
+      // Rename sends a full group as soon as it owns the credits
+      group_t group;
+      group.valid = '{1, 1, 1, 1};
+      for (int k = 0; k < SLOTS; k++)
+        group.slot[k] = plain(k + 2, 1, k + 1);
+      directed.push_back(group);
+      reset_transfers = 1;
+    end
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    while (!active)
+      @(cycle_done);
+  endtask
+
+  // WAITING
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic bit window_empty();
+    bit empty;
+    empty = model.count == 0 && model.stage1_valid == '0 && execution_idle() && directed.size() == 0;
+    for (int q = 0; q < QUEUES; q++)
+      if (model.stage2_valid[q] || model.stage3_valid[q] || model.read_valid[q])
+        empty = 0;
+    return empty;
+  endfunction
+
+  // Stops rename, lets the window drain and checks that every credit came back.
+  task automatic drain(string where);
+    int waited;
+    generate_traffic = 0;
+    waited = 0;
+    while (!window_empty() && waited < 3000) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!window_empty())
+      fail($sformatf("%s: window does not drain (%0d ROB entries left)", where, model.count));
+    wait_cycles(ROB_SIZE / 4 + 2 * CREDIT_LAG + 8);
+    check_totals(where);
+  endtask
+
+  task automatic check_totals(string where);
+    for (int q = 0; q < QUEUES; q++)
+      if (queue_credits[q] != DEPTH)
+        fail($sformatf("%s: rename holds %0d credits of queue %0d when idle", where, queue_credits[q], q));
+    if (rob_credits != ROB_SIZE)
+      fail($sformatf("%s: rename holds %0d ROB credits when idle", where, rob_credits));
+  endtask
+
+  // APB
+  bit [31:0] apb_rdata;
+  bit apb_error;
+  int apb_waits;
+
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata);
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_pstrb = 4'hf;
+    apb_pprot = $urandom_range(7);
+    @(negedge apb_clk);
+    apb_penable = 1;
+    apb_waits = 0;
+    #4.5;
+    while (apb_pready !== 1'b1 && apb_waits < APB_TIMEOUT) begin
+      @(negedge apb_clk);
+      #4.5;
+      apb_waits++;
+    end
+    if (apb_pready !== 1'b1)
+      fail($sformatf("APB access to %h never completes", address));
+    apb_rdata = apb_prdata;
+    apb_error = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    apb_access(0, address, $urandom());
+    data = apb_rdata;
+    if (apb_error !== 1'b0)
+      fail($sformatf("APB read of %h ends with PSLVERR", address));
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    apb_access(1, address, data);
+    if (apb_error !== 1'b0)
+      fail($sformatf("APB write of %h ends with PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h from %h, expected %h under mask %h", what, data, address, expected, mask));
+  endtask
+
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] APB_STATUS = 12'h004;
+  localparam bit [11:0] SCRATCH = 12'h008;
+  localparam bit [11:0] CONTROL = 12'h100;
+  localparam bit [11:0] COMMAND = 12'h104;
+  localparam bit [11:0] STATUS = 12'h108;
+  localparam bit [11:0] EXCEPTION = 12'h10C;
+  localparam bit [11:0] RECORD_SEL = 12'h110;
+  localparam bit [11:0] RECORD_LOW = 12'h114;
+  localparam bit [11:0] RECORD_HIGH = 12'h118;
+  bit [11:0] unmapped [5] = '{12'h00C, 12'h0FC, 12'h11C, 12'h200, 12'hFFC};
+
+  // STATUS as the model has it, for an idle window.
+  function automatic bit [31:0] expected_status(bit flush_busy);
+    bit [31:0] status;
+    status = '0;
+    status[0] = flush_busy;
+    status[1] = model.exception_stop();
+    status[2] = model.dispatch_error;
+    status[3] = model.completion_error;
+    status[14:8] = model.head;
+    status[23:16] = model.count;
+    return status;
+  endfunction
+
+  task automatic check_status(string where);
+    apb_expect(STATUS, expected_status(0), 32'h00FF_7F0F, where);
+  endtask
+
+  // Clears the sticky errors and the model's copy of them.
+  task automatic clear_errors();
+    apb_write(STATUS, 32'h0000_000C);
+    model.dispatch_error = 0;
+    model.completion_error = 0;
+  endtask
+
+  // Opens a window in which the model follows a hold that the design takes up
+  // at an edge the bench cannot know.
+  function automatic void open_hold_window(bit value);
+    snapshot.delete();
+    snapshot_inputs.delete();
+    hold_target = value;
+    hold_window = 1;
+  endfunction
+
+  task automatic set_hold_issue(bit value);
+    open_hold_window(value);
+    apb_write(CONTROL, {31'b0, value});
+    wait_cycles(12);
+    if (hold_window) begin
+      hold_now = value;
+      hold_window = 0;
+    end
+  endtask
+
+  task automatic check_record(int queue, int index, bit [63:0] expected, string where);
+    bit [31:0] low;
+    bit [31:0] high;
+    apb_write(RECORD_SEL, {21'b0, queue[2:0], 1'b0, index[6:0]});
+    apb_read(RECORD_LOW, low);
+    apb_read(RECORD_HIGH, high);
+    if ({high, low} !== expected)
+      fail($sformatf("%s: record of queue %0d entry %0d read %h, expected %h", where, queue, index,
+                     {high, low}, expected));
+  endtask
+
+  // DIRECTED GROUPS
+  function automatic request_t plain(int queue, int latency, int dst_arch);
+    request_t request;
+    request.queue = queue;
+    request.latency = latency;
+    request.dst_arch = dst_arch;
+    request.src_arch = '{-1, -1, -1};
+    request.exception = 0;
+    request.hold = 0;
+    request.ldret_delay = 1;
+    request.cmpl_delay = 1;
+    request.label = 0;
+    return request;
+  endfunction
+
+  function automatic void push_single(request_t request);
+    group_t group;
+    group.valid = '{1, 0, 0, 0};
+    group.slot[0] = request;
+    directed.push_back(group);
+  endfunction
+
+  function automatic void push_gap(int count);
+    group_t group;
+    group.valid = '{0, 0, 0, 0};
+    repeat (count) directed.push_back(group);
+  endfunction
+
+  task automatic wait_directed();
+    while (directed.size() > 0)
+      @(cycle_done);
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int burst_load;
+    request_t request;
+    int queue;
+    latency_weight = '{1, 1, 1, 1};
+    ldret_delay_min = 1;
+    ldret_delay_max = 1;
+    cmpl_delay_min = 1;
+    cmpl_delay_max = 1;
+    src_percent = 70;
+    workload_pattern = 1;
+    generate_traffic = 1;
+    wait_cycles(200);
+    measure = 1;
+    wait_cycles(1200);
+    measure = 0;
+    $display("FIGURE dispatch_per_cycle %0.3f", real'(measured_dispatch) / measured_cycles);
+    $display("FIGURE retire_per_cycle %0.3f", real'(measured_retire) / measured_cycles);
+    drain("workload steady state");
+    workload_pattern = 0;
+
+    // Issue burst: a full ROB of dependents behind one load
+    request = plain(0, 0, 0);
+    request.hold = 1;
+    request.label = 1;
+    push_single(request);
+    for (int i = 1; i < ROB_SIZE; i += 4) begin
+      group_t group;
+      for (int k = 0; k < SLOTS; k++) begin
+        group.valid[k] = i + k < ROB_SIZE;
+        queue = (i + k) % QUEUES;
+        group.slot[k] = plain(queue, 1 + (i + k) % 3, 1 + (i + k) % (ARCH_REGS - 1));
+        group.slot[k].src_arch[0] = 0;
+      end
+      directed.push_back(group);
+    end
+    wait_directed();
+    while (model.count < ROB_SIZE)
+      @(cycle_done);
+    wait_cycles(8);
+    burst_load = labelled[1];
+    src_percent = 0;
+    dst_percent = 100;
+    slot_percent = 100;
+    latency_weight = '{0, 1, 0, 0};
+    generate_traffic = 1;
+    ops[burst_load].hold = 0;
+    while (ops[burst_load].ldret_cycle < 0)
+      @(cycle_done);
+    // Woken operations can be seen on issue_ four edges after the load return
+    wait_cycles(3);
+    burst_measure = 1;
+    wait_cycles(48);
+    burst_measure = 0;
+    $display("FIGURE issue_per_cycle %0.3f", real'(burst_issues) / burst_cycles);
+    drain("workload burst");
+    $display("FIGURE ready_issue_cycles %0d", ready_issue_worst);
+    $display("FIGURE queued_issue_cycles %0d", queued_issue_worst);
+  endtask
+
+  task automatic run_random(int cycles);
+    for (int phase = 0; phase < cycles / 250; phase++) begin
+      slot_percent = $urandom_range(100, 20);
+      latency_weight = '{$urandom_range(3), $urandom_range(3) + 1, $urandom_range(3), $urandom_range(3)};
+      arch_span = $urandom_range(ARCH_REGS, 4);
+      src_percent = $urandom_range(90, 10);
+      dst_percent = $urandom_range(100, 50);
+      cmpl_delay_max = $urandom_range(12, 1);
+      ldret_delay_max = $urandom_range(20, 1);
+      queue_focus = $urandom_range(1) ? $urandom_range(QUEUES - 1) : -1;
+      focus_percent = $urandom_range(80);
+      generate_traffic = 1;
+      wait_cycles(250);
+    end
+    drain("random traffic");
+  endtask
+
+  task automatic run_latency();
+    latency_weight = '{2, 1, 1, 1};
+    arch_span = 8;
+    src_percent = 80;
+    dst_percent = 95;
+    slot_percent = 90;
+    ldret_delay_min = 1;
+    ldret_delay_max = 16;
+    cmpl_delay_min = 1;
+    cmpl_delay_max = 6;
+    generate_traffic = 1;
+    wait_cycles(1500);
+    arch_span = 3;
+    src_percent = 95;
+    wait_cycles(1000);
+    drain("mixed latencies");
+  endtask
+
+  task automatic run_wakeup();
+    // Consumer sampled at every offset from a producer of every latency,
+    // in the producer's queue and in another one.
+    for (int latency = 0; latency < 4; latency++)
+      for (int same = 0; same < 2; same++)
+        for (int offset = 0; offset < 9; offset++)
+          for (int delay = 1; delay < (latency == 0 ? 4 : 2); delay++) begin
+            request_t producer;
+            request_t consumer;
+            producer = plain(2, latency, 5);
+            producer.ldret_delay = delay;
+            consumer = plain(same ? 2 : 4, 1, 6);
+            consumer.src_arch = '{7, 5, -1};
+            push_single(producer);
+            if (offset == 0) begin
+              group_t group;
+              group = directed[directed.size() - 1];
+              group.valid[1] = 1;
+              group.slot[1] = consumer;
+              directed[directed.size() - 1] = group;
+            end else begin
+              push_gap(offset - 1);
+              push_single(consumer);
+            end
+            push_gap(10);
+          end
+    wait_directed();
+    drain("dispatch against wakeup");
+
+    // Same-group dependences on tags that the busy table shows free
+    for (int i = 0; i < 200; i++) begin
+      group_t group;
+      bit [5:0] used;
+      used = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        int queue;
+        do queue = $urandom_range(QUEUES - 1); while (used[queue]);
+        used[queue] = 1;
+        group.valid[k] = $urandom_range(3) != 0;
+        group.slot[k] = plain(queue, $urandom_range(3), 8 + k + 4 * (i % 2));
+        group.slot[k].ldret_delay = $urandom_range(6, 1);
+        group.slot[k].cmpl_delay = $urandom_range(4, 1);
+        for (int j = 0; j < 3; j++)
+          group.slot[k].src_arch[j] = $urandom_range(1) ? 8 + $urandom_range(7) : -1;
+      end
+      directed.push_back(group);
+      if ($urandom_range(3) == 0)
+        push_gap($urandom_range(4));
+    end
+    wait_directed();
+    drain("same-group dependences");
+
+    // Random traffic on few registers keeps sources in flight at dispatch
+    arch_span = 4;
+    src_percent = 90;
+    latency_weight = '{1, 3, 1, 1};
+    ldret_delay_max = 5;
+    cmpl_delay_max = 3;
+    slot_percent = 80;
+    generate_traffic = 1;
+    wait_cycles(1200);
+    drain("wakeup traffic");
+  endtask
+
+  task automatic run_reuse();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      request_t load;
+      int load_id;
+      load = plain((queue + 3) % QUEUES, 0, 0);
+      load.hold = 1;
+      load.label = 100 + queue;
+      push_single(load);
+      for (int i = 0; i < DEPTH; i++) begin
+        request_t waiting;
+        waiting = plain(queue, 1 + i % 3, 1 + i % 20);
+        waiting.src_arch[0] = 0;
+        push_single(waiting);
+      end
+      wait_directed();
+      wait_cycles(6);
+      load_id = labelled[100 + queue];
+      // The queue is full: each entry is refilled as soon as its credit returns
+      queue_focus = queue;
+      focus_percent = 100;
+      slot_percent = 100;
+      src_percent = 30;
+      arch_span = 16;
+      dst_percent = 90;
+      latency_weight = '{1, 2, 1, 1};
+      generate_traffic = 1;
+      ops[load_id].hold = 0;
+      wait_cycles(150);
+      drain("entry reuse");
+    end
+    queue_focus = -1;
+    slot_percent = 100;
+    generate_traffic = 1;
+    wait_cycles(600);
+    drain("entry reuse, all queues");
+  endtask
+
+  task automatic run_conflict();
+    conflict_percent = 30;
+    slot_percent = 75;
+    arch_span = 12;
+    generate_traffic = 1;
+    wait_cycles(1500);
+    generate_traffic = 0;
+    conflict_percent = 0;
+    drain("dispatch conflicts");
+    apb_expect(STATUS, 32'h4, 32'h4, "dispatch_error after conflicts");
+    for (int i = 0; i < 3; i++) begin
+      group_t group;
+      group.valid = '{1, 1, 1, 1};
+      for (int k = 0; k < SLOTS; k++)
+        group.slot[k] = plain(k, 1, 20 + k);
+      group.slot[i + 1].queue = i == 2 ? 6 + $urandom_range(1) : group.slot[i].queue;
+      directed.push_back(group);
+      push_gap(3);
+    end
+    wait_directed();
+    drain("conflict groups");
+    check_status("status after conflicts");
+    clear_errors();
+    check_status("dispatch_error cleared");
+    do_flush("flush after conflicts");
+    rename_restore();
+    conflict_percent = 0;
+    generate_traffic = 1;
+    wait_cycles(500);
+    drain("traffic after the flush");
+    check_status("status at the end");
+  endtask
+
+  // Flush with nothing held: waits for the design to finish it.
+  task automatic do_flush(string where);
+    bit [31:0] status;
+    int polls;
+    credit_check = 0;
+    open_hold_window(1);
+    apb_write(COMMAND, 32'h1);
+    polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+    end while (status[0] && polls < 50);
+    if (status[0])
+      fail($sformatf("%s: flush_busy still set", where));
+    finish_flush(where);
+  endtask
+
+  task automatic finish_flush(string where);
+    model.flush_clear();
+    hold_window = 0;
+    hold_now = 0;
+    flush_drop = 0;
+    wait_cycles(ROB_SIZE / 4 + 2 * CREDIT_LAG + 8);
+    check_totals(where);
+    model.credit_resync(dut_queue_credits, dut_rob_credits);
+    credit_check = 1;
+    check_status(where);
+  endtask
+
+  task automatic run_flush();
+    int victim;
+    int loads [$];
+    bit [31:0] status;
+    int polls;
+    for (int round = 0; round < 2; round++) begin
+      // Older operations retire, then one raises an exception
+      for (int i = 0; i < 12; i++)
+        push_single(plain(i % QUEUES, 1 + i % 3, 1 + i));
+      begin
+        request_t request;
+        request = plain(3, 1, 14);
+        request.exception = 1;
+        request.cmpl_delay = 3;
+        request.label = 200 + round;
+        push_single(request);
+      end
+      // Younger loads issue and stay outstanding, with dependents waiting on them
+      loads.delete();
+      for (int i = 0; i < 4; i++) begin
+        request_t load;
+        load = plain(i % 2 == 0 ? 0 : 5, 0, 16 + i);
+        load.hold = 1;
+        load.label = 300 + 10 * round + i;
+        push_single(load);
+      end
+      for (int i = 0; i < 10; i++) begin
+        request_t waiting;
+        waiting = plain(1 + i % 4, 1 + i % 3, 20 + i);
+        waiting.src_arch[0] = 16 + i % 4;
+        push_single(waiting);
+      end
+      wait_directed();
+      victim = labelled[200 + round];
+      for (int i = 0; i < 4; i++)
+        loads.push_back(labelled[300 + 10 * round + i]);
+      polls = 0;
+      do begin
+        apb_read(STATUS, status);
+        polls++;
+      end while (!status[1] && polls < 40);
+      if (!status[1])
+        fail("exception_stop never set");
+      check_status("exception at the head");
+      apb_expect(EXCEPTION, {1'b1, 20'b0, 3'd3, 1'b0, op_rob_index[victim][6:0]}, 32'h8000_07FF,
+                 "EXCEPTION register");
+      check_record(3, op_rob_index[victim], ops[victim].record, "record of the exception");
+
+      // Flush while the loads are still out
+      credit_check = 0;
+      open_hold_window(1);
+      apb_write(COMMAND, 32'h1);
+      apb_expect(STATUS, 32'h1, 32'h1, "flush_busy while loads are out");
+      hold_now = 1;
+      hold_window = 0;
+
+      // Dispatch during the flush is dropped like a conflict
+      flush_drop = 1;
+      begin
+        group_t group;
+        group.valid = '{1, 1, 0, 0};
+        group.slot[0] = plain(0, 1, 28);
+        group.slot[1] = plain(4, 2, 29);
+        directed.push_back(group);
+      end
+      wait_directed();
+      wait_cycles(3);
+      flush_drop = 0;
+      wait_cycles(20);
+      apb_expect(STATUS, 32'h5, 32'h5, "flush waits for the outstanding loads");
+      foreach (loads[i])
+        ops[loads[i]].hold = 0;
+      polls = 0;
+      do begin
+        apb_read(STATUS, status);
+        polls++;
+      end while (status[0] && polls < 50);
+      if (status[0])
+        fail("flush_busy never clears");
+      if (!execution_idle())
+        fail("completions still owed after the flush");
+      finish_flush("after the flush");
+      clear_errors();
+      rename_restore();
+
+      // The next operation takes ROB index 0
+      push_single(plain(2, 1, 5));
+      wait_directed();
+      wait_cycles(12);
+      if (op_rob_index[next_id - 1] != 0)
+        fail($sformatf("first operation after the flush took ROB index %0d", op_rob_index[next_id - 1]));
+      slot_percent = 80;
+      arch_span = 16;
+      generate_traffic = 1;
+      wait_cycles(400);
+      drain("traffic after the flush");
+    end
+    do_flush("flush of an idle window");
+    rename_restore();
+    check_status("status at the end");
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] data;
+    apb_write(SCRATCH, 32'hA5C3_0F96);
+    for (int round = 0; round < 2; round++) begin
+      slot_percent = 90;
+      latency_weight = '{2, 1, 1, 1};
+      ldret_delay_max = 30;
+      cmpl_delay_max = 10;
+      generate_traffic = 1;
+      wait_cycles(300 + $urandom_range(50));
+      @(posedge clk);
+      #(period_ns * (0.1 + 0.8 * $urandom_range(100) / 100.0));
+      fork
+        core_reset(150, 1);
+        begin
+          repeat (3) @(posedge apb_clk);
+          apb_expect(APB_STATUS, 32'h1, 32'h1, "core_in_reset during the core reset");
+          apb_access(0, STATUS, 0);
+          if (apb_error !== 1'b1 || apb_rdata !== 32'h0 || apb_waits != 0)
+            fail($sformatf("STATUS read in a core reset: PSLVERR %b data %h after %0d waits", apb_error,
+                           apb_rdata, apb_waits));
+          apb_access(1, CONTROL, 32'h1);
+          if (apb_error !== 1'b1 || apb_waits != 0)
+            fail("CONTROL write in a core reset not refused at once");
+          apb_expect(SCRATCH, 32'hA5C3_0F96, '1, "SCRATCH kept through a core reset");
+        end
+      join
+      wait_cycles(20);
+      apb_expect(APB_STATUS, 32'h0, 32'h1, "core_in_reset after the core reset");
+      apb_expect(CONTROL, 32'h0, '1, "CONTROL after the core reset");
+      apb_expect(STATUS, 32'h8, 32'h0000_000F, "completion_error from the first cycle");
+      clear_errors();
+      generate_traffic = 1;
+      wait_cycles(300);
+      drain("traffic after the core reset");
+      check_status("status after the core reset");
+    end
+  endtask
+
+  task automatic run_apb_reset();
+    bit [31:0] data;
+    slot_percent = 80;
+    generate_traffic = 1;
+    for (int round = 0; round < 3; round++) begin
+      apb_write(SCRATCH, 32'h1234_0000 + round);
+      apb_write(RECORD_SEL, 32'h0000_0305);
+      // Rounds 1 and 2 abandon an access in flight to a core register
+      @(negedge apb_clk);
+      if (round > 0) begin
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = 0;
+        apb_paddr = round == 1 ? CONTROL : STATUS;
+        @(negedge apb_clk);
+        apb_penable = 1;
+      end
+      #(1.0 + round);
+      apb_rst_n = 0;
+      repeat (4) begin
+        @(negedge apb_clk);
+        #4.5;
+        if (apb_pready !== 1'b0)
+          fail("apb_pready high during an APB reset");
+      end
+      @(negedge apb_clk);
+      apb_psel = 0;
+      apb_penable = 0;
+      @(negedge apb_clk);
+      apb_rst_n = 1;
+      // First access after the reset, in the next APB cycle
+      apb_access(0, SCRATCH, 0);
+      if (apb_error !== 1'b0 || apb_rdata !== 32'h0)
+        fail($sformatf("first access after the APB reset: SCRATCH %h PSLVERR %b", apb_rdata, apb_error));
+      apb_expect(ID, 32'h4957_0100, '1, "ID after the APB reset");
+      apb_expect(RECORD_SEL, 32'h0000_0305, 32'h0000_07FF, "RECORD_SEL kept through an APB reset");
+      apb_expect(APB_STATUS, 32'h0, 32'h1, "core_in_reset after the APB reset");
+      apb_expect(CONTROL, 32'h0, 32'h1, "CONTROL after the APB reset");
+      wait_cycles(200);
+    end
+    drain("traffic through the APB resets");
+    check_status("status after the APB resets");
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    apb_access(0, ID, 0);
+    if (apb_waits != 0 || apb_error !== 1'b0 || apb_rdata !== 32'h4957_0100)
+      fail($sformatf("ID read %h with %0d waits", apb_rdata, apb_waits));
+    apb_expect(APB_STATUS, 32'h0, '1, "APB_STATUS");
+    apb_expect(SCRATCH, 32'h0, '1, "SCRATCH after reset");
+    apb_access(1, SCRATCH, 32'hDEAD_BEEF);
+    if (apb_waits != 0 || apb_error !== 1'b0)
+      fail("SCRATCH write waited or failed");
+    apb_expect(SCRATCH, 32'hDEAD_BEEF, '1, "SCRATCH");
+    apb_write(ID, 32'h0);
+    apb_expect(ID, 32'h4957_0100, '1, "ID after a write");
+    apb_write(APB_STATUS, 32'hFFFF_FFFF);
+    apb_expect(APB_STATUS, 32'h0, '1, "APB_STATUS after a write");
+    foreach (unmapped[i]) begin
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF);
+      if (apb_error !== 1'b1)
+        fail($sformatf("write to unmapped %h without PSLVERR", unmapped[i]));
+      apb_access(0, unmapped[i], 0);
+      if (apb_error !== 1'b1 || apb_rdata !== 32'h0)
+        fail($sformatf("read of unmapped %h: PSLVERR %b data %h", unmapped[i], apb_error, apb_rdata));
+    end
+    apb_expect(CONTROL, 32'h0, '1, "CONTROL after reset");
+    apb_expect(COMMAND, 32'h0, '1, "COMMAND reads 0");
+    check_status("STATUS after reset");
+    apb_expect(EXCEPTION, 32'h0, 32'h8000_0000, "EXCEPTION after reset");
+    apb_write(RECORD_SEL, 32'hFFFF_FFFF);
+    apb_expect(RECORD_SEL, 32'h0000_077F, 32'h0000_07FF, "RECORD_SEL");
+    apb_expect(RECORD_LOW, 32'h0, '1, "RECORD_LOW of queue 7");
+    apb_expect(RECORD_HIGH, 32'h0, '1, "RECORD_HIGH of queue 7");
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_write(EXCEPTION, 32'hFFFF_FFFF);
+    check_status("STATUS after writes");
+    apb_expect(EXCEPTION, 32'h0, 32'h8000_0000, "EXCEPTION after a write");
+
+    // Hold issue while operations arrive, then let them go
+    set_hold_issue(1);
+    apb_expect(CONTROL, 32'h1, '1, "CONTROL.hold_issue");
+    slot_percent = 70;
+    generate_traffic = 1;
+    wait_cycles(20);
+    generate_traffic = 0;
+    wait_cycles(30);
+    if (queued_count() == 0)
+      fail("nothing waits in the queues under hold_issue");
+    check_status("STATUS under hold_issue");
+    set_hold_issue(0);
+    drain("after hold_issue");
+    // Hold in the middle of traffic
+    generate_traffic = 1;
+    wait_cycles(100);
+    set_hold_issue(1);
+    wait_cycles(40);
+    set_hold_issue(0);
+    wait_cycles(100);
+    drain("hold_issue in traffic");
+
+    // Records of completed operations, read back from every queue
+    record_sweep();
+
+    // Completion to an unallocated entry leaves the ROB as it was
+    for (int i = 0; i < 8; i++)
+      push_single(plain(i % QUEUES, 1, 1 + i));
+    wait_directed();
+    hold_all_completions = 1;
+    wait_cycles(20);
+    check_status("entries allocated, not complete");
+    stray_completion = 1;
+    wait_cycles(2);
+    stray_completion = 0;
+    wait_cycles(4);
+    check_status("stray completion dropped");
+    hold_all_completions = 0;
+    drain("after a stray completion");
+    apb_expect(STATUS, 32'h8, 32'h8, "completion_error");
+    clear_errors();
+    check_status("completion_error cleared");
+    generate_traffic = 1;
+    wait_cycles(300);
+    drain("registers run end");
+  endtask
+
+
+  function automatic int queued_count();
+    int total;
+    total = 0;
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < DEPTH; i++)
+        total += model.entry_valid[q][i];
+    return total;
+  endfunction
+
+  task automatic record_sweep();
+    slot_percent = 90;
+    generate_traffic = 1;
+    wait_cycles(120);
+    drain("records");
+    for (int i = 0; i < 24; i++) begin
+      int queue;
+      int index;
+      queue = $urandom_range(QUEUES - 1);
+      index = $urandom_range(ROB_SIZE - 1);
+      if (model.record_known[queue][index])
+        check_record(queue, index, model.record[queue][index], "record sweep");
+    end
+  endtask
+
+  // VECTORS
+  logic [STIM_BITS:0] stim [VECTOR_LINES];
+  logic [EXPECT_BITS:0] expect_line [VECTOR_LINES];
+  int vector_index = 0;
+  int vector_count = 0;
+  bit vector_started = 0;
+  bit vectors_done = 0;
+  logic [11:0] disp_fields_queue;
+  logic [95:0] disp_fields_src;
+  logic [11:0] disp_fields_src_valid;
+  logic [31:0] disp_fields_dst;
+  logic [3:0] disp_fields_dst_valid;
+  logic [31:0] disp_fields_prev;
+  logic [7:0] disp_fields_latency;
+  logic [367:0] disp_fields_payload;
+  logic [41:0] cmpl_fields_index;
+  logic [383:0] cmpl_fields_record;
+  logic [15:0] ldret_fields_tag;
+
+  function automatic void vector_cycle();
+    logic [STIM_BITS-1:0] line;
+    logic [EXPECT_BITS-1:0] seen;
+    drive = '0;
+    if (!vector_started) begin
+      if (rst_n !== 1'b1 || credit_reset !== 1'b0)
+        return;
+      vector_started = 1;
+    end
+    if (vector_index >= vector_count) begin
+      vectors_done = 1;
+      return;
+    end
+    seen = {issue_valid, issue_payload, issue_src_tag, issue_dst_tag, issue_dst_valid, issue_rob_index,
+            retire_valid, retire_tag};
+    if (seen !== expect_line[vector_index][EXPECT_BITS-1:0]) begin
+      logic [EXPECT_BITS-1:0] difference;
+      difference = seen ^ expect_line[vector_index][EXPECT_BITS-1:0];
+      fail($sformatf("vector line %0d differs in bits %h", vector_index, difference));
+    end
+    line = stim[vector_index][STIM_BITS-1:0];
+    {drive.disp_valid, disp_fields_queue, disp_fields_src, disp_fields_src_valid, disp_fields_dst,
+     disp_fields_dst_valid, disp_fields_prev, disp_fields_latency, disp_fields_payload, drive.cmpl_valid,
+     cmpl_fields_index, drive.cmpl_exception, cmpl_fields_record, drive.ldret_valid, ldret_fields_tag} = line;
+    for (int k = 0; k < SLOTS; k++) begin
+      drive.slot[k].queue = disp_fields_queue[k*3 +: 3];
+      drive.slot[k].src_tag = disp_fields_src[k*24 +: 24];
+      drive.slot[k].src_valid = disp_fields_src_valid[k*3 +: 3];
+      drive.slot[k].dst_tag = disp_fields_dst[k*8 +: 8];
+      drive.slot[k].dst_valid = disp_fields_dst_valid[k];
+      drive.slot[k].prev_tag = disp_fields_prev[k*8 +: 8];
+      drive.slot[k].latency = disp_fields_latency[k*2 +: 2];
+      drive.slot[k].payload = disp_fields_payload[k*92 +: 92];
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      drive.cmpl_rob_index[q] = cmpl_fields_index[q*7 +: 7];
+      drive.cmpl_record[q] = cmpl_fields_record[q*64 +: 64];
+    end
+    drive.ldret_tag[0] = ldret_fields_tag[7:0];
+    drive.ldret_tag[1] = ldret_fields_tag[15:8];
+    vector_index++;
+  endfunction
+
+
+  task automatic run_vectors();
+    foreach (stim[i])
+      stim[i] = {1'b1, {STIM_BITS{1'b0}}};
+    foreach (expect_line[i])
+      expect_line[i] = {1'b1, {EXPECT_BITS{1'b0}}};
+    $readmemh("tb/vectors/directed.stim", stim);
+    $readmemh("tb/vectors/directed.expect", expect_line);
+    vector_count = 0;
+    while (vector_count < VECTOR_LINES && stim[vector_count][STIM_BITS] === 1'b0)
+      vector_count++;
+    if (vector_count == 0) begin
+      fail("vectors: tb/vectors/directed.stim is missing or empty");
+      return;
+    end
+    for (int i = 0; i < vector_count; i++)
+      if (expect_line[i][EXPECT_BITS] !== 1'b0) begin
+        fail($sformatf("vectors: tb/vectors/directed.expect has no line %0d", i));
+        return;
+      end
+    if (vector_count < VECTOR_LINES && expect_line[vector_count][EXPECT_BITS] === 1'b0)
+      fail("vectors: directed.expect is longer than directed.stim");
+    vector_mode = 1;
+    core_reset_vectors();
+    wait (vectors_done);
+    $display("vectors: %0d lines compared", vector_count);
+  endtask
+
+  task automatic core_reset_vectors();
+    rst_n = 0;
+    repeat (40) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    rename_reset();
+    execution_reset();
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    if (test_name == "vectors") begin
+      run_vectors();
+    end else begin
+      in_reset = 1;
+      repeat (40) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1;
+      while (!active)
+        @(cycle_done);
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "wakeup": run_wakeup();
+        "reuse": run_reuse();
+        "conflict": run_conflict();
+        "flush": run_flush();
+        "core_reset": run_core_reset();
+        "apb_reset": run_apb_reset();
+        "registers": run_registers();
+        "random": run_random(3000);
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    wait_cycles(4);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
