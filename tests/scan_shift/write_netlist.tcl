@@ -1,0 +1,14 @@
+set platform_dir $::env(PLATFORM_DIR)
+
+# TECHNOLOGY AND CELLS
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# NETLIST
+read_def $::env(DEF)
+write_verilog $::env(NETLIST)
