@@ -94,10 +94,13 @@ module instruction_window (
   logic         flush_busy;
   logic         flush_hold;
   logic         flush_clear;
-  logic [95:0]  busy_read_tag;
+  logic         retire_pause;
+  logic [191:0] busy_read_high;
+  logic [191:0] busy_read_low;
   logic [11:0]  busy_read;
   logic [3:0]   busy_set_valid;
   logic [31:0]  busy_set_tag;
+  logic [3:0]   alloc_valid;
   logic [3:0]   alloc_keep;
   logic [31:0]  alloc_prev_tag;
   logic [3:0]   alloc_dst_valid;
@@ -131,10 +134,12 @@ module instruction_window (
     .flush_busy      (flush_busy),
     .wake_valid      (wake_valid),
     .wake_tag        (wake_tag),
-    .busy_read_tag   (busy_read_tag),
+    .busy_read_high  (busy_read_high),
+    .busy_read_low   (busy_read_low),
     .busy_read       (busy_read),
     .busy_set_valid  (busy_set_valid),
     .busy_set_tag    (busy_set_tag),
+    .alloc_valid     (alloc_valid),
     .alloc_keep      (alloc_keep),
     .alloc_prev_tag  (alloc_prev_tag),
     .alloc_dst_valid (alloc_dst_valid),
@@ -158,7 +163,8 @@ module instruction_window (
     .clk            (clk),
     .window_reset_n (window_reset_n),
     .clear_all      (flush_clear),
-    .read_tag       (busy_read_tag),
+    .read_high      (busy_read_high),
+    .read_low       (busy_read_low),
     .read_busy      (busy_read),
     .set_valid      (busy_set_valid),
     .set_tag        (busy_set_tag),
@@ -186,6 +192,8 @@ module instruction_window (
     .window_reset_n    (window_reset_n),
     .scan_en           (scan_en),
     .flush_clear       (flush_clear),
+    .retire_pause      (retire_pause),
+    .alloc_valid       (alloc_valid),
     .alloc_keep        (alloc_keep),
     .alloc_prev_tag    (alloc_prev_tag),
     .alloc_dst_valid   (alloc_dst_valid),
@@ -249,7 +257,8 @@ module instruction_window (
     .outstanding    (outstanding),
     .flush_busy     (flush_busy),
     .flush_hold     (flush_hold),
-    .flush_clear    (flush_clear)
+    .flush_clear    (flush_clear),
+    .retire_pause   (retire_pause)
   );
 
   // REGISTERS

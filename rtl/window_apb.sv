@@ -178,7 +178,6 @@ module window_apb (
       scratch <= apb_pwdata;
   end
 
-  // Ready falls with the reset at once, not at the next edge.
-  assign apb_pready = ready_q && apb_reset_n;
+  assign apb_pready = ready_q;
 
 endmodule

@@ -1,14 +1,15 @@
 // Register busy table of 256 tags with twelve read ports.
 module window_busy_table (
-  input  logic        clk,
-  input  logic        window_reset_n,
-  input  logic        clear_all,
-  input  logic [95:0] read_tag,
-  output logic [11:0] read_busy,
-  input  logic [3:0]  set_valid,
-  input  logic [31:0] set_tag,
-  input  logic [7:0]  wake_valid,
-  input  logic [63:0] wake_tag
+  input  logic         clk,
+  input  logic         window_reset_n,
+  input  logic         clear_all,
+  input  logic [191:0] read_high,      // one-hot tag bits 7:4 per port
+  input  logic [191:0] read_low,       // one-hot tag bits 3:0 per port
+  output logic [11:0]  read_busy,
+  input  logic [3:0]   set_valid,
+  input  logic [31:0]  set_tag,
+  input  logic [7:0]   wake_valid,
+  input  logic [63:0]  wake_tag
 );
 
   logic [255:0] busy;
@@ -40,8 +41,15 @@ module window_busy_table (
   end
 
   // READ PORTS
+  // Each read is an AND-OR over one-hot row and column selects.
   for (genvar port = 0; port < 12; port++) begin : g_read
-    assign read_busy[port] = busy[read_tag[port*8 +: 8]];
+    logic [15:0] row_busy;
+
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      assign row_busy[row] = |(read_low[port*16 +: 16] & busy[row*16 +: 16]);
+    end
+
+    assign read_busy[port] = |(read_high[port*16 +: 16] & row_busy);
   end
 
 endmodule

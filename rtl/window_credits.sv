@@ -13,6 +13,25 @@ module window_credits (
   output logic [11:0] credit_drop         // to the partitions
 );
 
+  // INPUT REGISTERS
+  // Drops and retirements are credited one cycle later, which keeps D1 and
+  // the retirement decision out of the counters.
+  logic [3:0]  dropped_valid;
+  logic [11:0] dropped_queue;
+  logic [2:0]  retired;
+
+  always_ff @(posedge clk) begin
+    if (!window_reset_n) begin
+      dropped_valid <= '0;
+      dropped_queue <= '0;
+      retired <= '0;
+    end else begin
+      dropped_valid <= drop_valid;
+      dropped_queue <= drop_queue;
+      retired <= retire_count;
+    end
+  end
+
   // QUEUE CREDITS
   always_ff @(posedge clk) begin
     if (!window_reset_n)
@@ -35,7 +54,7 @@ module window_credits (
     always_comb begin
       dropped = '0;
       for (int slot = 0; slot < 4; slot++) begin
-        dropped = dropped + 3'(drop_valid[slot] & (drop_queue[slot*3 +: 3] == 3'(queue)));
+        dropped = dropped + 3'(dropped_valid[slot] & (dropped_queue[slot*3 +: 3] == 3'(queue)));
       end
     end
 
@@ -64,7 +83,7 @@ module window_credits (
   logic [7:0] flush_added;
 
   assign returned = (pending > 8'd4) ? 3'd4 : pending[2:0];
-  assign dropped_total = 3'(drop_valid[0]) + 3'(drop_valid[1]) + 3'(drop_valid[2]) + 3'(drop_valid[3]);
+  assign dropped_total = 3'(dropped_valid[0]) + 3'(dropped_valid[1]) + 3'(dropped_valid[2]) + 3'(dropped_valid[3]);
   assign flush_added = flush_clear ? flush_count : 8'd0;
 
   always_ff @(posedge clk) begin
@@ -72,7 +91,7 @@ module window_credits (
       pending <= 8'd128;
       credit_rob <= '0;
     end else begin
-      pending <= pending - 8'(returned) + 8'(retire_count) + 8'(dropped_total) + flush_added;
+      pending <= pending - 8'(returned) + 8'(retired) + 8'(dropped_total) + flush_added;
       credit_rob <= returned;
     end
   end

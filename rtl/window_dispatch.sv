@@ -18,11 +18,13 @@ module window_dispatch (
   input  logic [7:0]   wake_valid,
   input  logic [63:0]  wake_tag,
 
-  output logic [95:0]  busy_read_tag,
+  output logic [191:0] busy_read_high,      // one-hot tag bits 7:4 per source
+  output logic [191:0] busy_read_low,       // one-hot tag bits 3:0 per source
   input  logic [11:0]  busy_read,
   output logic [3:0]   busy_set_valid,
   output logic [31:0]  busy_set_tag,
 
+  output logic [3:0]   alloc_valid,
   output logic [3:0]   alloc_keep,
   output logic [31:0]  alloc_prev_tag,
   output logic [3:0]   alloc_dst_valid,
@@ -53,6 +55,8 @@ module window_dispatch (
   logic [31:0]  slot_prev_tag;
   logic [7:0]   slot_latency;
   logic [367:0] slot_payload;
+  logic [191:0] slot_src_high;
+  logic [191:0] slot_src_low;
 
   always_ff @(posedge clk) begin
     if (!window_reset_n)
@@ -71,6 +75,19 @@ module window_dispatch (
     logic [7:0]  prev_tag_q;
     logic [1:0]  latency_q;
     logic [91:0] payload_q;
+    logic [47:0] src_high_next;
+    logic [47:0] src_low_next;
+    logic [47:0] src_high_q;
+    logic [47:0] src_low_q;
+
+    // The source tags are also stored decoded, which takes the decode off
+    // the busy table's read in D1.
+    always_comb begin
+      for (int source = 0; source < 3; source++) begin
+        src_high_next[source*16 +: 16] = 16'b1 << disp_src_tag[(3*slot+source)*8+4 +: 4];
+        src_low_next[source*16 +: 16] = 16'b1 << disp_src_tag[(3*slot+source)*8 +: 4];
+      end
+    end
 
     clock_gate u_gate (
       .clk       (clk),
@@ -89,6 +106,8 @@ module window_dispatch (
       prev_tag_q <= disp_prev_tag[slot*8 +: 8];
       latency_q <= disp_latency[slot*2 +: 2];
       payload_q <= disp_payload[slot*92 +: 92];
+      src_high_q <= src_high_next;
+      src_low_q <= src_low_next;
     end
 
     assign slot_queue[slot*3 +: 3] = queue_q;
@@ -99,6 +118,8 @@ module window_dispatch (
     assign slot_prev_tag[slot*8 +: 8] = prev_tag_q;
     assign slot_latency[slot*2 +: 2] = latency_q;
     assign slot_payload[slot*92 +: 92] = payload_q;
+    assign slot_src_high[slot*48 +: 48] = src_high_q;
+    assign slot_src_low[slot*48 +: 48] = src_low_q;
   end
 
   // D1 CONFLICTS
@@ -134,7 +155,8 @@ module window_dispatch (
   // of the group, or when its tag is on the spine in this cycle.
   logic [11:0] src_ready;
 
-  assign busy_read_tag = slot_src_tag;
+  assign busy_read_high = slot_src_high;
+  assign busy_read_low = slot_src_low;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -160,6 +182,7 @@ module window_dispatch (
   assign busy_set_valid = keep & slot_dst_valid;
   assign busy_set_tag = slot_dst_tag;
 
+  assign alloc_valid = slot_valid;
   assign alloc_keep = keep;
   assign alloc_prev_tag = slot_prev_tag;
   assign alloc_dst_valid = slot_dst_valid;
@@ -168,6 +191,7 @@ module window_dispatch (
   // CROSSBAR AND D1 OUTPUT REGISTERS
   for (genvar queue = 0; queue < 6; queue++) begin : g_queue
     logic [3:0]  select;
+    logic        bundle_valid;
     logic        bundle_clk;
     logic        valid_q;
     logic [23:0] src_tag_next;
@@ -185,11 +209,18 @@ module window_dispatch (
     logic [6:0]  rob_index_q;
     logic [91:0] payload_q;
 
+    // The data select and the clock gate take the oldest valid slot that
+    // names the queue, and keep only decides whether the bundle is valid.
     always_comb begin
       for (int slot = 0; slot < 4; slot++) begin
-        select[slot] = keep[slot] & (slot_queue[slot*3 +: 3] == 3'(queue));
+        select[slot] = slot_valid[slot] & (slot_queue[slot*3 +: 3] == 3'(queue));
+        for (int older = 0; older < slot; older++) begin
+          select[slot] = select[slot] & !(slot_valid[older] & (slot_queue[older*3 +: 3] == 3'(queue)));
+        end
       end
     end
+
+    assign bundle_valid = |(select & keep);
 
     always_comb begin
       src_tag_next = '0;
@@ -214,7 +245,7 @@ module window_dispatch (
       if (!window_reset_n)
         valid_q <= 1'b0;
       else
-        valid_q <= |select;
+        valid_q <= bundle_valid;
     end
 
     clock_gate u_gate (

@@ -7,13 +7,15 @@ module window_flush (
   input  logic outstanding,
   output logic flush_busy,
   output logic flush_hold,      // to the partitions
-  output logic flush_clear      // one-cycle pulse, to the partitions and the top
+  output logic flush_clear,     // one-cycle pulse, to the partitions and the top
+  output logic retire_pause
 );
 
   typedef enum logic [2:0] {
     Idle,
     Drain,
     Wait,
+    Settle,
     Clear,
     Finish
   } flush_state_t;
@@ -41,7 +43,10 @@ module window_flush (
       end
       Wait: begin
         if (!outstanding)
-          state_next = Clear;
+          state_next = Settle;
+      end
+      Settle: begin
+        state_next = Clear;
       end
       Clear: begin
         state_next = Finish;
@@ -62,6 +67,7 @@ module window_flush (
       cycles <= '0;
       flush_hold <= 1'b0;
       flush_clear <= 1'b0;
+      retire_pause <= 1'b0;
     end else begin
       state <= state_next;
       if (state_next != state)
@@ -70,6 +76,7 @@ module window_flush (
         cycles <= cycles + 3'd1;
       flush_hold <= hold_issue || (state_next != Idle);
       flush_clear <= state_next == Clear;
+      retire_pause <= (state_next == Settle) || (state_next == Clear);
     end
   end
 

@@ -4,7 +4,9 @@ module window_rob (
   input  logic        window_reset_n,
   input  logic        scan_en,
   input  logic        flush_clear,
+  input  logic        retire_pause,
 
+  input  logic [3:0]  alloc_valid,
   input  logic [3:0]  alloc_keep,
   input  logic [31:0] alloc_prev_tag,
   input  logic [3:0]  alloc_dst_valid,
@@ -24,7 +26,7 @@ module window_rob (
   output logic [2:0]  retire_count,
 
   output logic [6:0]  head,
-  output logic [7:0]  count,              // allocated entries, 0 to 128
+  output logic [7:0]  count,              // allocated entries one cycle ago, 0 to 128
   output logic        exception_stop,
   output logic [2:0]  exception_queue,
   output logic        outstanding,        // an issued entry is not done
@@ -33,27 +35,33 @@ module window_rob (
 
   // POINTERS
   // Each pointer is kept as a bank and a row, with the next row held ready,
-  // so that four consecutive indices need no carry chain.
-  logic [1:0] tail_bank;
-  logic [4:0] tail_row;
-  logic [4:0] tail_row_plus_one;
-  logic [1:0] head_bank;
-  logic [4:0] head_row;
-  logic [4:0] head_row_plus_one;
+  // so that four consecutive indices need no carry chain. The rows are also
+  // kept one-hot for the entry selects.
+  logic [1:0]  tail_bank;
+  logic [4:0]  tail_row;
+  logic [4:0]  tail_row_plus_one;
+  logic [31:0] tail_select;
+  logic [1:0]  head_bank;
+  logic [4:0]  head_row;
+  logic [4:0]  head_row_plus_one;
+  logic [31:0] head_select;
 
   // ALLOCATION
-  logic [1:0] alloc_offset [4];       // kept slots older than the slot
+  // Kept slots are the valid slots older than the first conflict, so the
+  // offsets and data selects can be taken from the valid slots, and keep
+  // only enables the writes.
+  logic [1:0] alloc_offset [4];       // valid slots older than the slot
   logic [2:0] alloc_total;
   logic [3:0] bank_write;
-  logic [4:0] bank_write_row [4];
+  logic [31:0] bank_write_select [4];
   logic [7:0] bank_write_prev_tag [4];
   logic [3:0] bank_write_prev_valid;
   logic [2:0] bank_write_queue [4];
 
   assign alloc_offset[0] = 2'd0;
-  assign alloc_offset[1] = 2'(alloc_keep[0]);
-  assign alloc_offset[2] = 2'(alloc_keep[0]) + 2'(alloc_keep[1]);
-  assign alloc_offset[3] = 2'(alloc_keep[0]) + 2'(alloc_keep[1]) + 2'(alloc_keep[2]);
+  assign alloc_offset[1] = 2'(alloc_valid[0]);
+  assign alloc_offset[2] = 2'(alloc_valid[0]) + 2'(alloc_valid[1]);
+  assign alloc_offset[3] = 2'(alloc_valid[0]) + 2'(alloc_valid[1]) + 2'(alloc_valid[2]);
   assign alloc_total = 3'(alloc_keep[0]) + 3'(alloc_keep[1]) + 3'(alloc_keep[2]) + 3'(alloc_keep[3]);
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_alloc_slot
@@ -75,24 +83,26 @@ module window_rob (
     logic [3:0] select;
 
     assign offset = 2'(bank) - tail_bank;
-    assign bank_write[bank] = {1'b0, offset} < alloc_total;
-    assign bank_write_row[bank] = tail_wrap[bank] ? tail_row_plus_one : tail_row;
+    assign bank_write_select[bank] = tail_wrap[bank] ? {tail_select[30:0], tail_select[31]} : tail_select;
 
     always_comb begin
       bank_write_prev_tag[bank] = '0;
       bank_write_prev_valid[bank] = 1'b0;
       bank_write_queue[bank] = '0;
       for (int slot = 0; slot < 4; slot++) begin
-        select[slot] = alloc_keep[slot] & (alloc_offset[slot] == offset);
+        select[slot] = alloc_valid[slot] & (alloc_offset[slot] == offset);
         bank_write_prev_tag[bank] = bank_write_prev_tag[bank] | ({8{select[slot]}} & alloc_prev_tag[slot*8 +: 8]);
         bank_write_prev_valid[bank] = bank_write_prev_valid[bank] | (select[slot] & alloc_dst_valid[slot]);
         bank_write_queue[bank] = bank_write_queue[bank] | ({3{select[slot]}} & alloc_queue[slot*3 +: 3]);
       end
     end
+
+    assign bank_write[bank] = |(select & alloc_keep);
   end
 
   // HEAD READ
-  logic [4:0] bank_head_row [4];
+  logic [31:0] bank_head_select [4];
+  logic [3:0] bank_read_retirable;
   logic [3:0] bank_read_valid;
   logic [3:0] bank_read_done;
   logic [3:0] bank_read_exception;
@@ -100,6 +110,7 @@ module window_rob (
   logic [7:0] bank_read_prev_tag [4];
   logic [2:0] bank_read_queue [4];
 
+  logic [127:0] entry_retirable;
   logic [127:0] entry_valid;
   logic [127:0] entry_done;
   logic [127:0] entry_exception;
@@ -108,22 +119,32 @@ module window_rob (
   logic [2:0]   entry_queue [128];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_bank
-    logic [6:0] index;
+    assign bank_head_select[bank] = head_wrap[bank] ? {head_select[30:0], head_select[31]} : head_select;
 
-    assign bank_head_row[bank] = head_wrap[bank] ? head_row_plus_one : head_row;
-    assign index = {bank_head_row[bank], 2'(bank)};
-    assign bank_read_valid[bank] = entry_valid[index];
-    assign bank_read_done[bank] = entry_done[index];
-    assign bank_read_exception[bank] = entry_exception[index];
-    assign bank_read_prev_valid[bank] = entry_prev_valid[index];
-    assign bank_read_prev_tag[bank] = entry_prev_tag[index];
-    assign bank_read_queue[bank] = entry_queue[index];
+    always_comb begin
+      bank_read_retirable[bank] = 1'b0;
+      bank_read_valid[bank] = 1'b0;
+      bank_read_done[bank] = 1'b0;
+      bank_read_exception[bank] = 1'b0;
+      bank_read_prev_valid[bank] = 1'b0;
+      bank_read_prev_tag[bank] = '0;
+      bank_read_queue[bank] = '0;
+      for (int row = 0; row < 32; row++) begin
+        bank_read_retirable[bank] = bank_read_retirable[bank] | (bank_head_select[bank][row] & entry_retirable[row*4+bank]);
+        bank_read_valid[bank] = bank_read_valid[bank] | (bank_head_select[bank][row] & entry_valid[row*4+bank]);
+        bank_read_done[bank] = bank_read_done[bank] | (bank_head_select[bank][row] & entry_done[row*4+bank]);
+        bank_read_exception[bank] = bank_read_exception[bank] | (bank_head_select[bank][row] & entry_exception[row*4+bank]);
+        bank_read_prev_valid[bank] = bank_read_prev_valid[bank] | (bank_head_select[bank][row] & entry_prev_valid[row*4+bank]);
+        bank_read_prev_tag[bank] = bank_read_prev_tag[bank] | ({8{bank_head_select[bank][row]}} & entry_prev_tag[row*4+bank]);
+        bank_read_queue[bank] = bank_read_queue[bank] | ({3{bank_head_select[bank][row]}} & entry_queue[row*4+bank]);
+      end
+    end
   end
 
   // RETIREMENT
   // Up to four entries in order from the head, stopping at the first that is
-  // not done or holds an exception. Retirement pauses on the clear edge of a
-  // flush so that no entry is credited twice.
+  // not done or holds an exception. Retirement pauses around the clear edge
+  // of a flush so that no entry is credited twice.
   logic [3:0] retire_ok;
   logic [3:0] bank_retire;
 
@@ -131,12 +152,12 @@ module window_rob (
     logic [1:0] bank;
 
     assign bank = head_bank + 2'(slot);
-    assign retire_ok[slot] = bank_read_valid[bank] & bank_read_done[bank] & !bank_read_exception[bank];
+    assign retire_ok[slot] = bank_read_retirable[bank];
     assign retire_prev_valid[slot] = bank_read_prev_valid[bank];
     assign retire_prev_tag[slot*8 +: 8] = bank_read_prev_tag[bank];
   end
 
-  assign retire_slot[0] = retire_ok[0] & !flush_clear;
+  assign retire_slot[0] = retire_ok[0] & !retire_pause;
   assign retire_slot[1] = retire_slot[0] & retire_ok[1];
   assign retire_slot[2] = retire_slot[1] & retire_ok[2];
   assign retire_slot[3] = retire_slot[2] & retire_ok[3];
@@ -147,39 +168,53 @@ module window_rob (
   end
 
   // POINTER UPDATE
-  logic [2:0] tail_position;
-  logic [2:0] head_position;
-
-  assign tail_position = {1'b0, tail_bank} + alloc_total;
-  assign head_position = {1'b0, head_bank} + retire_count;
+  // A pointer moves to the next row exactly when bank 3 is written or
+  // retired in the cycle.
+  logic [2:0] alloc_total_q;
+  logic [2:0] retire_count_q;
 
   always_ff @(posedge clk) begin
     if (!window_reset_n || flush_clear) begin
       tail_bank <= '0;
       tail_row <= '0;
       tail_row_plus_one <= 5'd1;
+      tail_select <= 32'd1;
       head_bank <= '0;
       head_row <= '0;
       head_row_plus_one <= 5'd1;
-      count <= '0;
+      head_select <= 32'd1;
     end else begin
-      tail_bank <= tail_position[1:0];
-      head_bank <= head_position[1:0];
-      if (tail_position[2]) begin
+      tail_bank <= tail_bank + alloc_total[1:0];
+      head_bank <= head_bank + retire_count[1:0];
+      if (bank_write[3]) begin
         tail_row <= tail_row_plus_one;
         tail_row_plus_one <= tail_row_plus_one + 5'd1;
+        tail_select <= {tail_select[30:0], tail_select[31]};
       end
-      if (head_position[2]) begin
+      if (bank_retire[3]) begin
         head_row <= head_row_plus_one;
         head_row_plus_one <= head_row_plus_one + 5'd1;
+        head_select <= {head_select[30:0], head_select[31]};
       end
-      count <= count + 8'(alloc_total) - 8'(retire_count);
+    end
+  end
+
+  // The count follows one cycle late, which keeps the retirement decision
+  // out of its adder. A flush pauses retirement for a cycle before the clear,
+  // so the count is exact on the clear edge.
+  always_ff @(posedge clk) begin
+    if (!window_reset_n || flush_clear) begin
+      alloc_total_q <= '0;
+      retire_count_q <= '0;
+      count <= '0;
+    end else begin
+      alloc_total_q <= alloc_total;
+      retire_count_q <= retire_count;
+      count <= count + 8'(alloc_total_q) - 8'(retire_count_q);
     end
   end
 
   assign head = {head_row, head_bank};
-  assign exception_stop = bank_read_valid[head_bank] & bank_read_done[head_bank] & bank_read_exception[head_bank];
-  assign exception_queue = bank_read_queue[head_bank];
 
   // ENTRIES
   logic [127:0] entry_outstanding;
@@ -194,7 +229,11 @@ module window_rob (
       logic       issue_hit;
       logic       done_hit;
       logic       done_exception_hit;
+      logic       valid_next;
+      logic       done_next;
+      logic       exception_next;
       logic       valid_q;
+      logic       retirable_q;          // valid, done and no exception
       logic       issued_q;
       logic       done_q;
       logic       exception_q;
@@ -203,8 +242,8 @@ module window_rob (
       logic       prev_valid_q;
       logic [2:0] queue_q;
 
-      assign alloc_hit = bank_write[bank] & (bank_write_row[bank] == 5'(row));
-      assign retire_hit = bank_retire[bank] & (bank_head_row[bank] == 5'(row));
+      assign alloc_hit = bank_write[bank] & bank_write_select[bank][row];
+      assign retire_hit = bank_retire[bank] & bank_head_select[bank][row];
 
       always_comb begin
         issue_hit = 1'b0;
@@ -218,22 +257,29 @@ module window_rob (
       end
 
       // Status bits
+      assign valid_next = valid_q & !retire_hit;
+      assign done_next = done_q | (done_hit & valid_q);
+      assign exception_next = exception_q | (done_exception_hit & valid_q);
+
       always_ff @(posedge clk) begin
         if (!window_reset_n || flush_clear) begin
           valid_q <= 1'b0;
+          retirable_q <= 1'b0;
           issued_q <= 1'b0;
           done_q <= 1'b0;
           exception_q <= 1'b0;
         end else if (alloc_hit) begin
           valid_q <= 1'b1;
+          retirable_q <= 1'b0;
           issued_q <= 1'b0;
           done_q <= 1'b0;
           exception_q <= 1'b0;
         end else begin
-          valid_q <= valid_q & !retire_hit;
+          valid_q <= valid_next;
+          retirable_q <= valid_next & done_next & !exception_next;
           issued_q <= issued_q | issue_hit;
-          done_q <= done_q | (done_hit & valid_q);
-          exception_q <= exception_q | (done_exception_hit & valid_q);
+          done_q <= done_next;
+          exception_q <= exception_next;
         end
       end
 
@@ -252,6 +298,7 @@ module window_rob (
         queue_q <= bank_write_queue[bank];
       end
 
+      assign entry_retirable[Index] = retirable_q;
       assign entry_valid[Index] = valid_q;
       assign entry_done[Index] = done_q;
       assign entry_exception[Index] = exception_q;
@@ -263,14 +310,32 @@ module window_rob (
     end
   end
 
-  // FLUSH AND ERROR STATUS
-  always_ff @(posedge clk) begin
-    if (!window_reset_n)
-      outstanding <= 1'b0;
-    else
-      outstanding <= |entry_outstanding;
+  // STATUS
+  // These only reach the status registers, so they are registered and
+  // follow one cycle late.
+  logic [3:0] bank_stray;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_stray_bank
+    always_comb begin
+      bank_stray[bank] = 1'b0;
+      for (int row = 0; row < 32; row++) begin
+        bank_stray[bank] = bank_stray[bank] | entry_stray[row*4+bank];
+      end
+    end
   end
 
-  assign completion_error = |entry_stray;
+  always_ff @(posedge clk) begin
+    if (!window_reset_n) begin
+      outstanding <= 1'b0;
+      completion_error <= 1'b0;
+      exception_stop <= 1'b0;
+      exception_queue <= '0;
+    end else begin
+      outstanding <= |entry_outstanding;
+      completion_error <= |bank_stray;
+      exception_stop <= bank_read_valid[head_bank] & bank_read_done[head_bank] & bank_read_exception[head_bank];
+      exception_queue <= bank_read_queue[head_bank];
+    end
+  end
 
 endmodule
