@@ -207,10 +207,10 @@ ROB indices are allocated in order. After a reset or a flush the next index is
 
 A source is ready at dispatch when ``disp_src_valid`` is low, or when its tag
 is not busy, unless an older slot of the same group has a valid destination
-with the same tag, in which case it is not ready whatever the busy table says.
-A tag broadcast on the spine while the operation is between edges s and s+3
-also makes the source ready (see `Wakeup and select`_), so no broadcast is
-missed.
+with the same tag, in which case it is not ready whatever the busy table and
+the spine say. Otherwise a tag broadcast on the spine while the operation is
+between edges s and s+3 also makes the source ready (see `Wakeup and
+select`_), so no broadcast is missed.
 
 Wakeup and select
 ~~~~~~~~~~~~~~~~~

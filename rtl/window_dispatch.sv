@@ -151,8 +151,9 @@ module window_dispatch (
   assign dispatch_error = |drop_valid;
 
   // D1 SOURCE READINESS
-  // A source is ready when unused, or not busy and written by no older slot
-  // of the group, or when its tag is on the spine in this cycle.
+  // A source is ready when unused, or written by no older slot of the group
+  // and either not busy or on the spine in this cycle. A spine tag never
+  // overrides a same-group writer, because it belongs to the tag's previous producer.
   logic [11:0] src_ready;
 
   assign busy_read_high = slot_src_high;
@@ -173,7 +174,7 @@ module window_dispatch (
         for (int spine = 0; spine < 8; spine++) begin
           spine_hit = spine_hit | (wake_valid[spine] & (wake_tag[spine*8 +: 8] == tag));
         end
-        src_ready[3*slot+source] = !slot_src_valid[3*slot+source] | (!busy_read[3*slot+source] & !group_hit) | spine_hit;
+        src_ready[3*slot+source] = !slot_src_valid[3*slot+source] | (!group_hit & (!busy_read[3*slot+source] | spine_hit));
       end
     end
   end
