@@ -9,50 +9,47 @@ sdc = ["constraints/scheduler_queue.shift.sdc"]
 # Partition budgets, derived from the top's in the timing note
 
 [[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "disp_*"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "wake_*"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "bcast_*"
-modes = ["func"]
 output_ns = [0.0, 0.990]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "issue_*"
-modes = ["func"]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "cmpl_*"
-modes = ["func"]
 input_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "done_*"
-modes = ["func"]
 output_ns = [0.0, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "record_*"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.690]
 driver = "BUFx2_ASAP7_75t_R"
@@ -60,7 +57,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "credit_*"
-modes = ["func"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
@@ -68,15 +64,27 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "flush_*"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in"
 modes = ["func"]
 input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
