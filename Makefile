@@ -98,3 +98,4 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # The floorplan, placement and routing targets live in flow/flow.mk, which reads the synthesized
 # netlists above as build/<level>/synth/synth.v.
 -include flow/flow.mk
+include tests/verification.mk

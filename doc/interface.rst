@@ -22,7 +22,9 @@ Conventions
 * Slot 0 is the oldest slot of a dispatch group and of a retirement group.
 * Tags are 8 bits (256 physical registers). ROB indices are 7 bits.
 * Output fields other than a valid bit hold their last value while that valid
-  bit is low. All outputs are 0 after a reset of their domain.
+  bit is low. All outputs are 0 after a reset of their domain, except
+  ``scan_out``, which follows the last flop of each chain and is defined only
+  in test mode.
 
 Top ports
 ---------

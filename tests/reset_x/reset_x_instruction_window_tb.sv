@@ -70,20 +70,20 @@ module reset_x_instruction_window_tb;
   instruction_window u_dut (.*);
 
   // CONTROL OUTPUTS
-  // Valid bits and credits start transfers or are counted by rename and execution, ready and error end an APB
-  // access, and the scan outputs are compared by the tester. An unknown one can make or lose an operation, a
-  // credit or an access. Fields behind a valid bit are read only while it is high.
+  // Valid bits and credits start transfers or are counted by rename and execution, and ready and error end an
+  // APB access. An unknown one can make or lose an operation, a credit or an access. Fields behind a valid bit
+  // are read only while it is high. The scan outputs follow the chain ends and are defined only in test mode.
   typedef struct {
     string name;
     int    width;
   } output_group_t;
 
-  localparam int CoreGroups = 7;
+  localparam int CoreGroups = 6;
   localparam int ApbGroups = 2;
 
   output_group_t core_group [CoreGroups] = '{
     '{"credit_queue", 6}, '{"credit_rob", 3}, '{"credit_reset", 1}, '{"issue_valid", 6},
-    '{"issue_dst_valid", 6}, '{"retire_valid", 4}, '{"scan_out", 61}};
+    '{"issue_dst_valid", 6}, '{"retire_valid", 4}};
   output_group_t apb_group [ApbGroups] = '{'{"apb_pready", 1}, '{"apb_pslverr", 1}};
 
   logic [60:0] core_value [CoreGroups];
@@ -98,7 +98,6 @@ module reset_x_instruction_window_tb;
   assign core_value[3] = 61'(issue_valid);
   assign core_value[4] = 61'(issue_dst_valid);
   assign core_value[5] = 61'(retire_valid);
-  assign core_value[6] = scan_out;
   assign apb_value[0] = 61'(apb_pready);
   assign apb_value[1] = 61'(apb_pslverr);
 
