@@ -13,3 +13,7 @@ PNR := $(PNR_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 SIM := $(SIM_EXE) sim
 EQCHECK := tools/eqcheck.sh
 EQCHECK_BUDGET_S := 1800
+
+# SIMULATION
+# sim_run FILE_LIST,TOP,PLUSARGS
+sim_run = $(SIM) -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --timescale 1ns/1ps -nospecify $(3)
