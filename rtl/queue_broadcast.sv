@@ -36,7 +36,6 @@ module queue_broadcast (
   always_ff @(posedge clk) begin
     third_valid  <= third_valid_next;
     second_valid <= second_valid_next;
-    bcast_valid  <= bcast_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -55,13 +54,25 @@ module queue_broadcast (
   end
 
   // BROADCAST REGISTER
+  // The register holds the complement, so that the inverting output of the flop drives the port with no
+  // gate between them. The spine budget leaves little time after the clock edge.
+  logic       bcast_valid_inverted;
+  logic [7:0] bcast_tag_inverted;
+
+  always_ff @(posedge clk) begin
+    bcast_valid_inverted <= ~bcast_valid_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_active) begin
-      bcast_tag <= '0;
+      bcast_tag_inverted <= '1;
     end
     else if (bcast_valid_next) begin
-      bcast_tag <= winner_broadcast[0] ? winner_tag : second_tag;
+      bcast_tag_inverted <= ~(winner_broadcast[0] ? winner_tag : second_tag);
     end
   end
+
+  assign bcast_valid = ~bcast_valid_inverted;
+  assign bcast_tag = ~bcast_tag_inverted;
 
 endmodule

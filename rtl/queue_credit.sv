@@ -17,25 +17,32 @@ module queue_credit #(
 
   // CLEARED OPERATIONS
   // A flush clear drops the entries and both dispatch stages, and each of them returns its credit.
+  // The operation in D2 is counted apart, because it arrives late.
   logic [COUNT_WIDTH-1:0] cleared;
 
   always_comb begin
-    cleared = COUNT_WIDTH'(dispatch_valid) + COUNT_WIDTH'(arrival_valid);
+    cleared = COUNT_WIDTH'(dispatch_valid);
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       cleared = cleared + COUNT_WIDTH'(entry_valid[entry]);
     end
   end
 
   // PENDING COUNT
-  // Select is held during a flush clear, so no entry is freed in that cycle.
+  // Select is held during a flush clear, so no entry is freed in that cycle. The freed entry and the
+  // operation in D2 add at most one between them and come last in the cycle, so they only pick between
+  // the early sum and its increment.
   logic [COUNT_WIDTH-1:0] pending;
-  logic [COUNT_WIDTH-1:0] returned;
+  logic [COUNT_WIDTH-1:0] early_sum;
+  logic [COUNT_WIDTH-1:0] early_sum_plus_one;
+  logic                   late_one;
   logic [COUNT_WIDTH-1:0] pending_next;
   logic                   credit_next;
 
-  assign returned = clear ? cleared : COUNT_WIDTH'(entry_freed);
   assign credit_next = (pending != '0);
-  assign pending_next = pending + returned + COUNT_WIDTH'(credit_drop) - COUNT_WIDTH'(credit_next);
+  assign early_sum = pending + (clear ? cleared : '0) + COUNT_WIDTH'(credit_drop) - COUNT_WIDTH'(credit_next);
+  assign early_sum_plus_one = early_sum + 1'b1;
+  assign late_one = clear ? arrival_valid : entry_freed;
+  assign pending_next = late_one ? early_sum_plus_one : early_sum;
 
   always_ff @(posedge clk) begin
     if (reset_active) begin
