@@ -58,6 +58,8 @@ module scheduler_queue #(
 );
 
   localparam int ENTRY_FIELDS = 43;
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = QUEUE_DEPTH / GROUP_SIZE;
 
   // RESET AND FLUSH REGISTERS
   logic reset_n_registered;
@@ -139,6 +141,9 @@ module scheduler_queue #(
   logic [QUEUE_DEPTH*ENTRY_FIELDS-1:0] entry_fields;
   logic                                slot_one_taken_next;
   logic                                slot_two_taken_next;
+  logic [QUEUE_DEPTH*9-1:0]            local_fields;
+  logic [GROUPS-1:0]                   group_local_valid;
+  logic [GROUPS*8-1:0]                 group_local_tag;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic [23:0] source_tag;
@@ -162,8 +167,8 @@ module scheduler_queue #(
       .write_rob_index     (dispatch_rob_index),
       .wake_valid          (wake_valid),
       .wake_tag            (wake_tag),
-      .local_valid         (local_valid),
-      .local_tag           (local_tag),
+      .local_valid         (group_local_valid[entry / GROUP_SIZE]),
+      .local_tag           (group_local_tag[(entry / GROUP_SIZE)*8 +: 8]),
       .hold_next           (hold_next),
       .slot_one_taken_next (slot_one_taken_next),
       .slot_two_taken_next (slot_two_taken_next),
@@ -177,6 +182,34 @@ module scheduler_queue #(
     );
 
     assign entry_fields[entry*ENTRY_FIELDS +: ENTRY_FIELDS] = {broadcast, rob_index, dst_valid, dst_tag, source_tag};
+    assign local_fields[entry*9 +: 9] = {broadcast[0], dst_tag};
+  end
+
+  // LOCAL WAKEUP COPIES
+  // Each group of entries compares its sources against its own copy of the latency-1 winner's tag, so
+  // that no single net carries the tag to every comparator. Only the last OR stage is copied: the group
+  // terms are kept as shared wires, and each copy is held apart by dont_touch.
+  (* keep *) logic [GROUPS*9-1:0] group_terms;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_local_terms
+    queue_onehot_mux #(.ENTRIES(GROUP_SIZE), .WIDTH(9)) u_term_mux (
+      .select (grant[group*GROUP_SIZE +: GROUP_SIZE]),
+      .data   (local_fields[group*GROUP_SIZE*9 +: GROUP_SIZE*9]),
+      .result (group_terms[group*9 +: 9])
+    );
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_local
+    (* dont_touch *) logic [8:0] local_copy;
+
+    always_comb begin
+      local_copy = '0;
+      for (int term = 0; term < GROUPS; term++) begin
+        local_copy = local_copy | group_terms[term*9 +: 9];
+      end
+    end
+
+    assign {group_local_valid[group], group_local_tag[group*8 +: 8]} = local_copy;
   end
 
   // SELECT
