@@ -41,9 +41,9 @@ set_input_delay {*}$outside -max 350 [get_ports credit_drop]
 set_input_delay {*}$outside -min 0 [get_ports credit_drop]
 
 # Spine
-set_input_delay {*}$outside -max 450 [get_ports wake_*]
+set_input_delay {*}$outside -max 410 [get_ports wake_*]
 set_input_delay {*}$outside -min 0 [get_ports wake_*]
-set_output_delay {*}$outside -max 990 [get_ports bcast_*]
+set_output_delay {*}$outside -max 1020 [get_ports bcast_*]
 set_output_delay {*}$outside -min 0 [get_ports bcast_*]
 
 # Execution side on the south edge

@@ -20,13 +20,13 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "wake_*"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.410]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "bcast_*"
-output_ns = [0.0, 0.990]
+output_ns = [0.0, 1.020]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

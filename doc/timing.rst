@@ -1,0 +1,230 @@
+Timing constraints
+==================
+
+Both levels are constrained in two modes, ``func`` and ``shift``, by one SDC
+file for each level and mode in ``constraints/``. The files are in ps and fF,
+the units of the ASAP7 Liberty. Sign-off reads them through the ``[[mode]]``
+entries of ``signoff/instruction_window.timing.toml`` and
+``signoff/scheduler_queue.timing.toml``, which also hold the partition's port
+budgets and the top's crossings.
+
+Clocks and modes
+----------------
+
+=============  ===========  ===============  ===============  ===============
+Clock          Port         ``func``         ``shift``        Level
+=============  ===========  ===============  ===============  ===============
+``core_clk``   ``clk``      1176 ps          10 ns            both
+``apb_clk``    ``apb_clk``  10 ns            10 ns            top only
+=============  ===========  ===============  ===============  ===============
+
+Every clock has 35 ps of setup and 10 ps of hold uncertainty. We derate cell
+and net delays by 5% early and late, and the register-file macros by 10%,
+because their Liberty has a typical view only. The two clocks are asynchronous
+and are not put in clock groups. Their crossings keep a bound instead (see
+`Resets and crossings`_).
+
+The modes differ only in the core clock's period, the case analysis and the
+scan port budgets.
+
+* ``func`` holds ``scan_en`` and ``test_mode`` at 0.
+* ``shift`` holds both at 1. Test mode takes the reset synchronizers out of
+  the reset path, and the scan flops take their scan input.
+
+The layout flow reads the ``func`` file with the Tcl variable ``::scan_free``
+set to 1. The case analysis is then left out, so that hold repair also sees
+the shift paths. After the clock tree the flow reads the file again with
+``::clock_tree_built`` set, and every port budget then counts from a register
+near the mean clock arrival (a reference pin). The partition's timing views
+are written with ``::timing_view`` set, which leaves out the driving cells, so
+that no view counts the driver of its clock port into its arcs.
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF.
+Every minimum delay is 0 ps. We set no maximum transition or fanout beyond
+the Liberty's.
+
+Top port budgets
+----------------
+
+Budgets count from the mean clock arrival at the registers. The locked limits
+fix most of them. We chose the rest, which the limits do not name.
+
+=======================  ====  ===========  ===========  ======================================
+Ports                    Dir   Clock        Delay (ps)   Source
+=======================  ====  ===========  ===========  ======================================
+``disp_*``               in    core_clk     530          limits
+``cmpl_*``               in    core_clk     640          limits
+``ldret_*``              in    core_clk     590          limits
+``issue_*``              out   core_clk     590          limits
+``retire_*``             out   core_clk     470          limits
+``credit_*``             out   core_clk     470          chosen, registered like ``retire_``
+``apb_p*``               both  apb_clk      4000         limits
+``scan_in``              in    core_clk     530          chosen for ``func``, 4000 in ``shift``
+``scan_out``             out   core_clk     470          chosen for ``func``, 4000 in ``shift``
+``scan_en, test_mode``   in    core_clk     530          constant in both modes, timed by the flow
+``rst_n, apb_rst_n``     in    none         bounded      asynchronous
+=======================  ====  ===========  ===========  ======================================
+
+The scan ports carry no functional data, so in ``func`` we give them the
+rename-side figures only to keep them timed. In ``shift`` they get 40% of the
+10 ns period, as the APB ports do. The functional ports keep their functional
+budgets in ``shift``, where the slow clock meets them with room.
+
+Resets and crossings
+--------------------
+
+There is no multicycle path, no false path inside a clock and no clock group.
+The exceptions are these.
+
+=====================================  ==========  ================================================
+Exception                              Modes       Reason
+=====================================  ==========  ================================================
+``rst_n``, max 1176 ps, no hold        both        Asserted at once, released by the synchronizer
+``apb_rst_n``, max 10 ns, no hold      both        Asserted at once, released by the synchronizer
+``apb_clk`` to ``core_clk``, max       both        Request into a two-flop synchronizer, and
+1176 ps, no hold                                   access fields held until the acknowledge
+``core_clk`` to ``apb_clk``, max       both        Acknowledge and core reset status into two-flop
+1176 ps, no hold                                   synchronizers, and read data held while
+                                                   the acknowledge is high
+=====================================  ==========  ================================================
+
+Each bound is one period of the faster clock it meets. The APB reset gets one
+APB period, because it also reaches ``apb_pready`` at once, and that path
+carries the port's 4 ns output delay.
+
+The crossing entries of the top name the request, the acknowledge and the
+core reset status as synchronized, the access fields and read data as
+qualified by them, and both reset pins as resets in ``func``. In ``shift``
+test mode bypasses the reset synchronizers, so both pins are listed there as
+driven by the tester. The partition has one clock and no crossing.
+
+Partition budgets
+-----------------
+
+The partition is hardened once and used six times, so its budgets must hold
+for the worst of the six places. We take them from the top's floorplan.
+
+* Partitions of 58 x 134 um stand in a row along the south edge of the
+  408 x 165 um die, with 10 um channels. Their centres lie at 34 um plus
+  68 um for each port, and the die's centre at 204 um.
+* The band along the north is 24 um tall and holds the spine, the D1
+  registers, the busy table and the ROB. A partition's north pins are at most
+  170 um from the band's centre along it, plus about 12 um up into it.
+* The south strip is 5 um tall, and each partition's ``issue_`` and ``cmpl_``
+  pins face the top's own pins directly below.
+
+We estimate buffered wire from the kit's SS Liberty (RVT) and the platform's
+layer RC (M4 20.3 ohm and 0.189 fF per um, M6 11.9 ohm and 0.176 fF per um).
+We timed a chain of repeaters with a distributed RC line between them in the
+static timer.
+
+===========  =====  ===============  ========================
+Repeater     Layer  Spacing (um)     Delay per 100 um (ps)
+===========  =====  ===============  ========================
+BUFx8        M4     100              87
+BUFx12f      M4     100              67
+BUFx12f      M6     100              53
+BUFx12f      M6     150              50
+===========  =====  ===============  ========================
+
+We plan with 75 ps per 100 um for band wiring and for runs inside a
+partition, and 55 ps per 100 um for the spine, which runs on M6. Each
+top-side estimate below also takes 80 ps of clock to output for a launching
+register, 30 ps of setup for a capturing one, 5% derate and 30 ps of skew
+between the partition's registers and the top's.
+
+For an input the partition's figure is its input delay, and its share is the
+rest of the cycle after the setup uncertainty (1141 ps less the delay). For an
+output the figure is the output delay, and the share is again 1141 ps less it.
+The last column is what the first synthesized partition uses of its share,
+with ideal clocks and no wires.
+
+==================  ====  ======================================  ========  =========  ======  ===========
+Partition ports     Dir   Top side                                Top (ps)  SDC (ps)   Share   Synthesized
+==================  ====  ======================================  ========  =========  ======  ===========
+``disp_*``          in    D1 register, 182 um of band             258       450        691     625
+``record_read``,    in    core register, 182 um of band           258       450        691     59
+``record_index``
+``flush_*``         in    flush register, 182 um of band          258       450        691     353
+``rst_n``           in    reset stage, 182 um of band             258       450        691     30
+``credit_drop``     in    drop register, 182 um of band           258       350        791     419
+``wake_*``          in    ``bcast_`` share and the spine          387       410        731     532
+``bcast_*``         out   the spine and the ``wake_`` share       997       1020       121     75
+``issue_*``         out   port buffer, then the 590 ps budget     650       650        491     103
+``cmpl_*``          in    the 640 ps budget, then port buffer     700       700        441     93
+``done_*``          out   370 um to the far ROB bank and its      511       750        391     85
+                          index decode
+``credit_valid``    out   182 um to the credit register           205       750        391     74
+``record_data``     out   182 um, six-way select, read register   309       690        451     240
+``scan_in``         in    north pins, 4000 ps budget (shift)      4100      4100       5865
+``scan_out``        out   north pins, 4000 ps budget (shift)      4100      4100       5865
+==================  ====  ======================================  ========  =========  ======  ===========
+
+In ``func`` the scan ports and the test controls get 450 ps. The
+``record_data`` share holds the macro's 218 ps clock to output with its 10%
+derate and 134 um up to the north pins. The ``done_`` registers sit at the
+south edge with the completion input, so their share holds the same 134 um.
+The tightest ``disp_`` path is ``disp_valid`` into the credit count, which
+leaves 66 ps before wires. It is the first input to register if placement
+misses it.
+
+Spine loop
+~~~~~~~~~~
+
+The spine loop runs from the ``bcast_`` register of one partition across the
+band into the ``wake_`` comparators of all six and into their ready flops, in
+one cycle. Its worst case starts at queue 0 and ends at queue 5. The top-side
+part is 340 um along the band and two drops of about 12 um, 364 um in all.
+
+=============================================  =========  ==================
+Part of the loop                               Budget     Estimate
+=============================================  =========  ==================
+Partition, ``bcast_`` register to pin          121        75 (synthesized)
+Top, spine on M6 with branches                 289        200 + 25
+Top, derate and skew between partitions                   11 + 30
+Partition, ``wake_`` pin to ready flop         731        532 (synthesized)
+Sum, against 1176 - 35                         1141
+=============================================  =========  ==================
+
+So the partition's ``bcast_`` output delay is 1020 ps (the spine and the
+receiving share, 289 + 731) and its ``wake_`` input delay is 410 ps (the
+sending share and the spine, 121 + 289). Both sides of the partition see the
+same 289 ps of spine, so a partition that meets both budgets closes the loop
+at the top. We gave the receiving side most of the cycle, because each
+``wake_`` bit fans out to about a hundred comparators down the 134 um entry
+array. The synthesized wake path leaves 199 ps of its share for that array's
+wires and buffers, which we estimate at 100 to 150 ps. The spine's own 289 ps
+holds the 266 ps estimate with 23 ps to spare.
+
+The two load-return tags start at registers at the spine's centre, at most
+182 um from any partition, so they reach a ``wake_`` pin well inside 410 ps.
+
+First synthesized timing
+------------------------
+
+The first netlists of both levels come from the project's synthesis on the
+SS Liberty (RVT, LVT and SLVT) with the approved cell set. We read them in the
+static timer with the ``func`` files, ideal clocks and no wires. The top's
+partitions were black boxes.
+
+==================  =============  =================================================
+Level               Worst setup    Path
+==================  =============  =================================================
+scheduler_queue     +46.1 ps       ``bcast_tag`` output (121 ps share)
+scheduler_queue     +65.7 ps       ``disp_valid`` to the credit count
+scheduler_queue     +153.3 ps      worst internal, to the credit count
+scheduler_queue     +198.9 ps      ``wake_tag`` to a ready flop
+scheduler_queue     +244.1 ps      local loop, ready flop to ready flop
+instruction_window  +150.1 ps      D0 queue field to a credit carry register
+instruction_window  +5296 ps       ``apb_paddr`` to APB read data, ``apb_clk``
+==================  =============  =================================================
+
+The synthesis tool's own layout estimate, with wires by fan-out, put the wake
+path 104 ps short while ``wake_`` still had a 590 ps input delay. The 410 ps
+of the present budget turns that into about 77 ps of slack.
+
+Hold missed by 22.6 ps at SS on the completion record and reset inputs, whose
+minimum input delay is 0 ps. Layout repairs hold, at both corners. The early
+sign-off run passed the ``sdc``, ``constrained`` and ``exceptions`` checks at
+both levels. At the top it could not judge paths through the partitions, which
+had no timing view yet, nor the crossings, which need a layout.
