@@ -94,6 +94,9 @@
     {
       "name": "fakeregfile_128x64",
       "model": "macros/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "scheduler_queue"
     }
   ],
   "platform": "asap7",

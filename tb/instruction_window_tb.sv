@@ -449,23 +449,21 @@ module tb;
   typedef struct {
     int unsigned id;
     int due;
+    int port;
   } pending_t;
 
-  pending_t cmpl_pending [QUEUES][$];
+  // One flat list for all ports: arrays of queues are not handled alike by every simulator
+  pending_t cmpl_pending [$];
   pending_t ldret_pending [$];
   int ldret_sent_cycle [int unsigned];
 
   function automatic void execution_reset();
-    for (int q = 0; q < QUEUES; q++)
-      cmpl_pending[q].delete();
+    cmpl_pending.delete();
     ldret_pending.delete();
   endfunction
 
   function automatic bit execution_idle();
-    for (int q = 0; q < QUEUES; q++)
-      if (cmpl_pending[q].size() > 0)
-        return 0;
-    return ldret_pending.size() == 0;
+    return cmpl_pending.size() == 0 && ldret_pending.size() == 0;
   endfunction
 
   // Issued operations seen at this cycle are scheduled for completion.
@@ -474,6 +472,7 @@ module tb;
     operation_t op;
     op = ops[id];
     item.id = id;
+    item.port = port;
     if (op.slot.latency == 0 && op.slot.dst_valid) begin
       item.due = cycle + op.ldret_delay;
       ldret_pending.push_back(item);
@@ -481,7 +480,7 @@ module tb;
     end else begin
       item.due = cycle + op.cmpl_delay;
     end
-    cmpl_pending[port].push_back(item);
+    cmpl_pending.push_back(item);
   endfunction
 
   // Completions and load returns for the coming edge.
@@ -498,42 +497,47 @@ module tb;
       drive.ldret_tag[p] = $urandom_range(255);
 
     sent = 0;
-    for (int i = 0; i < ldret_pending.size() && sent < LOAD_PORTS; i++) begin
+    for (int i = 0; i < ldret_pending.size(); i++) begin
       operation_t op;
       op = ops[ldret_pending[i].id];
-      if (ldret_pending[i].due > cycle || op.hold || hold_all_completions)
+      if (sent == LOAD_PORTS || ldret_pending[i].due > cycle || op.hold || hold_all_completions)
         continue;
       assert (op.epoch == epoch)
         else $error("execution: load return of operation %0d issued before a core reset", op.id);
       drive.ldret_valid[sent] = 1;
       drive.ldret_tag[sent] = op.slot.dst_tag;
       ops[op.id].ldret_cycle = cycle;
-      ldret_pending.delete(i);
-      i--;
+      ldret_pending[i].due = -1;
       sent++;
     end
+    for (int i = ldret_pending.size() - 1; i >= 0; i--)
+      if (ldret_pending[i].due < 0)
+        ldret_pending.delete(i);
 
-    for (int q = 0; q < QUEUES; q++)
-      for (int i = 0; i < cmpl_pending[q].size(); i++) begin
-        operation_t op;
-        op = ops[cmpl_pending[q][i].id];
-        if (cmpl_pending[q][i].due > cycle || op.hold || hold_all_completions)
-          continue;
-        if (op.slot.latency == 0 && op.slot.dst_valid && op.ldret_cycle < 0)
-          continue;
-        // Ordering rules of the execution side
-        assert (!(op.slot.latency == 0 && op.slot.dst_valid) || (op.ldret_cycle >= 0 && op.ldret_cycle <= cycle))
-          else $error("execution: completion of load %0d before its load return", op.id);
-        assert (op.epoch == epoch)
-          else $error("execution: completion of operation %0d issued before a core reset", op.id);
-        drive.cmpl_valid[q] = 1;
-        drive.cmpl_rob_index[q] = op_rob_index[op.id];
-        drive.cmpl_exception[q] = op.exception;
-        drive.cmpl_record[q] = op.record;
-        ops[op.id].cmpl_cycle = cycle;
-        cmpl_pending[q].delete(i);
-        break;
-      end
+    for (int i = 0; i < cmpl_pending.size(); i++) begin
+      operation_t op;
+      int q;
+      q = cmpl_pending[i].port;
+      op = ops[cmpl_pending[i].id];
+      if (drive.cmpl_valid[q] || cmpl_pending[i].due > cycle || op.hold || hold_all_completions)
+        continue;
+      if (op.slot.latency == 0 && op.slot.dst_valid && op.ldret_cycle < 0)
+        continue;
+      // Ordering rules of the execution side
+      assert (!(op.slot.latency == 0 && op.slot.dst_valid) || (op.ldret_cycle >= 0 && op.ldret_cycle <= cycle))
+        else $error("execution: completion of load %0d before its load return", op.id);
+      assert (op.epoch == epoch)
+        else $error("execution: completion of operation %0d issued before a core reset", op.id);
+      drive.cmpl_valid[q] = 1;
+      drive.cmpl_rob_index[q] = op_rob_index[op.id];
+      drive.cmpl_exception[q] = op.exception;
+      drive.cmpl_record[q] = op.record;
+      ops[op.id].cmpl_cycle = cycle;
+      cmpl_pending[i].due = -1;
+    end
+    for (int i = cmpl_pending.size() - 1; i >= 0; i--)
+      if (cmpl_pending[i].due < 0)
+        cmpl_pending.delete(i);
   endfunction
 
 
@@ -992,8 +996,15 @@ module tb;
       @(cycle_done);
       waited++;
     end
-    if (!window_empty())
+    if (!window_empty()) begin
+      rob_entry_t oldest;
+      oldest = model.rob[model.head];
       fail($sformatf("%s: window does not drain (%0d ROB entries left)", where, model.count));
+      if (ops.exists(oldest.id))
+        $display("oldest op %0d queue %0d done %0d issued at %0d, load return at %0d, completed at %0d, %0d completions owed",
+                 oldest.id, oldest.queue, oldest.done, ops[oldest.id].issue_cycle, ops[oldest.id].ldret_cycle,
+                 ops[oldest.id].cmpl_cycle, cmpl_pending.size());
+    end
     wait_cycles(ROB_SIZE / 4 + 2 * CREDIT_LAG + 8);
     check_totals(where);
   endtask

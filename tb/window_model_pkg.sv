@@ -358,12 +358,13 @@ package window_model_pkg;
           for (int j = 0; j < 3; j++) begin
             bit ready;
             ready = !op.src_valid[j] || !busy[op.src_tag[j]];
+            if (op.src_valid[j] && spine_match(op.src_tag[j], spine_tag, spine_valid))
+              ready = 1;
+            // An older writer in the group wins over a spine tag, which can only be a stale one
             for (int older = 0; older < k; older++)
               if (op.src_valid[j] && stage1_valid[older] && stage1[older].dst_valid
                   && stage1[older].dst_tag == op.src_tag[j])
                 ready = 0;
-            if (op.src_valid[j] && spine_match(op.src_tag[j], spine_tag, spine_valid))
-              ready = 1;
             new_stage2[op.queue].ready[j] = ready;
           end
           new_stage2_valid[op.queue] = 1;
