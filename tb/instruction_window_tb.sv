@@ -171,6 +171,8 @@ module tb;
   int unsigned next_id = 1;
   int epoch = 0;
   int unsigned op_rob_index [int unsigned];
+  bit stray_ldret = 0;
+  bit [7:0] stray_ldret_tag;
 
   // A directed request, turned into a slot by rename.
   typedef struct {
@@ -183,6 +185,7 @@ module tb;
     int ldret_delay;
     int cmpl_delay;
     int label;          // 0: none, else a name for the test to find the operation
+    bit stray_ldret;    // a load return of the new tag on the edge that samples it
   } request_t;
 
   typedef struct {
@@ -275,6 +278,7 @@ module tb;
     request.ldret_delay = $urandom_range(ldret_delay_max, ldret_delay_min);
     request.cmpl_delay = $urandom_range(cmpl_delay_max, cmpl_delay_min);
     request.label = 0;
+    request.stray_ldret = 0;
     if (workload_pattern) begin
       request.dst_arch = (4 * group_index + slot_index) % ARCH_REGS;
       for (int j = 0; j < 3; j++) begin
@@ -381,6 +385,10 @@ module tb;
           drive.disp_valid[k] = 1;
           drive.slot[k] = rename_slot(group.slot[k], dispatch_cycle);
           take_credits(group.slot[k].queue);
+          if (group.slot[k].stray_ldret) begin
+            stray_ldret = 1;
+            stray_ldret_tag = drive.slot[k].dst_tag;
+          end
         end
       return;
     end
@@ -497,6 +505,12 @@ module tb;
       drive.ldret_tag[p] = $urandom_range(255);
 
     sent = 0;
+    if (stray_ldret) begin
+      stray_ldret = 0;
+      drive.ldret_valid[0] = 1;
+      drive.ldret_tag[0] = stray_ldret_tag;
+      sent = 1;
+    end
     for (int i = 0; i < ldret_pending.size(); i++) begin
       operation_t op;
       op = ops[ldret_pending[i].id];
@@ -574,6 +588,7 @@ module tb;
   bit reset_transfers = 0;
   bit reset_transfers_now = 0;
   bit stray_completion = 0;
+  bit garbage_in_reset = 0;
 
   // Figures
   bit measure = 0;
@@ -804,6 +819,19 @@ module tb;
     if (in_reset || (active == 0 && credit_reset !== 1'b0)) begin
       reset_cycles++;
       drive = '0;
+      if (garbage_in_reset && !rst_n && reset_cycles > 2) begin
+        // Every core input toggles while the reset lasts and must be ignored
+        for (int k = 0; k < SLOTS; k++)
+          drive.slot[k] = junk_slot();
+        drive.disp_valid = $urandom_range(15);
+        drive.cmpl_valid = $urandom_range(63);
+        drive.ldret_valid = $urandom_range(3);
+        for (int q = 0; q < QUEUES; q++)
+          drive.cmpl_rob_index[q] = $urandom_range(127);
+        drive.ldret_tag[0] = $urandom_range(255);
+        drive.ldret_tag[1] = $urandom_range(255);
+        last_drive = drive;
+      end
       if (!rst_n && reset_cycles >= 3 && credit_reset !== 1'b1)
         fail("credit_reset low during a core reset");
       if (!rst_n && reset_cycles >= 16 && (issue_valid !== '0 || retire_valid !== '0
@@ -1148,6 +1176,7 @@ module tb;
     request.ldret_delay = 1;
     request.cmpl_delay = 1;
     request.label = 0;
+    request.stray_ldret = 0;
     return request;
   endfunction
 
@@ -1293,6 +1322,23 @@ module tb;
           end
     wait_directed();
     drain("dispatch against wakeup");
+
+    // A load return of a tag on the edge that sets it busy again: the set wins
+    for (int i = 0; i < 6; i++) begin
+      request_t producer;
+      request_t consumer;
+      producer = plain(i, 0, 9);
+      producer.ldret_delay = 6 + i;
+      producer.stray_ldret = 1;
+      consumer = plain((i + 2) % QUEUES, 1, 10);
+      consumer.src_arch[1] = 9;
+      push_single(producer);
+      push_gap(i % 3);
+      push_single(consumer);
+      push_gap(20);
+    end
+    wait_directed();
+    drain("busy set against a load return");
 
     // Same-group dependences on tags that the busy table shows free
     for (int i = 0; i < 200; i++) begin
@@ -1531,7 +1577,6 @@ module tb;
   endtask
 
   task automatic run_core_reset();
-    bit [31:0] data;
     apb_write(SCRATCH, 32'hA5C3_0F96);
     for (int round = 0; round < 2; round++) begin
       slot_percent = 90;
@@ -1542,8 +1587,9 @@ module tb;
       wait_cycles(300 + $urandom_range(50));
       @(posedge clk);
       #(period_ns * (0.1 + 0.8 * $urandom_range(100) / 100.0));
+      garbage_in_reset = round == 1;
       fork
-        core_reset(150, 1);
+        core_reset(150, round == 0);
         begin
           repeat (3) @(posedge apb_clk);
           apb_expect(APB_STATUS, 32'h1, 32'h1, "core_in_reset during the core reset");
@@ -1557,11 +1603,19 @@ module tb;
           apb_expect(SCRATCH, 32'hA5C3_0F96, '1, "SCRATCH kept through a core reset");
         end
       join
+      garbage_in_reset = 0;
       wait_cycles(20);
       apb_expect(APB_STATUS, 32'h0, 32'h1, "core_in_reset after the core reset");
       apb_expect(CONTROL, 32'h0, '1, "CONTROL after the core reset");
-      apb_expect(STATUS, 32'h8, 32'h0000_000F, "completion_error from the first cycle");
-      clear_errors();
+      // First-cycle completions set completion_error, those during the reset are ignored
+      if (round == 0) begin
+        if (!model.completion_error)
+          fail("the first-cycle completions were not driven");
+        check_status("completion_error from the first cycle");
+        clear_errors();
+      end else begin
+        check_status("inputs ignored during the core reset");
+      end
       generate_traffic = 1;
       wait_cycles(300);
       drain("traffic after the core reset");
@@ -1570,7 +1624,6 @@ module tb;
   endtask
 
   task automatic run_apb_reset();
-    bit [31:0] data;
     slot_percent = 80;
     generate_traffic = 1;
     for (int round = 0; round < 3; round++) begin
@@ -1614,7 +1667,6 @@ module tb;
   endtask
 
   task automatic run_registers();
-    bit [31:0] data;
     apb_access(0, ID, 0);
     if (apb_waits != 0 || apb_error !== 1'b0 || apb_rdata !== 32'h4957_0100)
       fail($sformatf("ID read %h with %0d waits", apb_rdata, apb_waits));

@@ -24,7 +24,6 @@ package window_model_pkg;
     bit [2:0] ready;
     bit [6:0] rob_index;
     int unsigned age;
-    int unsigned dispatch_edge;
     bit first_cycle;
   } entry_t;
 
@@ -37,7 +36,6 @@ package window_model_pkg;
     bit dst_valid;
     bit [2:0] queue;
     int unsigned id;
-    int unsigned dispatch_edge;
     bit clear_path;
   } rob_entry_t;
 
@@ -60,7 +58,6 @@ package window_model_pkg;
     bit [SLOTS-1:0] stage1_valid;
     bit stage1_drop;
     slot_t stage1 [SLOTS];
-    int unsigned stage1_edge;
     bit stage2_valid [QUEUES];
     entry_t stage2 [QUEUES];
     bit stage3_valid [QUEUES];
@@ -99,8 +96,6 @@ package window_model_pkg;
     // STATUS
     bit dispatch_error;
     bit completion_error;
-    int unsigned edge_count;
-    int unsigned last_issue_id [QUEUES];
 
     // CREDITS
     int queue_pending [QUEUES];
@@ -135,7 +130,6 @@ package window_model_pkg;
         stage3_valid[q] = 0;
         read_valid[q] = 0;
         issue_entry[q] = '0;
-        last_issue_id[q] = 0;
         for (int i = 0; i < DEPTH; i++)
           entry_valid[q][i] = 0;
         for (int i = 0; i < 4; i++) begin
@@ -165,7 +159,6 @@ package window_model_pkg;
         retire_tag[k] = '0;
       dispatch_error = 0;
       completion_error = 0;
-      edge_count = 0;
       rob_pending = 0;
       rob_sent = 0;
       for (int i = 0; i <= CREDIT_LAG; i++)
@@ -229,7 +222,6 @@ package window_model_pkg;
       dropped_ids.delete();
       kept_ids.delete();
       kept_index.delete();
-      edge_count++;
 
       // SPINE OF THE CYCLE
       for (int q = 0; q < QUEUES; q++) begin
@@ -244,10 +236,8 @@ package window_model_pkg;
       // ISSUE REGISTER, loaded from the read stage
       for (int q = 0; q < QUEUES; q++) begin
         issue_valid[q] = read_valid[q];
-        if (read_valid[q]) begin
+        if (read_valid[q])
           issue_entry[q] = read_stage[q];
-          last_issue_id[q] = read_stage[q].op.payload[31:0];
-        end
       end
 
       // SELECT
@@ -354,7 +344,6 @@ package window_model_pkg;
           new_stage2[op.queue] = '0;
           new_stage2[op.queue].op = op;
           new_stage2[op.queue].rob_index = tail;
-          new_stage2[op.queue].dispatch_edge = stage1_edge;
           for (int j = 0; j < 3; j++) begin
             bit ready;
             ready = !op.src_valid[j] || !busy[op.src_tag[j]];
@@ -374,7 +363,6 @@ package window_model_pkg;
           rob[tail].dst_valid = op.dst_valid;
           rob[tail].queue = op.queue;
           rob[tail].id = op.payload[31:0];
-          rob[tail].dispatch_edge = stage1_edge;
           kept_ids.push_back(op.payload[31:0]);
           kept_index.push_back(tail);
           tail++;
@@ -470,7 +458,6 @@ package window_model_pkg;
       stage1_drop = in.drop;
       for (int k = 0; k < SLOTS; k++)
         stage1[k] = in.slot[k];
-      stage1_edge = edge_count;
 
       send_credits();
     endfunction
