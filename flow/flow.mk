@@ -20,6 +20,8 @@ MACRO_LIBS_scheduler_queue := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(P
 MACRO_LEFS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef
 MACRO_LIBS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lib
 
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/pins.tcl $(CELLSET_REMOVED)
 FLOORPLAN_COMMON := flow/taps.tcl flow/scan_swap.tcl
 PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl
@@ -48,7 +50,7 @@ flow-force:
 
 # STAGES
 define level_rules
-$(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force
+$(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 	$$(call write_stamp,$$@,$(NETLIST_$(1)) $(SDC_$(1)) $(RTL_FILELIST_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(FLOORPLAN_COMMON) $(wildcard flow/pdn_*.tcl) $(wildcard flow/$(1)/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.stamp
@@ -72,7 +74,8 @@ picture-$(1): $(FLOW_BUILD)/$(1)/place.odb
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/place.odb
 	$(FLOW_PYTHON) scripts/check_floorplan.py --level $(1) --def $(FLOW_BUILD)/$(1)/place.def \
-	  --chains $(FLOW_BUILD)/$(1)/scan_chains.txt --settings flow/settings.tcl
+	  --chains $(FLOW_BUILD)/$(1)/scan_chains.txt --settings flow/settings.tcl \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -86,3 +89,11 @@ $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lib: $(FLOW_BUILD)/scheduler_queue
 .PHONY: floorplan place
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+
+# IR FEED POINTS
+# The list goes under [power] as sources in the top's sign-off configuration.
+$(FLOW_BUILD)/instruction_window/power_sources.toml: $(FLOW_BUILD)/instruction_window/place.odb flow/power_sources.py
+	$(FLOW_PYTHON) flow/power_sources.py --def $(FLOW_BUILD)/instruction_window/place.def -o $@
+
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/instruction_window/power_sources.toml

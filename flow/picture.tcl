@@ -7,4 +7,4 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

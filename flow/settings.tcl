@@ -16,27 +16,31 @@ set core_margin 0.54
 set placement_pitch 2.16
 set width_pitch 0.432
 set macro_x_pitch 0.108
+set macro_order {fakeregfile_128x64 fakeregfile_32x46}
 set macro_halo 2.16
 set macro_gap 0.0
-set top_die {0 0 408.24 164.16}
+set partition_instances {u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5}
 set top_band_height 23.76
-set top_south_strip 4.86
-set channel_width 10.08
+set top_south_strip 6.48
+set top_side_margin 3.24
+set channel_width 10.368
+set max_channel_width 12.0
 
 # PINS
 set partition_north_prefixes {disp_ wake_ bcast_ done_ record_ credit_ flush clk rst_n scan_ test_mode}
 set partition_south_prefixes {issue_ cmpl_}
 set pin_hor_layer M4
 set pin_ver_layer M5
+set top_north_prefixes {apb_ clk apb_clk rst_n apb_rst_n scan_en scan_in scan_out test_mode}
+set top_south_prefixes {issue_ cmpl_ disp_ credit_ retire_ ldret_}
+set top_exec_prefixes {issue_ cmpl_}
+set top_rename_prefixes {disp_ credit_ retire_ ldret_}
 set top_exec_pin_layer M5
 set top_rename_pin_layer M7
 
 # ROUTING LAYERS
-if {$level eq $partition_master} {
-  set max_routing_layer M6
-} else {
-  set max_routing_layer M7
-}
+set max_routing_layer(scheduler_queue) M6
+set max_routing_layer(instruction_window) M7
 set min_routing_layer M2
 set min_clock_layer M4
 

@@ -24,6 +24,9 @@ foreach row [$block getRows] {
 proc uncovered_start {x_min x_max centers reach} {
   set x $x_min
   foreach center [lsort -integer $centers] {
+    if {$x >= $x_max} {
+      return ""
+    }
     if {$center - $reach > $x} {
       return $x
     }
@@ -57,7 +60,7 @@ foreach entry $rows {
       set inst [odb::dbInst_create $block $tap_cell "TAP_short_$added"]
       $inst setOrient [$row getOrient]
       $inst setLocation $left $y_min
-      $inst setPlacementStatus FIXED
+      $inst setPlacementStatus FIRM
       dict lappend taps_by_row $y_min [expr {$left + $tap_width / 2}]
       incr added
     }

@@ -9,6 +9,7 @@ UTILIZATION_TOLERANCE = 0.05
 EDGE_TOLERANCE_UM = 0.5
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ROW_HEIGHT = 270
+MAX_REPEATERS = 64
 
 
 class CheckError(Exception):
@@ -368,7 +369,7 @@ def buffered_reach(design, pin_net, source, target):
     if source is None or target is None:
         return False
     frontier = {(source, False)}
-    for _ in range(8):
+    for _ in range(MAX_REPEATERS):
         if (target, False) in frontier:
             return True
         following = set()
