@@ -31,7 +31,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
-set macro_order {fakeregfile_128x64 fakeregfile_32x46}
 set column {}
 foreach master_name $macro_order {
   foreach inst $macros {
