@@ -1,3 +1,5 @@
+# A timing view must not carry the driver of the clock port, so the constraints leave it out.
+set ::timing_view 1
 source $::env(FLOW_DIR)/load.tcl
 
 # The top routes over the partition only on layers above its own, so every layer in use is closed.

@@ -11,8 +11,10 @@ FLOW_LEVELS := scheduler_queue instruction_window
 # LEVEL INPUTS
 NETLIST_scheduler_queue ?= build/scheduler_queue/synth/synth.v
 NETLIST_instruction_window ?= build/instruction_window/synth/synth.v
-SDC_scheduler_queue ?= constraints/scheduler_queue.func.sdc
-SDC_instruction_window ?= constraints/instruction_window.func.sdc
+# Until the constraints exist, the layout reads the stand-in that synthesis uses.
+level_sdc = $(if $(synth_sdc),$(call synth_sdc,$(1)),constraints/$(1).func.sdc)
+SDC_scheduler_queue ?= $(call level_sdc,scheduler_queue)
+SDC_instruction_window ?= $(call level_sdc,instruction_window)
 RTL_FILELIST_scheduler_queue ?= rtl/scheduler_queue.f
 RTL_FILELIST_instruction_window ?= rtl/instruction_window.f
 MACRO_LEFS_scheduler_queue := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -50,7 +52,7 @@ flow-force:
 
 # STAGES
 define level_rules
-$(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+$(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force $(NETLIST_$(1)) $(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 	$$(call write_stamp,$$@,$(NETLIST_$(1)) $(SDC_$(1)) $(RTL_FILELIST_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(FLOORPLAN_COMMON) $(wildcard flow/pdn_*.tcl) $(wildcard flow/$(1)/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.stamp

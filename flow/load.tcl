@@ -29,6 +29,8 @@ if {$::env(INPUT_DB) ne ""} {
   read_verilog $::env(NETLIST)
   link_design $level
 }
+# The scan enable stays free in layout, so that hold repair also sees the shift paths.
+set ::scan_free 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 

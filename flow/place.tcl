@@ -28,7 +28,8 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_design_area >> $report
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
 
 set cells 0
 set slvt 0

@@ -56,18 +56,16 @@ foreach inst $column {
 # Rows stop a halo short of each macro. West of the halo, on the pin side, a soft blockage keeps the
 # placer's cells away and leaves room for the router to reach the pins and for the hold buffers that the
 # macro inputs need.
-set pin_side_width [expr {2 * $macro_halo}]
 foreach inst $column {
-  set box [$inst getBBox]
-  set llx [expr {double([$box xMin]) / $dbu}]
-  set lly [expr {double([$box yMin]) / $dbu}]
-  set urx [expr {double([$box xMax]) / $dbu}]
-  set ury [expr {double([$box yMax]) / $dbu}]
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
-  create_blockage -inst [$inst getName] -region [list [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] [expr {min($urx + $macro_halo, $die_width)}] [expr {$ury + $macro_halo}]]
-  create_blockage -inst [$inst getName] -soft \
-    -region [list [expr {$llx - $macro_halo - $pin_side_width}] $lly [expr {$llx - $macro_halo}] $ury]
+  set box [$inst getBBox]
+  set die [$block getDieArea]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {max([$box yMin] - $halo, [$die yMin])}] \
+    [expr {min([$box xMax] + $halo, [$die xMax])}] [expr {[$box yMax] + $halo}] $inst
+  set pin_side [odb::dbBlockage_create $block [expr {[$box xMin] - $halo - 2 * $halo}] [$box yMin] \
+    [expr {[$box xMin] - $halo}] [$box yMax] $inst]
+  $pin_side setSoft
 }
 
 # PINS
