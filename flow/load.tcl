@@ -29,9 +29,11 @@ if {$::env(INPUT_DB) ne ""} {
   read_verilog $::env(NETLIST)
   link_design $level
 }
-# The scan enable stays free in layout, so that hold repair also sees the shift paths.
+# The scan enable stays free in layout, so that hold repair also sees the shift paths. Test mode only
+# bypasses the reset synchronizers and stays low, or its paths to the outputs would count as late.
 set ::scan_free 1
 read_sdc $::env(SDC)
+set_case_analysis 0 [get_ports test_mode]
 source $platform_dir/setRC.tcl
 
 # RESTRICTED CELLS
