@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $layer_adjustment
-# The platform's clock wire value is for M2 and overstates the tree's wires, which run on M5.
+# The platform prices clock wires at 51 ohm/um, while the tree will run on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
 # FIRST PLACEMENT
