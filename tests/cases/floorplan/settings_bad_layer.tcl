@@ -34,7 +34,6 @@ set pin_ver_layer M5
 set top_north_prefixes {apb_ clk apb_clk rst_n apb_rst_n scan_en scan_in scan_out test_mode}
 set top_south_prefixes {issue_ cmpl_ disp_ credit_ retire_ ldret_}
 set top_exec_prefixes {issue_ cmpl_}
-set top_rename_prefixes {disp_ credit_ retire_ ldret_}
 set top_exec_pin_layer M5
 set top_rename_pin_layer M7
 
@@ -45,9 +44,8 @@ set min_routing_layer M2
 set min_clock_layer M4
 
 # TAPS
-# Taps are spaced well inside the 30 um rule so that rows cut short beside macros stay covered.
+# Taps are spaced well inside the kit's 30 um rule, so that rows cut short beside macros stay covered.
 set tap_distance 25.0
-set tap_rule 30.0
 
 # POWER GRID
 set rail_width 0.018
