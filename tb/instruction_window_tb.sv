@@ -171,8 +171,7 @@ module tb;
   int unsigned next_id = 1;
   int epoch = 0;
   int unsigned op_rob_index [int unsigned];
-  bit stray_ldret = 0;
-  bit [7:0] stray_ldret_tag;
+  bit [7:0] stray_tags [$];     // load returns of tags that are not busy
 
   // A directed request, turned into a slot by rename.
   typedef struct {
@@ -385,10 +384,8 @@ module tb;
           drive.disp_valid[k] = 1;
           drive.slot[k] = rename_slot(group.slot[k], dispatch_cycle);
           take_credits(group.slot[k].queue);
-          if (group.slot[k].stray_ldret) begin
-            stray_ldret = 1;
-            stray_ldret_tag = drive.slot[k].dst_tag;
-          end
+          if (group.slot[k].stray_ldret)
+            stray_tags.push_front(drive.slot[k].dst_tag);
         end
       return;
     end
@@ -505,11 +502,10 @@ module tb;
       drive.ldret_tag[p] = $urandom_range(255);
 
     sent = 0;
-    if (stray_ldret) begin
-      stray_ldret = 0;
-      drive.ldret_valid[0] = 1;
-      drive.ldret_tag[0] = stray_ldret_tag;
-      sent = 1;
+    while (sent < LOAD_PORTS && stray_tags.size() > 0) begin
+      drive.ldret_valid[sent] = 1;
+      drive.ldret_tag[sent] = stray_tags.pop_front();
+      sent++;
     end
     for (int i = 0; i < ldret_pending.size(); i++) begin
       operation_t op;
@@ -1410,6 +1406,40 @@ module tb;
     generate_traffic = 1;
     wait_cycles(600);
     drain("entry reuse, all queues");
+
+    // Full queues wait on three loads while tags one bit away from theirs pass
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] waited [3];
+      for (int j = 0; j < 3; j++) begin
+        request_t load;
+        load = plain(3 * (1 - half) + j, 0, j);
+        load.hold = 1;
+        load.label = 400 + 10 * half + j;
+        push_single(load);
+      end
+      for (int i = 0; i < DEPTH; i++)
+        for (int j = 0; j < 3; j++) begin
+          request_t waiting;
+          waiting = plain(3 * half + j, 1 + (i + j) % 3, -1);
+          waiting.src_arch = '{0, 1, 2};
+          push_single(waiting);
+        end
+      wait_directed();
+      wait_cycles(6);
+      for (int j = 0; j < 3; j++)
+        waited[j] = ops[labelled[400 + 10 * half + j]].slot.dst_tag;
+      for (int j = 0; j < 3; j++)
+        for (int b = 0; b < 8; b++) begin
+          bit [7:0] near;
+          near = waited[j] ^ (8'd1 << b);
+          if (!model.busy[near] && near != waited[0] && near != waited[1] && near != waited[2])
+            stray_tags.push_back(near);
+        end
+      wait_cycles(20);
+      for (int j = 0; j < 3; j++)
+        ops[labelled[400 + 10 * half + j]].hold = 0;
+      drain("near-miss tags");
+    end
   endtask
 
   task automatic run_conflict();
@@ -1430,6 +1460,14 @@ module tb;
       group.slot[i + 1].queue = i == 2 ? 6 + $urandom_range(1) : group.slot[i].queue;
       directed.push_back(group);
       push_gap(3);
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      group_t group;
+      group.valid = '{1, 1, 1, 1};
+      for (int k = 0; k < SLOTS; k++)
+        group.slot[k] = plain(q, 1 + k % 3, 20 + k);
+      directed.push_back(group);
+      push_gap(q % 3);
     end
     wait_directed();
     drain("conflict groups");
@@ -1480,9 +1518,11 @@ module tb;
     bit [31:0] status;
     int polls;
     for (int round = 0; round < 2; round++) begin
+      int older;
       // Older operations retire, then one raises an exception
-      for (int i = 0; i < 12; i++)
-        push_single(plain(i % QUEUES, 1 + i % 3, 1 + i));
+      older = round == 0 ? 12 : 60;
+      for (int i = 0; i < older; i++)
+        push_single(plain(i % QUEUES, 1 + i % 3, 1 + i % 12));
       begin
         request_t request;
         request = plain(3, 1, 14);
@@ -1491,7 +1531,8 @@ module tb;
         request.label = 200 + round;
         push_single(request);
       end
-      // Younger loads issue and stay outstanding, with dependents waiting on them
+      // Younger loads stay outstanding. Behind them every other entry waits on a
+      // load and the rest complete with an exception, so the flush meets both.
       loads.delete();
       for (int i = 0; i < 4; i++) begin
         request_t load;
@@ -1500,11 +1541,14 @@ module tb;
         load.label = 300 + 10 * round + i;
         push_single(load);
       end
-      for (int i = 0; i < 10; i++) begin
-        request_t waiting;
-        waiting = plain(1 + i % 4, 1 + i % 3, 20 + i);
-        waiting.src_arch[0] = 16 + i % 4;
-        push_single(waiting);
+      for (int i = 0; i < 90; i++) begin
+        request_t younger;
+        younger = plain(1 + i % 4, 1 + i % 3, 20 + i % 8);
+        if ((i + round) % 2 == 1)
+          younger.src_arch[0] = 16 + i % 4;
+        else
+          younger.exception = 1;
+        push_single(younger);
       end
       wait_directed();
       victim = labelled[200 + round];
@@ -1532,11 +1576,11 @@ module tb;
 
       // Dispatch during the flush is dropped like a conflict
       flush_drop = 1;
-      begin
+      for (int q = 0; q < QUEUES + 1; q++) begin
         group_t group;
-        group.valid = '{1, 1, 0, 0};
-        group.slot[0] = plain(0, 1, 28);
-        group.slot[1] = plain(4, 2, 29);
+        group.valid = '{1, 1, 1, 1};
+        for (int k = 0; k < SLOTS; k++)
+          group.slot[k] = plain(q < QUEUES ? q : 6 + k % 2, 1, 28 + k);
         directed.push_back(group);
       end
       wait_directed();
