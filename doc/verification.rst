@@ -58,13 +58,15 @@ compiled Verilator model on one core.
      - 0.5 s
    * - ``wakeup``
      - A consumer sampled 0 to 8 cycles after producers of every latency, in
-       the same and another queue, same-group dependences on free tags, and
-       random traffic on four registers.
+       the same and another queue, a load return on the edge that sets its
+       tag busy again, same-group dependences on free tags, and random
+       traffic on four registers.
      - Mixed latencies
      - 0.6 s
    * - ``reuse``
      - Each queue filled to 32 entries behind one load, then refilled at one
-       entry a cycle as entries issue.
+       entry a cycle as entries issue. Full queues waiting on three loads
+       while load returns of every tag one bit away from theirs pass.
      -
      - 0.4 s
    * - ``conflict``
@@ -73,14 +75,16 @@ compiled Verilator model on one core.
      - Dispatch conflict
      - 0.4 s
    * - ``flush``
-     - An exception at the ROB head, a flush with loads outstanding and
-       dependents waiting, slots sent during the flush, the credit totals and
+     - An exception at the ROB head, a flush over a ROB of outstanding
+       loads, waiting entries and entries that completed with an exception,
+       four slots for one queue sent during the flush, the credit totals and
        ROB index 0 after it, and a flush of an idle window.
      - Flush with loads outstanding
      - 0.4 s
    * - ``core_reset``
      - Core resets in mid-traffic, APB accesses to core registers during them,
-       and completions, load returns and dispatch in the first cycles after.
+       core inputs toggling through a reset, and completions, load returns
+       and dispatch in the first cycles after.
      - Core reset alone with credits
      - 0.4 s
    * - ``apb_reset``
@@ -126,6 +130,10 @@ compiled Verilator model on one core.
    * - Shut clock gate at reset
      - Outputs checked at 0 after 16 reset cycles in every run, gate-level
        runs from random starts
+
+The bench refuses a replay whose expected outputs differ in one bit and a
+replay with no stimulus. ``make test-bench`` runs both, from the bad inputs in
+``tests/cases/vectors``, through ``tb/bench.mk``.
 
 Results on the RTL
 ------------------

@@ -132,7 +132,7 @@ module tb;
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     if (errors >= 10) begin
-      $display("BENCH FAIL: too many errors");
+      $error("BENCH FAIL: too many errors");
       $finish;
     end
   endfunction
@@ -1820,6 +1820,8 @@ module tb;
   // VECTORS
   logic [STIM_BITS:0] stim [VECTOR_LINES];
   logic [EXPECT_BITS:0] expect_line [VECTOR_LINES];
+  string stim_file;
+  string expect_file;
   int vector_index = 0;
   int vector_count = 0;
   bit vector_started = 0;
@@ -1885,22 +1887,26 @@ module tb;
       stim[i] = {1'b1, {STIM_BITS{1'b0}}};
     foreach (expect_line[i])
       expect_line[i] = {1'b1, {EXPECT_BITS{1'b0}}};
-    $readmemh("tb/vectors/directed.stim", stim);
-    $readmemh("tb/vectors/directed.expect", expect_line);
+    if (!$value$plusargs("vectors_stim=%s", stim_file))
+      stim_file = "tb/vectors/directed.stim";
+    if (!$value$plusargs("vectors_expect=%s", expect_file))
+      expect_file = "tb/vectors/directed.expect";
+    $readmemh(stim_file, stim);
+    $readmemh(expect_file, expect_line);
     vector_count = 0;
     while (vector_count < VECTOR_LINES && stim[vector_count][STIM_BITS] === 1'b0)
       vector_count++;
     if (vector_count == 0) begin
-      fail("vectors: tb/vectors/directed.stim is missing or empty");
+      fail($sformatf("vectors: %s is missing or empty", stim_file));
       return;
     end
     for (int i = 0; i < vector_count; i++)
       if (expect_line[i][EXPECT_BITS] !== 1'b0) begin
-        fail($sformatf("vectors: tb/vectors/directed.expect has no line %0d", i));
+        fail($sformatf("vectors: %s has no line %0d", expect_file, i));
         return;
       end
     if (vector_count < VECTOR_LINES && expect_line[vector_count][EXPECT_BITS] === 1'b0)
-      fail("vectors: directed.expect is longer than directed.stim");
+      fail($sformatf("vectors: %s is longer than %s", expect_file, stim_file));
     vector_mode = 1;
     core_reset_vectors();
     wait (vectors_done);
@@ -1953,7 +1959,7 @@ module tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors", errors);
+      $error("BENCH FAIL: %0d errors", errors);
     $finish;
   end
 
