@@ -50,14 +50,27 @@ module window_apb (
     .data_out (acknowledge_sync)
   );
 
+  // TRANSFER STATE
+  typedef enum logic [1:0] {
+    Idle,
+    WaitLow,
+    Request,
+    Respond
+  } transfer_state_t;
+
+  transfer_state_t state;
+  logic            ready_q;
+
   // ADDRESS DECODE
+  // An access already in its access phase when the APB reset ends is taken
+  // from Idle as if it were a setup phase, because its setup phase fell in reset.
   logic        setup;
   logic        core_hit;
   logic        local_hit;
   logic [31:0] local_value;
   logic [31:0] scratch;
 
-  assign setup = apb_psel && !apb_penable;
+  assign setup = apb_psel && (!apb_penable || (state == Idle));
   assign core_hit = (apb_paddr[11:5] == 7'h08) && (apb_paddr[4:2] != 3'd7);
   assign local_hit = apb_paddr[11:2] <= 10'd2;
 
@@ -101,15 +114,6 @@ module window_apb (
   // seen low, which also covers a core still finishing an access abandoned by
   // an APB reset. While the core is in reset its registers answer at once
   // with an error.
-  typedef enum logic [1:0] {
-    Idle,
-    WaitLow,
-    Request,
-    Respond
-  } transfer_state_t;
-
-  transfer_state_t state;
-  logic            ready_q;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
