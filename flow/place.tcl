@@ -48,5 +48,9 @@ puts $summary "slvt share: $slvt of $cells cells ([format %.1f [expr {100.0 * $s
 close $summary
 puts "slvt share: $slvt of $cells cells"
 
+# SUPPLIES
+# Scan flops swapped in and cells added by repair join the grid only here.
+global_connect
+
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
