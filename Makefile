@@ -99,3 +99,40 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # netlists above as build/<level>/synth/synth.v.
 -include flow/flow.mk
 include tests/verification.mk
+
+# PLACED-DESIGN CHECK
+# Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
+# unconnected supply. The patterns are the timer's own messages for the first two.
+CHECK_PLACED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Warning: There (is|are) [0-9]+
+
+# check_placed LEVEL,LOG,FAULT
+define check_placed
+	@mkdir -p $(dir $(2))
+	@env LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) CELLSET_REMOVED=$(CELLSET_REMOVED) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" INPUT_DB=$(FLOW_BUILD)/$(1)/place.odb \
+	  CHECK_FAULT=$(3) $(PNR_EXE) -no_init -exit flow/check_placed.tcl > $(2) 2>&1; echo "exit $$?" >> $(2)
+	@$(PYTHON) scripts/check_log.py $(2) --done 'check_placed: done' \
+	  --pattern '$(CHECK_PLACED_PATTERN)' --pattern '^check_placed: FAIL'
+endef
+
+.PHONY: $(foreach level,$(LEVELS),check-placed-$(level)) test-check-placed
+$(foreach level,$(LEVELS),check-placed-$(level)): check-placed-%: $(FLOW_BUILD)/%/place.odb
+	$(call check_placed,$*,$(FLOW_BUILD)/$*/logs/check_placed.log,)
+
+# Each fault case must fail the check on the placed partition.
+test-check-placed: $(FLOW_BUILD)/scheduler_queue/place.odb
+	@for fault in tests/cases/check_placed/*.tcl; do \
+	  name=$$(basename $$fault .tcl); \
+	  expected=$$(sed -n 's/^# Expected: //p' $$fault); \
+	  out=$(FLOW_BUILD)/scheduler_queue/logs/fault_$$name.out; \
+	  if $(MAKE) --no-print-directory check-placed-fault LEVEL_FAULT=$$fault > $$out 2>&1; then \
+	    echo "check_placed: fault $$name passed the check"; exit 1; \
+	  elif [ -z "$$expected" ] || ! grep -q -- "$$expected" $$out; then \
+	    echo "check_placed: fault $$name failed without '$$expected'"; exit 1; \
+	  else echo "check_placed: fault $$name fails as it must"; fi; \
+	done
+
+.PHONY: check-placed-fault
+check-placed-fault:
+	$(call check_placed,scheduler_queue,$(FLOW_BUILD)/scheduler_queue/logs/check_placed_$(notdir $(LEVEL_FAULT)).log,$(abspath $(LEVEL_FAULT)))
