@@ -184,6 +184,7 @@ module tb;
     int ldret_delay;
     int cmpl_delay;
     int label;          // 0: none, else a name for the test to find the operation
+    int dst_pick;       // -1: the next free tag, else this one if it is free
     bit stray_ldret;    // a load return of the new tag on the edge that samples it
   } request_t;
 
@@ -220,6 +221,7 @@ module tb;
   int ldret_delay_min = 1;
   int ldret_delay_max = 8;
   bit hold_all_completions = 0;
+  int exception_percent = 0;
 
   function automatic int pick_latency();
     int total;
@@ -277,7 +279,9 @@ module tb;
     request.ldret_delay = $urandom_range(ldret_delay_max, ldret_delay_min);
     request.cmpl_delay = $urandom_range(cmpl_delay_max, cmpl_delay_min);
     request.label = 0;
+    request.dst_pick = -1;
     request.stray_ldret = 0;
+    request.exception = $urandom_range(99) < exception_percent;
     if (workload_pattern) begin
       request.dst_arch = (4 * group_index + slot_index) % ARCH_REGS;
       for (int j = 0; j < 3; j++) begin
@@ -316,6 +320,13 @@ module tb;
     if (request.dst_arch >= 0 && free_tags.size() > 0) begin
       slot.dst_valid = 1;
       slot.dst_tag = free_tags.pop_front();
+      if (request.dst_pick >= 0)
+        foreach (free_tags[i])
+          if (free_tags[i] == request.dst_pick) begin
+            free_tags[i] = slot.dst_tag;
+            slot.dst_tag = request.dst_pick[7:0];
+            break;
+          end
       slot.prev_tag = rename_map[request.dst_arch];
       rename_map[request.dst_arch] = slot.dst_tag;
       tag_producer[slot.dst_tag] = op.id;
@@ -1172,6 +1183,7 @@ module tb;
     request.ldret_delay = 1;
     request.cmpl_delay = 1;
     request.label = 0;
+    request.dst_pick = -1;
     request.stray_ldret = 0;
     return request;
   endfunction
@@ -1436,6 +1448,16 @@ module tb;
             stray_tags.push_back(near);
         end
       wait_cycles(20);
+      // The same tags broadcast by the other three queues
+      for (int j = 0; j < 3; j++)
+        for (int b = 0; b < 8; b++) begin
+          request_t neighbour;
+          neighbour = plain(3 * (1 - half) + (j + b) % 3, 1 + b % 3, 20 + b % 8);
+          neighbour.dst_pick = waited[j] ^ (8'd1 << b);
+          push_single(neighbour);
+        end
+      wait_directed();
+      wait_cycles(20);
       for (int j = 0; j < 3; j++)
         ops[labelled[400 + 10 * half + j]].hold = 0;
       drain("near-miss tags");
@@ -1517,10 +1539,10 @@ module tb;
     int loads [$];
     bit [31:0] status;
     int polls;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int older;
       // Older operations retire, then one raises an exception
-      older = round == 0 ? 12 : 60;
+      older = round == 0 ? 12 : round == 1 ? 60 : 117;
       for (int i = 0; i < older; i++)
         push_single(plain(i % QUEUES, 1 + i % 3, 1 + i % 12));
       begin
@@ -1629,6 +1651,14 @@ module tb;
       cmpl_delay_max = 10;
       generate_traffic = 1;
       wait_cycles(300 + $urandom_range(50));
+      if (round == 1) begin
+        // Every entry left in the ROB completes with an exception before the reset
+        exception_percent = 100;
+        cmpl_delay_max = 2;
+        ldret_delay_max = 2;
+        wait_cycles(120);
+        exception_percent = 0;
+      end
       @(posedge clk);
       #(period_ns * (0.1 + 0.8 * $urandom_range(100) / 100.0));
       garbage_in_reset = round == 1;
