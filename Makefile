@@ -136,3 +136,21 @@ test-check-placed: $(FLOW_BUILD)/scheduler_queue/place.odb
 .PHONY: check-placed-fault
 check-placed-fault:
 	$(call check_placed,scheduler_queue,$(FLOW_BUILD)/scheduler_queue/logs/check_placed_$(notdir $(LEVEL_FAULT)).log,$(abspath $(LEVEL_FAULT)))
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The stitched netlist written from the placed layout is proved equal to the RTL in functional mode.
+define placed_equivalence_rules
+.PHONY: eqcheck-placed-$(1)
+eqcheck-placed-$(1): $(VERIFY_BUILD)/scan_shift/$(1)/stitched.v $(BUILD)/$(1)/synth/synth.v
+	$(EQCHECK) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
+	  --work $(BUILD)/$(1)/equivalence_placed --budget $(EQCHECK_BUDGET_S) --threads $(TOOL_THREADS) \
+	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
+	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
+endef
+$(foreach level,$(LEVELS),$(eval $(call placed_equivalence_rules,$(level))))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	tests/ci.sh

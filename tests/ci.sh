@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one check with its own log and records the verdict
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        echo "ci: PASS $name ($((SECONDS - start)) s)"
+        echo pass > "$log_dir/$name.verdict"
+    else
+        echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+        echo fail > "$log_dir/$name.verdict"
+    fi
+}
+
+# signoff_only CONFIG OUT OPTIONS...: a partial run exits non-zero on any failed check
+signoff_only() {
+    local config=$1 out=$2
+    shift 2
+    signoff run "$config" -j 4 --out "$out" "$@" || return 1
+}
+
+# SCRIPT TESTS
+step script_tests make test-scripts
+step python_tests python3 -m pytest -q tests
+step reset_x make test-reset-x
+
+# BENCH AND LAYOUT IN PARALLEL
+# The two bench runs compile the whole design each, so they run beside the flow.
+step bench_instruction_window signoff_only signoff/instruction_window.toml build/ci/signoff/instruction_window \
+    --only lock,design,bench,mutants &
+step bench_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue \
+    --only lock,design,bench &
+
+# LAYOUT OF THE PARTITION TO GLOBAL PLACEMENT
+step place make place-scheduler_queue synth-instruction_window
+step check_cells make check-cells-scheduler_queue check-cells-instruction_window
+step check_placed make check-placed-scheduler_queue test-check-placed
+step check_floorplan make check-floorplan-scheduler_queue
+step scan_shift make scan-shift-scheduler_queue test-scan-shift
+step equivalence make eqcheck-placed-scheduler_queue
+step early_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue.early \
+    --early build/scheduler_queue/place.def
+step early_instruction_window signoff_only signoff/instruction_window.toml build/ci/signoff/instruction_window.early \
+    --early build/instruction_window/synth/synth.v
+wait
+
+# VERDICT
+for verdict in "$log_dir"/*.verdict; do
+    if [ "$(cat "$verdict")" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$(basename "$verdict" .verdict)")
+    fi
+done
+[ ${#failures[@]} -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
