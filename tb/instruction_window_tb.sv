@@ -173,7 +173,7 @@ module tb;
   int unsigned op_rob_index [int unsigned];
   bit [7:0] stray_tags [$];     // load returns of tags that are not busy
 
-  // A directed request, turned into a slot by rename.
+  // DIRECTED REQUESTS
   typedef struct {
     int queue;
     int latency;
@@ -298,7 +298,7 @@ module tb;
     return request;
   endfunction
 
-  // Builds the slot of one request and books it in the operation table.
+  // Slot of one request, booked in the operation table
   function automatic slot_t rename_slot(request_t request, int dispatch_cycle);
     operation_t op;
     slot_t slot;
@@ -355,7 +355,7 @@ module tb;
     return slot;
   endfunction
 
-  // One dispatch group for the coming edge, within the credits rename owns.
+  // Dispatch group within the credits rename owns
   function automatic void rename_group(ref edge_inputs_t drive, input int dispatch_cycle);
     bit [5:0] used;
     int rob_left;
@@ -482,7 +482,7 @@ module tb;
     return cmpl_pending.size() == 0 && ldret_pending.size() == 0;
   endfunction
 
-  // Issued operations seen at this cycle are scheduled for completion.
+  // Completion schedule of an issued operation
   function automatic void execution_accept(int port, int unsigned id);
     pending_t item;
     operation_t op;
@@ -499,7 +499,7 @@ module tb;
     cmpl_pending.push_back(item);
   endfunction
 
-  // Completions and load returns for the coming edge.
+  // Completions and load returns of the coming edge
   function automatic void execution_drive(ref edge_inputs_t drive);
     int sent;
     drive.cmpl_valid = '0;
@@ -718,7 +718,7 @@ module tb;
     end
   endfunction
 
-  // Retired and dropped operations reported by the model's last edge.
+  // Kept, dropped and retired operations of the last edge
   function automatic void observe_model_events();
     foreach (model.kept_ids[i]) begin
       ops[model.kept_ids[i]].kept = 1;
@@ -822,7 +822,7 @@ module tb;
       return;
     end
 
-    // Reset in progress: no output is judged before the reset has acted
+    // No output is judged before the reset has acted
     if (in_reset || (active == 0 && credit_reset !== 1'b0)) begin
       reset_cycles++;
       drive = '0;
@@ -932,7 +932,7 @@ module tb;
       fail($sformatf("rename holds %0d ROB credits", rob_credits));
   endfunction
 
-  // First cycle with credit_reset low: the model starts from its reset state.
+  // First cycle with credit_reset low
   function automatic void start_window();
     model.reset();
     model.leave_reset();
@@ -1022,7 +1022,7 @@ module tb;
     return empty;
   endfunction
 
-  // Stops rename, lets the window drain and checks that every credit came back.
+  // Drain and credit totals
   task automatic drain(string where);
     int waited;
     generate_traffic = 0;
@@ -1117,7 +1117,7 @@ module tb;
   localparam bit [11:0] RECORD_HIGH = 12'h118;
   bit [11:0] unmapped [5] = '{12'h00C, 12'h0FC, 12'h11C, 12'h200, 12'hFFC};
 
-  // STATUS as the model has it, for an idle window.
+  // STATUS of an idle window
   function automatic bit [31:0] expected_status(bit flush_busy);
     bit [31:0] status;
     status = '0;
@@ -1134,7 +1134,7 @@ module tb;
     apb_expect(STATUS, expected_status(0), 32'h00FF_7F0F, where);
   endtask
 
-  // Clears the sticky errors and the model's copy of them.
+  // Sticky errors cleared
   task automatic clear_errors();
     apb_write(STATUS, 32'h0000_000C);
     model.dispatch_error = 0;
@@ -1228,7 +1228,7 @@ module tb;
     drain("workload steady state");
     workload_pattern = 0;
 
-    // Issue burst: a full ROB of dependents behind one load
+    // Issue burst behind one load
     request = plain(0, 0, 0);
     request.hold = 1;
     request.label = 1;
@@ -1419,17 +1419,22 @@ module tb;
     wait_cycles(600);
     drain("entry reuse, all queues");
 
-    // Full queues wait on three loads while tags one bit away from theirs pass
-    for (int half = 0; half < 2; half++) begin
+    // Full queues wait on three loads while tags one bit away from theirs pass.
+    // Rounds 2 and 3 leave one entry free, so that the waiting queues broadcast them too.
+    for (int round = 0; round < 4; round++) begin
       bit [7:0] waited [3];
+      int half;
+      int sender;
+      half = round % 2;
+      sender = round < 2 ? 3 * (1 - half) : 3 * half;
       for (int j = 0; j < 3; j++) begin
         request_t load;
         load = plain(3 * (1 - half) + j, 0, j);
         load.hold = 1;
-        load.label = 400 + 10 * half + j;
+        load.label = 400 + 10 * round + j;
         push_single(load);
       end
-      for (int i = 0; i < DEPTH; i++)
+      for (int i = 0; i < (round < 2 ? DEPTH : DEPTH - 1); i++)
         for (int j = 0; j < 3; j++) begin
           request_t waiting;
           waiting = plain(3 * half + j, 1 + (i + j) % 3, -1);
@@ -1439,7 +1444,7 @@ module tb;
       wait_directed();
       wait_cycles(6);
       for (int j = 0; j < 3; j++)
-        waited[j] = ops[labelled[400 + 10 * half + j]].slot.dst_tag;
+        waited[j] = ops[labelled[400 + 10 * round + j]].slot.dst_tag;
       for (int j = 0; j < 3; j++)
         for (int b = 0; b < 8; b++) begin
           bit [7:0] near;
@@ -1448,18 +1453,18 @@ module tb;
             stray_tags.push_back(near);
         end
       wait_cycles(20);
-      // The same tags broadcast by the other three queues
+      // The same tags broadcast by queues
       for (int j = 0; j < 3; j++)
         for (int b = 0; b < 8; b++) begin
           request_t neighbour;
-          neighbour = plain(3 * (1 - half) + (j + b) % 3, 1 + b % 3, 20 + b % 8);
+          neighbour = plain(sender + (j + b) % 3, 1 + b % 3, 20 + b % 8);
           neighbour.dst_pick = waited[j] ^ (8'd1 << b);
           push_single(neighbour);
         end
       wait_directed();
       wait_cycles(20);
       for (int j = 0; j < 3; j++)
-        ops[labelled[400 + 10 * half + j]].hold = 0;
+        ops[labelled[400 + 10 * round + j]].hold = 0;
       drain("near-miss tags");
     end
   endtask
@@ -1505,7 +1510,7 @@ module tb;
     check_status("status at the end");
   endtask
 
-  // Flush with nothing held: waits for the design to finish it.
+  // Flush with nothing held
   task automatic do_flush(string where);
     bit [31:0] status;
     int polls;
@@ -1542,7 +1547,7 @@ module tb;
     for (int round = 0; round < 3; round++) begin
       int older;
       // Older operations retire, then one raises an exception
-      older = round == 0 ? 12 : round == 1 ? 60 : 117;
+      older = ((round == 0 ? 12 : round == 1 ? 60 : 117) - model.tail + ROB_SIZE) % ROB_SIZE;
       for (int i = 0; i < older; i++)
         push_single(plain(i % QUEUES, 1 + i % 3, 1 + i % 12));
       begin
@@ -1625,7 +1630,7 @@ module tb;
       clear_errors();
       rename_restore();
 
-      // The next operation takes ROB index 0
+      // ROB index 0 after the flush
       push_single(plain(2, 1, 5));
       wait_directed();
       wait_cycles(12);
@@ -1726,7 +1731,7 @@ module tb;
       apb_penable = 0;
       @(negedge apb_clk);
       apb_rst_n = 1;
-      // First access after the reset, in the next APB cycle
+      // First access after the reset
       apb_access(0, SCRATCH, 0);
       if (apb_error !== 1'b0 || apb_rdata !== 32'h0)
         fail($sformatf("first access after the APB reset: SCRATCH %h PSLVERR %b", apb_rdata, apb_error));
@@ -1788,7 +1793,7 @@ module tb;
     check_status("STATUS under hold_issue");
     set_hold_issue(0);
     drain("after hold_issue");
-    // Hold in the middle of traffic
+    // Hold in traffic
     generate_traffic = 1;
     wait_cycles(100);
     set_hold_issue(1);
@@ -1797,10 +1802,10 @@ module tb;
     wait_cycles(100);
     drain("hold_issue in traffic");
 
-    // Records of completed operations, read back from every queue
+    // Records of every queue
     record_sweep();
 
-    // Completion to an unallocated entry leaves the ROB as it was
+    // Completion to an unallocated entry
     for (int i = 0; i < 8; i++)
       push_single(plain(i % QUEUES, 1, 1 + i));
     wait_directed();
@@ -1837,13 +1842,25 @@ module tb;
     generate_traffic = 1;
     wait_cycles(120);
     drain("records");
-    for (int i = 0; i < 24; i++) begin
-      int queue;
-      int index;
-      queue = $urandom_range(QUEUES - 1);
-      index = $urandom_range(ROB_SIZE - 1);
-      if (model.record_known[queue][index])
-        check_record(queue, index, model.record[queue][index], "record sweep");
+    // Each queue's reads cover every record bit at 0 and at 1
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      bit [63:0] seen_one;
+      bit [63:0] seen_zero;
+      seen_one = '0;
+      seen_zero = '0;
+      for (int index = 0; index < ROB_SIZE; index++) begin
+        bit [63:0] value;
+        if (!model.record_known[queue][index])
+          continue;
+        value = model.record[queue][index];
+        if ((value & ~seen_one) == '0 && (~value & ~seen_zero) == '0)
+          continue;
+        check_record(queue, index, value, "record sweep");
+        seen_one |= value;
+        seen_zero |= ~value;
+      end
+      if (seen_one != '1 || seen_zero != '1)
+        fail($sformatf("record sweep: queue %0d has too few completed records", queue));
     end
   endtask
 
