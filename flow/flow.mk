@@ -99,3 +99,4 @@ $(FLOW_BUILD)/instruction_window/power_sources.toml: $(FLOW_BUILD)/instruction_w
 
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/instruction_window/power_sources.toml
+include flow/backend.mk

@@ -1,0 +1,86 @@
+# BACK END
+# The partition goes from its placed database through the clock tree and routing to the final files and
+# the views that the top reads. Each stage reads the previous stage's database and writes its own.
+BACKEND_LEVELS := scheduler_queue
+BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load_corners.tcl flow/report_corners.tcl \
+  $(CELLSET_REMOVED)
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# The register files have no layout in the kit, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+# run_backend LEVEL,STAGE,INPUT_DB,SCRIPT,CORNER
+define run_backend
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "layout: $(1) $(2)"
+	@start=$$(date +%s); \
+	env LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RTL_FILELIST=$(RTL_FILELIST_$(1)) \
+	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	  INPUT_DB=$(3) OUTPUT_DB=$(FLOW_BUILD)/$(1)/$(2).odb OUTPUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def CORNER=$(5) \
+	  $(PNR_EXE) -no_init -exit $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "layout: $(1) $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+define backend_rules
+$(FLOW_BUILD)/$(1)/cts.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
+	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
+
+$(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/cts.odb
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
+	$$(call run_backend,$(1),route,$(FLOW_BUILD)/$(1)/cts.odb,flow/route.tcl)
+
+$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
+	$$(call run_backend,$(1),final,$(FLOW_BUILD)/$(1)/route.odb,flow/final.tcl)
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb scripts/merge_gds.py
+	@echo "layout: $(1) gds"
+	@$(GDS_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/$(1)/final.def --top $(1) --tech $(GDS_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' -o $(FLOW_BUILD)/$(1)/final.partial.gds > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+	@mv $(FLOW_BUILD)/$(1)/final.partial.gds $$@
+
+.PHONY: cts-$(1) route-$(1) final-$(1) final-picture-$(1)
+cts-$(1): $(FLOW_BUILD)/$(1)/cts.odb
+route-$(1): $(FLOW_BUILD)/$(1)/route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/final.gds
+
+final-picture-$(1): $(FLOW_BUILD)/$(1)/final.odb
+	@env QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/$(1)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE=$(abspath $(FLOW_BUILD)/$(1)/final.png) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/$(1)/logs/final_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/final_picture.log; exit 1; }
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
+
+# PARTITION VIEWS
+# The LEF abstract and one Liberty view per corner, each corner in a session of its own.
+PARTITION_VIEWS := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef \
+  $(foreach corner,slow typical fast,$(FLOW_BUILD)/scheduler_queue/scheduler_queue_$(corner).lib)
+
+$(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb
+	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.stamp
+	$(call run_backend,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/abstract.tcl)
+	$(call run_backend,scheduler_queue,views_slow,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,slow)
+	$(call run_backend,scheduler_queue,views_typical,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,typical)
+	$(call run_backend,scheduler_queue,views_fast,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,fast)
+	@ls $(PARTITION_VIEWS) > /dev/null
+	@touch $@
+
+.PHONY: views-scheduler_queue backend
+views-scheduler_queue: $(FLOW_BUILD)/scheduler_queue/views.done
+backend: $(foreach level,$(BACKEND_LEVELS),final-$(level)) views-scheduler_queue

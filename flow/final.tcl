@@ -1,0 +1,16 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/report_corners.tcl
+set_propagated_clock [all_clocks]
+
+# FINAL FILES
+# They are written before extraction, which drops the router's patches.
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog $::env(BUILD_DIR)/final.v
+
+# EXTRACTED TIMING
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+report_corners $::env(BUILD_DIR)/reports/final_timing.rpt $corners final
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD_DIR)/reports/final_timing.rpt

@@ -1,0 +1,31 @@
+# CORNERS
+# Each corner reads the kit's Liberty of this process stem. The register files have one view for all three.
+set corner_stems {slow SS typical TT fast FF}
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25
+set macro_clock_pins {rclk wclk}
+
+# REPAIR
+set setup_margin 10
+# Flat timing at the top reads hold inside a partition 4 to 6 ps worse than the partition alone.
+set hold_margin 10
+# The register files' inputs need 50 ps of hold at every corner, so during repair their clock pins carry
+# 40 ps more hold uncertainty than the clock's 10.
+set macro_hold_uncertainty 50
+
+# ROUTING
+set route_layer_adjustment 0.25
+set route_end_iteration 64
+
+# FILL
+# Each flavour fills beside its own cells, since the implant layers differ.
+set fill_cells {}
+foreach vt $cell_vts {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# EXTRACTION
+set extraction_rules rcx_patterns.rules

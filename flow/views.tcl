@@ -1,0 +1,10 @@
+# A view is written with one corner loaded, since with several the fast view takes the slow corner's
+# clock to output. The constraints leave out the driving cells, which would count into every arc.
+set corners [list $::env(CORNER)]
+set ::timing_view 1
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load_corners.tcl
+set_propagated_clock [all_clocks]
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+write_timing_model -library_name ${level}_$::env(CORNER) $::env(BUILD_DIR)/${level}_$::env(CORNER).lib
