@@ -22,7 +22,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "scheduler_queue"
 lef = "build/scheduler_queue/scheduler_queue.lef"
 gds = "build/scheduler_queue/final.gds"
-lib = { slow = "build/scheduler_queue/scheduler_queue.lib", typical = "build/scheduler_queue/scheduler_queue.lib", fast = "build/scheduler_queue/scheduler_queue.lib" }
+lib = { slow = "build/scheduler_queue/scheduler_queue_slow.lib", typical = "build/scheduler_queue/scheduler_queue_typical.lib", fast = "build/scheduler_queue/scheduler_queue_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
