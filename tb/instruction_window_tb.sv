@@ -387,8 +387,12 @@ module tb;
           if (group.slot[k].dst_arch >= 0 && free_tags.size() < 4)
             fits = 0;
         end
-      if (!fits)
+      if (!fits) begin
+        if (trace)
+          $display("trace %0d directed group waits: ROB credits %0d, queue credits %p, free tags %0d", cycle,
+                   rob_credits, queue_credits, free_tags.size());
         return;
+      end
       void'(directed.pop_front());
       for (int k = 0; k < SLOTS; k++)
         if (group.valid[k]) begin
@@ -1391,10 +1395,13 @@ module tb;
       load.hold = 1;
       load.label = 100 + queue;
       push_single(load);
+      // A chain of latency-1 entries, each woken by the one before it in the same queue
       for (int i = 0; i < DEPTH; i++) begin
         request_t waiting;
-        waiting = plain(queue, 1 + i % 3, 1 + i % 20);
-        waiting.src_arch[0] = 0;
+        waiting = plain(queue, 1, 1 + i % 20);
+        waiting.src_arch[(i + 1) % 3] = 0;
+        if (i > 0)
+          waiting.src_arch[i % 3] = 1 + (i - 1) % 20;
         push_single(waiting);
       end
       wait_directed();
@@ -1427,11 +1434,25 @@ module tb;
       int sender;
       half = round % 2;
       sender = round < 2 ? 3 * (1 - half) : 3 * half;
+      // Each load takes a tag that a queue broadcast last, so that queue's idle
+      // broadcast register holds the waited tag.
+      for (int j = 0; j < 3; j++) begin
+        request_t first;
+        request_t second;
+        first = plain((3 * round + j) % QUEUES, 1, 24 + j);
+        first.label = 500 + 10 * round + j;
+        second = plain((3 * round + j + 3) % QUEUES, 0, 24 + j);
+        push_single(first);
+        push_single(second);
+      end
+      wait_directed();
+      wait_cycles(20);
       for (int j = 0; j < 3; j++) begin
         request_t load;
         load = plain(3 * (1 - half) + j, 0, j);
         load.hold = 1;
         load.label = 400 + 10 * round + j;
+        load.dst_pick = ops[labelled[500 + 10 * round + j]].slot.dst_tag;
         push_single(load);
       end
       for (int i = 0; i < (round < 2 ? DEPTH : DEPTH - 1); i++)
@@ -1449,15 +1470,18 @@ module tb;
         for (int b = 0; b < 8; b++) begin
           bit [7:0] near;
           near = waited[j] ^ (8'd1 << b);
-          if (!model.busy[near] && near != waited[0] && near != waited[1] && near != waited[2])
+          // Once on each load return port
+          if (!model.busy[near] && near != waited[0] && near != waited[1] && near != waited[2]) begin
             stray_tags.push_back(near);
+            stray_tags.push_back(near);
+          end
         end
       wait_cycles(20);
-      // The same tags broadcast by queues
+      // The same tags broadcast by the queues, as many as the ROB has room for
       for (int j = 0; j < 3; j++)
         for (int b = 0; b < 8; b++) begin
           request_t neighbour;
-          neighbour = plain(sender + (j + b) % 3, 1 + b % 3, 20 + b % 8);
+          neighbour = plain(sender + (j + b + round) % 3, 1 + b % 3, 20 + b % 8);
           neighbour.dst_pick = waited[j] ^ (8'd1 << b);
           push_single(neighbour);
         end
