@@ -26,16 +26,30 @@ Checking
 * ``STATUS``, ``EXCEPTION`` and the records are read over APB while the window
   is idle and compared with the model.
 
-The specification gives no exact edge at which ``CONTROL.hold_issue`` or a
-flush stops select after its APB write. The model finds that edge from the
-first cycle in which the design's issue differs from its own, replays the last
-two edges with select stopped and fails the run if they still differ.
+The specification leaves a few timings open, and the bench takes them as
+follows.
+
+* ``CONTROL.hold_issue`` and a flush stop select at an edge after their APB
+  write that is not given. The model finds that edge from the first cycle in
+  which the design's issue differs from its own, replays the last two edges
+  with select stopped and fails the run if they still differ. The hold must
+  act within 12 cycles of the write's completion.
+* No credit latency is given, so a credit may come up to eight cycles after
+  its entry is free.
+* Rename owns no credit in the first cycle with ``credit_reset`` low, so the
+  dispatch port's first transfer after a core reset comes in the first cycle
+  in which rename owns credits. Completions and load returns come in the
+  first cycle itself.
+* An APB reset ends when ``apb_rst_n`` rises, so the first access starts in
+  the next ``apb_clk`` cycle.
+* A slot sent during a flush sets ``STATUS.dispatch_error``, as a conflict
+  does.
 
 Runs
 ----
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are for the
-compiled Verilator model on one core.
+compiled Verilator model on one core, about 15 s for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -50,64 +64,66 @@ compiled Verilator model on one core.
        full ROB of dependents behind one load, released while rename goes on.
        Prints the throughput figures and gives the activity for power.
      - Issue rate from a full ROB
-     - 0.3 s
+     - 1.1 s
    * - ``latency``
      - Latencies 0 to 3 with load returns 1 to 16 cycles late and few
        registers, so most sources wait on a producer.
      - Mixed latencies
-     - 0.5 s
+     - 1.0 s
    * - ``wakeup``
      - A consumer sampled 0 to 8 cycles after producers of every latency, in
        the same and another queue, a load return on the edge that sets its
        tag busy again, same-group dependences on free tags, and random
        traffic on four registers.
      - Mixed latencies
-     - 0.6 s
+     - 1.1 s
    * - ``reuse``
-     - Each queue filled to 32 entries behind one load, then refilled at one
-       entry a cycle as entries issue. Full queues waiting on three loads
-       while load returns of every tag one bit away from theirs pass.
+     - Each queue filled with a latency-1 chain of 32 entries behind one load,
+       then refilled at one entry a cycle as entries issue. Full queues
+       waiting on three loads while tags one bit away from theirs pass on
+       both load return ports and on the queues' broadcasts, and while an
+       idle queue's broadcast register still holds a waited tag.
      -
-     - 0.4 s
+     - 1.2 s
    * - ``conflict``
-     - Groups with two slots for one queue and queue numbers 6 and 7,
+     - Groups with two to four slots for one queue and queue numbers 6 and 7,
        ``dispatch_error``, credit totals and draining, then a flush.
      - Dispatch conflict
-     - 0.4 s
+     - 1.0 s
    * - ``flush``
      - An exception at the ROB head, a flush over a ROB of outstanding
        loads, waiting entries and entries that completed with an exception,
        four slots for one queue sent during the flush, the credit totals and
        ROB index 0 after it, and a flush of an idle window.
      - Flush with loads outstanding
-     - 0.4 s
+     - 1.5 s
    * - ``core_reset``
      - Core resets in mid-traffic, APB accesses to core registers during them,
        core inputs toggling through a reset, and completions, load returns
        and dispatch in the first cycles after.
      - Core reset alone with credits
-     - 0.4 s
+     - 0.7 s
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each.
      - APB reset alone
-     - 0.6 s
+     - 0.9 s
    * - ``registers``
      - Every register, unmapped addresses, writes to read-only registers,
        ``hold_issue`` idle and in traffic, records of every queue, and a
        completion to an unallocated ROB entry.
      -
-     - 1.0 s
+     - 2.4 s
    * - ``vectors``
      - Replays the reference model's vectors (``tb/vectors``) and compares
        every issue and retirement output in every cycle.
      -
-     - 0.5 s
+     - 1.0 s
    * - ``random``, seeds 1 and 2
      - Random traffic in phases of 250 cycles with changing rates, latencies,
        dependences and queue focus.
      -
-     - 0.6 s each
+     - 1.1 and 1.4 s
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +154,10 @@ replay with no stimulus. ``make test-bench`` runs both, from the bad inputs in
 Results on the RTL
 ------------------
 
-Every run but ``apb_reset`` passes in Verilator and in the four-state
-simulator. In ``apb_reset`` an access whose setup phase falls in the first
-``apb_clk`` cycle after ``apb_rst_n`` rises never completes. The run is listed
-in ``tb/pending`` until that is fixed.
+Every run passes in Verilator and in the four-state simulator. The first RTL
+failed ``apb_reset``, where an access whose setup phase fell in the first
+``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
+starts an access on ``apb_psel`` alone.
 
 .. list-table::
    :header-rows: 1
