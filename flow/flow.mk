@@ -20,7 +20,7 @@ RTL_FILELIST_instruction_window ?= rtl/instruction_window.f
 MACRO_LEFS_scheduler_queue := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIBS_scheduler_queue := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_LEFS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef
-MACRO_LIBS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lib
+MACRO_LIBS_instruction_window := $(FLOW_BUILD)/scheduler_queue/scheduler_queue_slow.lib
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -82,11 +82,10 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
-# The top reads the partition as a block through these views, written from its latest stage.
-$(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef: $(FLOW_BUILD)/scheduler_queue/place.odb flow/abstract.tcl
-	$(call run_stage,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/place.odb,flow/abstract.tcl)
-
-$(FLOW_BUILD)/scheduler_queue/scheduler_queue.lib: $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef
+# The top reads the routed partition as a block through its abstract and its slow timing view, which the
+# back end writes.
+$(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef $(FLOW_BUILD)/scheduler_queue/scheduler_queue_slow.lib: \
+  $(FLOW_BUILD)/scheduler_queue/views.done
 
 .PHONY: floorplan place
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))

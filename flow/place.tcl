@@ -17,6 +17,7 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
