@@ -1427,20 +1427,23 @@ module tb;
     drain("entry reuse, all queues");
 
     // Full queues wait on three loads while tags one bit away from theirs pass.
-    // Rounds 2 and 3 leave one entry free, so that the waiting queues broadcast them too.
-    for (int round = 0; round < 4; round++) begin
+    // Every other pair of rounds leaves one entry free, so that the waiting queues
+    // broadcast them too, and three rotations take each tag through every queue.
+    for (int round = 0; round < 12; round++) begin
       bit [7:0] waited [3];
       int half;
+      int own;
       int sender;
       half = round % 2;
-      sender = round < 2 ? 3 * (1 - half) : 3 * half;
+      own = (round / 2) % 2;
+      sender = own ? 3 * half : 3 * (1 - half);
       // Each load takes a tag that a queue broadcast last, so that queue's idle
       // broadcast register holds the waited tag.
       for (int j = 0; j < 3; j++) begin
         request_t first;
         request_t second;
         first = plain((3 * round + j) % QUEUES, 1, 24 + j);
-        first.label = 500 + 10 * round + j;
+        first.label = 2000 + 10 * round + j;
         second = plain((3 * round + j + 3) % QUEUES, 0, 24 + j);
         push_single(first);
         push_single(second);
@@ -1452,10 +1455,10 @@ module tb;
         load = plain(3 * (1 - half) + j, 0, j);
         load.hold = 1;
         load.label = 400 + 10 * round + j;
-        load.dst_pick = ops[labelled[500 + 10 * round + j]].slot.dst_tag;
+        load.dst_pick = ops[labelled[2000 + 10 * round + j]].slot.dst_tag;
         push_single(load);
       end
-      for (int i = 0; i < (round < 2 ? DEPTH : DEPTH - 1); i++)
+      for (int i = 0; i < (own ? DEPTH - 1 : DEPTH); i++)
         for (int j = 0; j < 3; j++) begin
           request_t waiting;
           waiting = plain(3 * half + j, 1 + (i + j) % 3, -1);
@@ -1481,7 +1484,7 @@ module tb;
       for (int j = 0; j < 3; j++)
         for (int b = 0; b < 8; b++) begin
           request_t neighbour;
-          neighbour = plain(sender + (j + b + round) % 3, 1 + b % 3, 20 + b % 8);
+          neighbour = plain(sender + (j + b + round / 4) % 3, 1 + b % 3, 20 + b % 8);
           neighbour.dst_pick = waited[j] ^ (8'd1 << b);
           push_single(neighbour);
         end
