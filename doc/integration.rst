@@ -11,10 +11,13 @@ specification.
 Outline
 -------
 
-The outline is about 408 x 165 um, with its origin at the south-west corner.
-It is the first estimate and is fixed at RTL freeze, and the pin positions
-below are given for it. The six partitions stand in a row above the south
-strip, partition k from x = 68k + 5 um to x = 68k + 63 um.
+The outline is 364.61 x 146.88 um, with its origin at the south-west corner.
+It follows the partition's outline, which the layout flow sizes from the
+partition's netlist, and it is fixed at RTL freeze. The pin positions below
+are given for it. The six partitions of 50.98 x 116.64 um stand in a row on
+the 6.48 um south strip, partition k from x = 61.34k + 3.46 um to
+x = 61.34k + 54.43 um, with channels of 10.37 um. The band above them is
+23.76 um tall.
 
 The block uses M1 to M7 for signals and owns them across its outline. M8 and
 M9 carry only its power straps.
@@ -22,54 +25,44 @@ M9 carry only its power straps.
 Pin placement
 -------------
 
-Each group of pins starts at its start x and steps east by its pitch, in the
-order given, bit 0 of each field first. Pin n of a group sits at start x plus
-n times the pitch, snapped to the nearest track of its layer. The x ranges in
-the tables are rounded to 0.01 um. Pins on the north and south edges are on
-vertical layers.
+Pins on the north and south edges are on vertical layers. The x ranges in the
+tables are rounded to 0.01 um.
+
+* The execution pins and the partitions' scan pins sit straight below or
+  above the partition pin that they feed, so their order is the partition's
+  own pin order and their pitch is at least 0.096 um.
+* Every other group starts at its start x and steps east by its pitch, in the
+  order given, bit 0 of each field first. Pin n of such a group sits at start
+  x plus n times the pitch, on a track of its layer.
 
 South edge, execution ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each execution port k (k = 0 to 5) has its issue pins and then its completion
-pins, directly below partition k, on M5 at a pitch of 0.24 um.
+The issue and completion pins of port k (k = 0 to 5) are on M5, each straight
+below the pin of partition k that drives or reads it. Each port holds 133
+issue pins (``issue_valid[k]``, ``issue_payload`` bits 92k to 92k+91,
+``issue_src_tag`` bits 24k to 24k+23, ``issue_dst_tag`` bits 8k to 8k+7,
+``issue_dst_valid[k]``, ``issue_rob_index`` bits 7k to 7k+6) and 73
+completion pins (``cmpl_valid[k]``, ``cmpl_rob_index`` bits 7k to 7k+6,
+``cmpl_exception[k]``, ``cmpl_record`` bits 64k to 64k+63). The completion
+pins lie among the issue pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 8 72
-
-   * - Group
-     - Pins
-     - Order
-   * - Issue port k
-     - 133
-     - ``issue_valid[k]``, ``issue_payload`` bits 92k to 92k+91,
-       ``issue_src_tag`` bits 24k to 24k+23, ``issue_dst_tag`` bits 8k to
-       8k+7, ``issue_dst_valid[k]``, ``issue_rob_index`` bits 7k to 7k+6
-   * - Completion port k
-     - 73
-     - ``cmpl_valid[k]``, ``cmpl_rob_index`` bits 7k to 7k+6,
-       ``cmpl_exception[k]``, ``cmpl_record`` bits 64k to 64k+63
-
-The issue group starts at x = 68k + 9.40 um and the completion group at
-x = 68k + 41.32 um.
-
-====  ===============  ================  =====================
-Port  Partition (um)   Issue (um)        Completion (um)
-====  ===============  ================  =====================
-0     5 to 63          9.40 to 41.08     41.32 to 58.60
-1     73 to 131        77.40 to 109.08   109.32 to 126.60
-2     141 to 199       145.40 to 177.08  177.32 to 194.60
-3     209 to 267       213.40 to 245.08  245.32 to 262.60
-4     277 to 335       281.40 to 313.08  313.32 to 330.60
-5     345 to 403       349.40 to 381.08  381.32 to 398.60
-====  ===============  ================  =====================
+====  ================  =================  ==================
+Port  Partition (um)    All pins (um)      Completion (um)
+====  ================  =================  ==================
+0     3.46 to 54.43     10.14 to 47.39     31.93 to 42.20
+1     64.80 to 115.78   71.48 to 108.73    93.28 to 103.55
+2     126.14 to 177.12  132.83 to 170.08   154.62 to 164.89
+3     187.49 to 238.46  194.17 to 231.42   215.96 to 226.24
+4     248.83 to 299.81  255.52 to 292.76   277.31 to 287.58
+5     310.18 to 361.15  316.86 to 354.11   338.65 to 348.92
+====  ================  =================  ==================
 
 South edge, rename and load return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rename-facing pins and ``ldret_`` form one block of 632 pins in the middle
-of the edge, on M7 at a pitch of 0.128 um, starting at x = 163.60 um. They
+of the edge, on M7 at a pitch of 0.128 um, starting at x = 141.84 um. They
 overlap the execution pins of ports 2 and 3 in x and stay clear of them by
 layer. The groups follow each other in the order of the table.
 
@@ -88,48 +81,48 @@ layer. The groups follow each other in the order of the table.
        ``disp_dst_tag`` bits 8i to 8i+7, ``disp_dst_valid[i]``,
        ``disp_prev_tag`` bits 8i to 8i+7, ``disp_latency`` bits 2i to 2i+1,
        ``disp_payload`` bits 92i to 92i+91, for slot i
-     - 163.60 to 181.65
+     - 141.84 to 159.89
    * - ``disp_`` slot 1
      - 142
      - as slot 0
-     - 181.78 to 199.82
+     - 160.02 to 178.06
    * - ``disp_`` slot 2
      - 142
      - as slot 0
-     - 199.95 to 218.00
+     - 178.19 to 196.24
    * - ``disp_`` slot 3
      - 142
      - as slot 0
-     - 218.13 to 236.18
+     - 196.37 to 214.42
    * - ``credit_``
      - 10
      - ``credit_queue`` bits 0 to 5, ``credit_rob`` bits 0 to 2,
        ``credit_reset``
-     - 236.30 to 237.46
+     - 214.54 to 215.70
    * - ``retire_`` slot 0
      - 9
      - ``retire_valid[i]``, ``retire_tag`` bits 8i to 8i+7, for slot i
-     - 237.58 to 238.61
+     - 215.82 to 216.85
    * - ``retire_`` slot 1
      - 9
      - as slot 0
-     - 238.74 to 239.76
+     - 216.98 to 218.00
    * - ``retire_`` slot 2
      - 9
      - as slot 0
-     - 239.89 to 240.91
+     - 218.13 to 219.15
    * - ``retire_`` slot 3
      - 9
      - as slot 0
-     - 241.04 to 242.06
+     - 219.28 to 220.30
    * - ``ldret_`` port 0
      - 9
      - ``ldret_valid[p]``, ``ldret_tag`` bits 8p to 8p+7, for port p
-     - 242.19 to 243.22
+     - 220.43 to 221.46
    * - ``ldret_`` port 1
      - 9
      - as port 0
-     - 243.34 to 244.37
+     - 221.58 to 222.61
 
 Within a field the lowest bit is the westmost pin, so ``disp_payload[92i]``
 comes before ``disp_payload[92i+91]``.
@@ -137,9 +130,12 @@ comes before ``disp_payload[92i+91]``.
 North edge
 ~~~~~~~~~~
 
-Every north pin is on M5 at a pitch of 0.24 um. The scan pins of partition k
-sit above it, so its chains need no long wire. The rest form one group at the
-centre, with ``clk`` at x = 204.00 um.
+Every north pin is on M5. The scan pins of partition k sit straight above the
+partition's own scan pins, so its chains need no long wire. The rest form one
+group at a pitch of 0.24 um, with ``clk`` at the middle of the edge,
+x = 182.32 um. The group skips the slots within 0.24 um of a partition's scan
+pin, which leaves one gap from 188.80 to 190.00 um over the scan inputs of
+partition 3.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +147,10 @@ centre, with ``clk`` at x = 204.00 um.
      - x (um)
    * - Scan of partition k
      - 16
-     - ``scan_in`` bits 8k to 8k+7, ``scan_out`` bits 8k to 8k+7
-     - 68k + 32.20 to 68k + 35.80
+     - ``scan_in`` bits 8k to 8k+7 and ``scan_out`` bits 8k to 8k+7, above
+       the partition's pins
+     - ``scan_in`` from 61.34k + 5.05, ``scan_out`` from 61.34k + 33.66,
+       0.68 wide each
    * - Centre
      - 120
      - ``scan_in`` bits 48 to 59, ``scan_out`` bits 48 to 59, ``scan_en``,
@@ -161,7 +159,7 @@ centre, with ``clk`` at x = 204.00 um.
        ``apb_pwrite``, ``apb_paddr`` bits 0 to 11, ``apb_pwdata`` bits 0 to
        31, ``apb_pstrb`` bits 0 to 3, ``apb_pprot`` bits 0 to 2,
        ``apb_prdata`` bits 0 to 31, ``apb_pready``, ``apb_pslverr``
-     - 197.52 to 226.08
+     - 175.84 to 205.36
 
 Supply
 ------

@@ -92,25 +92,71 @@ foreach name $rename_pins {
   set pin_x [expr {$pin_x + $pin_step}]
 }
 
-# NORTH PINS
-set north {}
+# PARTITION SCAN PINS
+# Each scan_in and scan_out bit of partition k goes straight above the partition's own pin.
+set scan_pins {}
+foreach inst $partitions {
+  set origin_x [lindex [$inst getLocation] 0]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![has_prefix [$mterm getName] $top_scan_prefixes]} {
+      continue
+    }
+    set port [top_port [$iterm getNet]]
+    if {$port eq "NULL"} {
+      error "[$inst getName]/[$mterm getName] reaches no top port"
+    }
+    set box [$mterm getBBox]
+    set pin_x [expr {double($origin_x + ([$box xMin] + [$box xMax]) / 2) / $dbu}]
+    place_pin -pin_name [$port getName] -layer $pin_ver_layer -location [list $pin_x $die_height] -force_to_die_boundary
+    lappend scan_pins [list $pin_x [$port getName]]
+  }
+}
+
+# NORTH CENTRE PINS
+# The rest of the north pins form one group in the order of pin_order.tcl, with clk at the middle of the
+# edge. A slot within a pitch of a partition's scan pin is skipped.
+set track_pitch 0.048
+set track_offset 0.012
+set middle_x [expr {$track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch}]
+set clk_index [lsearch -exact $north_centre_pins clk]
+proc free_slots {start step count taken spacing} {
+  set slots {}
+  set x $start
+  while {[llength $slots] < $count} {
+    set clear 1
+    foreach other $taken {
+      if {abs($other - $x) < $spacing} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend slots $x
+    }
+    set x [expr {$x + $step}]
+  }
+  return $slots
+}
+set scan_xs [lmap scan_pin $scan_pins {lindex $scan_pin 0}]
+set west [free_slots [expr {$middle_x - $north_pin_pitch}] -$north_pin_pitch $clk_index $scan_xs $north_pin_pitch]
+set east [free_slots $middle_x $north_pin_pitch [expr {[llength $north_centre_pins] - $clk_index}] $scan_xs $north_pin_pitch]
+set slots [concat [lreverse $west] $east]
+foreach name $north_centre_pins pin_x $slots {
+  place_pin -pin_name $name -layer $pin_ver_layer -location [list $pin_x $die_height] -force_to_die_boundary
+}
+
+# EVERY PORT PLANNED
+set planned [concat $exec_pins $rename_pins [lmap scan_pin $scan_pins {lindex $scan_pin 1}] $north_centre_pins]
 set unplanned {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in $exec_pins || $name in $rename_pins} {
-    continue
-  }
-  if {[has_prefix $name $top_north_prefixes]} {
-    lappend north $name
-  } else {
+  if {[$bterm getSigType] ni {POWER GROUND} && $name ni $planned} {
     lappend unplanned $name
   }
 }
 if {[llength $unplanned] > 0} {
-  error "ports without a planned edge: [lrange $unplanned 0 19]"
+  error "ports without a planned place: [lrange $unplanned 0 19]"
 }
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
