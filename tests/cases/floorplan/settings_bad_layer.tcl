@@ -35,6 +35,8 @@ set top_north_prefixes {apb_ clk apb_clk rst_n apb_rst_n scan_en scan_in scan_ou
 set top_south_prefixes {issue_ cmpl_ disp_ credit_ retire_ ldret_}
 set top_exec_prefixes {issue_ cmpl_}
 set top_exec_pin_layer M5
+set top_scan_prefixes {scan_in scan_out}
+set north_pin_pitch 0.24
 set top_rename_pin_layer M7
 
 # ROUTING LAYERS
