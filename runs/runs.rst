@@ -1,0 +1,12 @@
+Layout runs
+===========
+
+Each run that decided something has a row here, with slacks at SS, a level's own cell area and a record beside this file.
+
+=================================  ==================  ==============  =========  =========  =========  =========  ====  =========
+Run                                Level               Stage reached   WNS        TNS        Hold       Overflow   DRC   Area
+=================================  ==================  ==============  =========  =========  =========  =========  ====  =========
+``instruction_window-place-1``     instruction_window  place           -293.0 ps  -79.6 ns   -7.8 ps    n/a        n/a   4824 um2
+``instruction_window-place-2``     instruction_window  place           -18.8 ps   -33.9 ps   -8.1 ps    n/a        n/a   4764 um2
+``instruction_window-place-3``     instruction_window  place           -4.9 ps    -4.9 ps    -7.7 ps    n/a        n/a   4852 um2
+=================================  ==================  ==============  =========  =========  =========  =========  ====  =========
