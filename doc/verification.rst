@@ -49,7 +49,7 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are for the
-compiled Verilator model on one core, about 15 s for all twelve.
+compiled Verilator model on one core, about 10 s for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -64,19 +64,19 @@ compiled Verilator model on one core, about 15 s for all twelve.
        full ROB of dependents behind one load, released while rename goes on.
        Prints the throughput figures and gives the activity for power.
      - Issue rate from a full ROB
-     - 1.1 s
+     - 0.4 s
    * - ``latency``
      - Latencies 0 to 3 with load returns 1 to 16 cycles late and few
        registers, so most sources wait on a producer.
      - Mixed latencies
-     - 1.0 s
+     - 0.5 s
    * - ``wakeup``
      - A consumer sampled 0 to 8 cycles after producers of every latency, in
        the same and another queue, a load return on the edge that sets its
        tag busy again, same-group dependences on free tags, and random
        traffic on four registers.
      - Mixed latencies
-     - 1.1 s
+     - 0.9 s
    * - ``reuse``
      - Each queue filled with a latency-1 chain of 32 entries behind one load,
        then refilled at one entry a cycle as entries issue. Full queues
@@ -84,46 +84,46 @@ compiled Verilator model on one core, about 15 s for all twelve.
        both load return ports and on the queues' broadcasts, and while an
        idle queue's broadcast register still holds a waited tag.
      -
-     - 1.2 s
+     - 1.0 s
    * - ``conflict``
      - Groups with two to four slots for one queue and queue numbers 6 and 7,
        ``dispatch_error``, credit totals and draining, then a flush.
      - Dispatch conflict
-     - 1.0 s
+     - 0.6 s
    * - ``flush``
      - An exception at the ROB head, a flush over a ROB of outstanding
        loads, waiting entries and entries that completed with an exception,
        four slots for one queue sent during the flush, the credit totals and
        ROB index 0 after it, and a flush of an idle window.
      - Flush with loads outstanding
-     - 1.5 s
+     - 0.8 s
    * - ``core_reset``
      - Core resets in mid-traffic, APB accesses to core registers during them,
        core inputs toggling through a reset, and completions, load returns
        and dispatch in the first cycles after.
      - Core reset alone with credits
-     - 0.7 s
+     - 0.5 s
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each.
      - APB reset alone
-     - 0.9 s
+     - 0.7 s
    * - ``registers``
      - Every register, unmapped addresses, writes to read-only registers,
        ``hold_issue`` idle and in traffic, records of every queue, and a
        completion to an unallocated ROB entry.
      -
-     - 2.4 s
+     - 1.9 s
    * - ``vectors``
      - Replays the reference model's vectors (``tb/vectors``) and compares
        every issue and retirement output in every cycle.
      -
-     - 1.0 s
+     - 0.8 s
    * - ``random``, seeds 1 and 2
      - Random traffic in phases of 250 cycles with changing rates, latencies,
        dependences and queue focus.
      -
-     - 1.1 and 1.4 s
+     - 0.8 and 0.7 s
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +158,25 @@ Every run passes in Verilator and in the four-state simulator. The first RTL
 failed ``apb_reset``, where an access whose setup phase fell in the first
 ``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
 starts an access on ``apb_psel`` alone.
+
+The mutants of the sign-off run are caught as below. The survivors left are a
+flush wait counter and a reset synchronizer stage whose changes never reach a
+port within the specification's rules, a ROB exception flag at allocation, a
+record read request and a broadcast stage's reset term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``instruction_window``
+     - 27 of 30
+     - 18 of 20
+   * - ``scheduler_queue``
+     - 28 of 30
+     - 19 of 20
 
 .. list-table::
    :header-rows: 1
