@@ -159,9 +159,9 @@ failed ``apb_reset``, where an access whose setup phase fell in the first
 ``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
 starts an access on ``apb_psel`` alone.
 
-The mutants of the sign-off run are caught as below. The survivors left are a
-flush wait counter and a reset synchronizer stage whose changes never reach a
-port within the specification's rules, a ROB exception flag at allocation, a
+The mutants of the sign-off run are caught as below. The bench has not yet
+brought the survivors' changes to a port. They are a flush wait counter, the
+APB reset synchronizer's first stage, a ROB exception flag at allocation, a
 record read request and a broadcast stage's reset term.
 
 .. list-table::
