@@ -99,6 +99,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # netlists above as build/<level>/synth/synth.v.
 -include flow/flow.mk
 include tests/verification.mk
+include tb/bench.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an

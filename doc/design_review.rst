@@ -108,3 +108,15 @@ design work, and the plan was fixed before any RTL was written.
        ``rst_n`` held for at least 16 core cycles.
      - ``signoff`` gatesim from random starts, and the four-state simulation
        after reset.
+   * - The issue-rate window of at least 48 cycles cannot show six issues a
+       cycle. A full ROB puts 128 operations in the queues, and new ones
+       arrive at four a cycle only after the first retirements return ROB
+       credits and the new operations cross the six-edge dispatch pipeline,
+       about ten cycles after the load return. At most about 128 + 4 x 38
+       operations can issue in 48 cycles, which is 5.8 a cycle.
+     - Serious
+     - None in the design: six issues a cycle hold while the backlog of a
+       full ROB drains (41 cycles in the reference model, 5.75 a cycle over
+       48). The goal stays open as a limit that misstates the sustained rate.
+     - ``+test=workload`` (``FIGURE issue_per_cycle``), ``signoff`` goals,
+       ``tests/test_window_model.py``.
