@@ -482,8 +482,10 @@ Queue depth
 with the same throughput. We set it once, from the cell count of the first
 synthesis of ``scheduler_queue`` at depth 32, to the depth whose count comes
 nearest 24,000 cells. Most cells scale with the depth and the age matrix with
-its square. The measured count will be entered here from the record of that
-first synthesis run in ``runs/``.
+its square. The first synthesis at depth 32 gave 15,663 cells (record
+``runs/scheduler_queue-synth-1.rst``), and depth 24 would give about 11,500,
+so every allowed depth lies below 24,000 and 32 comes nearest. The depth is
+32.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -507,8 +509,10 @@ At 48% utilization this needs about 7,800 um2. The width is set by six
 partitions and five channels in one row along a 408 um edge, about 58 um, so
 the first outline is about 58 x 134 um (7,770 um2, 48.2%). The flops are the
 entry state (1,472), the age matrix (496) and the input, issue, completion and
-broadcast registers. The outline will be redrawn at 48% from the cell area of
-the first synthesis (the same run that sets the depth) and fixed at RTL freeze.
+broadcast registers. The floorplan script redraws the outline at 48% from the
+cell area of the synthesized netlist. The first synthesis (2,674 um2 of cells)
+gave 50.976 x 116.640 um, and the die followed at 364.6 x 146.9 um. The
+outline is fixed at RTL freeze.
 
 Top band
 ~~~~~~~~
