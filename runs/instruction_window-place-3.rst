@@ -41,7 +41,10 @@ draws of the placer, before the rename pins took their field order, gave
 +10.3 and +2.1 ps, with the worst functional slack at +48.2 and +57.1 ps.
 
 The floorplan check and the placed-design check pass at both levels, and the
-partition's placed netlist with setup repair is proved equal to its RTL.
+placed netlists of both levels, with setup repair, are proved equal to their
+RTL.
+``instruction_window.png`` beside this record is the picture of this run from
+``make picture-instruction_window``, at half its size.
 
 What remains
 ------------
