@@ -57,7 +57,8 @@ set_output_delay {*}$outside -max 690 [get_ports record_data]
 set_output_delay {*}$outside -min 0 [get_ports record_data]
 
 # Scan and test controls
-set_input_delay {*}$outside -max 450 [get_ports {scan_en test_mode}]
+# The test controls come from top pins with a 530 ps budget.
+set_input_delay {*}$outside -max 700 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 4100 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]

@@ -160,7 +160,9 @@ Partition ports     Dir   Top side                                Top (ps)  SDC 
 ``scan_out``        out   north pins, 4000 ps budget (shift)      4100      4100       5865
 ==================  ====  ======================================  ========  =========  ======  ===========
 
-In ``func`` the scan ports and the test controls get 450 ps. The
+In ``func`` the scan ports get 450 ps. ``scan_en`` and ``test_mode`` get
+700 ps in both modes, because the top's own budget for them is 530 ps and the
+partition's pins lie up to 180 um from the top's. The
 ``record_data`` share holds the macro's 218 ps clock to output with its 10%
 derate and 134 um up to the north pins. The ``done_`` registers sit at the
 south edge with the completion input, so their share holds the same 134 um.
