@@ -8,20 +8,28 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that its pin sees one known cell.
+buffer_ports
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder would put the register files on a macro tree of their own, clocked well before the
 # registers that talk to them. Their clock pins come off the net here and join the register tree below.
 set macro_clock_terms {}
+set macro_clock_groups [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin_name $macro_clock_pins {
       set iterm [$inst findITerm $pin_name]
       lappend macro_clock_terms $iterm
+      dict lappend macro_clock_groups [$inst getName] $iterm
       $iterm disconnect
     }
   }
 }
 puts "clock tree: [llength $macro_clock_terms] macro clock pins taken off the clock net"
+
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
@@ -54,27 +62,44 @@ if {[llength $leaf_nets] == 0} {
   error "no register leaf on the clock tree"
 }
 
-foreach iterm $macro_clock_terms {
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# Each register file gets a clock buffer of its own beside the leaf buffer nearest to it, fed from the
+# same net. Its clock pins load 25 fF each, which would slow the edges of a shared leaf's registers.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_count 0
+dict for {inst_name pins} $macro_clock_groups {
+  set inst [$block findInst $inst_name]
+  set box [$inst getBBox]
+  set pin_x [$box xMin]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   set nearest_distance 0
   foreach net $leaf_nets {
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
-        set driver_box [[$driver getInst] getBBox]
-        set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $net
+          set nearest [$driver getInst]
           set nearest_distance $distance
         }
       }
     }
   }
-  $iterm connect $nearest
-  puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [expr {double($nearest_distance) / [$block getDefUnits]}]] um from its driver"
+  set feed [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_count]
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  foreach iterm $pins {
+    $iterm connect $macro_net
+  }
+  puts "clock tree: $inst_name on clkbuf_macro_$macro_count, fed from [$feed getName] beside [$nearest getName]"
+  incr macro_count
 }
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1

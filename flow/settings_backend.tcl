@@ -7,11 +7,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # REPAIR
 set setup_margin 10
-# Flat timing at the top reads hold inside a partition 4 to 6 ps worse than the partition alone.
-set hold_margin 10
+# Routing takes up to 10 ps of hold at the fast corner, and flat timing at the top reads hold inside a
+# partition 4 to 6 ps worse than the partition alone.
+set hold_margin 20
 # The register files' inputs need 50 ps of hold at every corner, so during repair their clock pins carry
 # 40 ps more hold uncertainty than the clock's 10.
 set macro_hold_uncertainty 50
