@@ -40,9 +40,9 @@ step bench_self_test make test-bench
 # BENCH AND LAYOUT IN PARALLEL
 # The two bench runs compile the whole design each, so they run beside the flow.
 step bench_instruction_window signoff_only signoff/instruction_window.toml build/ci/signoff/instruction_window \
-    --only lock,design,bench,mutants &
+    --only lock,design,bench,coverage,mutants &
 step bench_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue \
-    --only lock,design,bench,mutants &
+    --only lock,design,bench,coverage,mutants &
 
 # LAYOUT OF THE PARTITION TO GLOBAL PLACEMENT
 step place make place-scheduler_queue synth-instruction_window
