@@ -17,3 +17,7 @@ EQCHECK_BUDGET_S := 1800
 # SIMULATION
 # sim_run FILE_LIST,TOP,PLUSARGS
 sim_run = $(SIM) -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --timescale 1ns/1ps -nospecify $(3)
+
+# NAMES FOR THE REST OF THE PROJECT
+EQUIVALENCE := $(EQCHECK)
+EQUIVALENCE_BUDGET_S := $(EQCHECK_BUDGET_S)
