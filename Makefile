@@ -23,7 +23,7 @@ cellset:
 	$(PYTHON) scripts/cellset.py --kit $(KIT) --out $(BUILD)/cellset
 
 test-scripts:
-	SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" tests/run_script_tests.sh
+	SYNTH="$(SYNTH)" EQUIVALENCE="$(EQUIVALENCE)" tests/run_script_tests.sh
 
 # SYNTHESIS SETTINGS
 SYNTH_FLAVOURS ?= RVT LVT SLVT
@@ -78,16 +78,16 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp
 	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth.log
 
-.PHONY: synth-$(1) check-cells-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) check-cells-$(1) equivalence-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 
 check-cells-$(1): $(BUILD)/$(1)/synth/synth.v
 	$(PYTHON) scripts/check_cells.py $$< --top $(1) --slvt-cap $(SLVT_CAP) \
 	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(1)),--allow $(cell))
 
-eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v
-	$(EQCHECK) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
-	  --work $(BUILD)/$(1)/equivalence --budget $(EQCHECK_BUDGET_S) --threads $(TOOL_THREADS) \
+equivalence-$(1): $(BUILD)/$(1)/synth/synth.v
+	$(EQUIVALENCE) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
+	  --work $(BUILD)/$(1)/equivalence --budget $(EQUIVALENCE_BUDGET_S) --threads $(TOOL_THREADS) \
 	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
 	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
@@ -141,10 +141,10 @@ check-placed-fault:
 # EQUIVALENCE OF THE PLACED NETLIST
 # The stitched netlist written from the placed layout is proved equal to the RTL in functional mode.
 define placed_equivalence_rules
-.PHONY: eqcheck-placed-$(1)
-eqcheck-placed-$(1): $(VERIFY_BUILD)/scan_shift/$(1)/stitched.v $(BUILD)/$(1)/synth/synth.v
-	$(EQCHECK) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
-	  --work $(BUILD)/$(1)/equivalence_placed --budget $(EQCHECK_BUDGET_S) --threads $(TOOL_THREADS) \
+.PHONY: equivalence-placed-$(1)
+equivalence-placed-$(1): $(VERIFY_BUILD)/scan_shift/$(1)/stitched.v $(BUILD)/$(1)/synth/synth.v
+	$(EQUIVALENCE) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
+	  --work $(BUILD)/$(1)/equivalence_placed --budget $(EQUIVALENCE_BUDGET_S) --threads $(TOOL_THREADS) \
 	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
 	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))

@@ -50,7 +50,7 @@ step check_cells make check-cells-scheduler_queue check-cells-instruction_window
 step check_placed make check-placed-scheduler_queue test-check-placed
 step check_floorplan make check-floorplan-scheduler_queue
 step scan_shift make scan-shift-scheduler_queue test-scan-shift
-step equivalence make eqcheck-placed-scheduler_queue
+step equivalence make equivalence-placed-scheduler_queue
 step early_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue.early \
     --early build/scheduler_queue/place.def
 step early_instruction_window signoff_only signoff/instruction_window.toml build/ci/signoff/instruction_window.early \

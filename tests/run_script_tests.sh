@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The synthesis and equivalence commands come from tools/tools.mk through make test-scripts.
-: "${SYNTH:?run through make test-scripts}" "${EQCHECK:?run through make test-scripts}"
+: "${SYNTH:?run through make test-scripts}" "${EQUIVALENCE:?run through make test-scripts}"
 
 work=build/test-scripts
 rm -rf "$work"
@@ -74,9 +74,9 @@ expect equivalence_synthesis 0 $SYNTH top=eq_case file_list=tests/cases/eq_case.
     sdc=tests/cases/eq_case.sdc dont_use=cellset/dont_use.txt kit="$kit" out="$work/equivalence_case" flavours=RVT
 eq_job=(--top eq_case --hints "$work/equivalence_case/hints" --files tests/cases/eq_case.f --clock clk
         --constant scan_en=0 --remove-port scan_out --budget 300 "${libs[@]}")
-expect equivalence_synthesized 0 $EQCHECK --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_good" "${eq_job[@]}"
-expect equivalence_wrong_netlist 1 $EQCHECK --netlist tests/cases/eq_case_wrong.v --work "$work/equivalence_wrong" "${eq_job[@]}"
-expect equivalence_missing_hints 2 $EQCHECK --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_none" \
+expect equivalence_synthesized 0 $EQUIVALENCE --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_good" "${eq_job[@]}"
+expect equivalence_wrong_netlist 1 $EQUIVALENCE --netlist tests/cases/eq_case_wrong.v --work "$work/equivalence_wrong" "${eq_job[@]}"
+expect equivalence_missing_hints 2 $EQUIVALENCE --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_none" \
     "${eq_job[@]}" --hints "$work/no_hints"
 
 echo "$passed passed, $failed failed"
