@@ -1,0 +1,146 @@
+# CHECKS ACROSS THE LEVELS
+CHECKS_BUILD := $(BUILD)/signoff_checks
+CHECK_PYTHON ?= python3
+STA_EXE ?= sta
+SIGNOFF_EXE ?= signoff
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_THREADS := 4
+PARTITION := scheduler_queue
+TOP_LEVEL := instruction_window
+PARTITION_COPIES := u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5
+PARTITION_CLOCK_PINS := clk
+
+# FLAT TIMING LIBRARIES
+# The clock gates' falling clock arc carries a condition on the enable, which stops the rising edge in the
+# timer where the enable is held. The run-time copies drop that condition, so gated registers stay timed.
+FLAT_LIB_DIR := $(CHECKS_BUILD)/liberty
+FLAT_CORNERS := slow fast
+FLAT_STEM_slow := SS
+FLAT_STEM_fast := FF
+FLAT_FLAVOURS := RVT LVT SLVT
+
+$(FLAT_LIB_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@.new
+	@mv $@.new $@
+
+flat_libs = $(foreach flavour,$(FLAT_FLAVOURS),\
+  $(foreach group,AO_$(flavour)_$(1)_nldm_211120 INVBUF_$(flavour)_$(1)_nldm_220122 OA_$(flavour)_$(1)_nldm_211120 \
+    SIMPLE_$(flavour)_$(1)_nldm_211120,$(KIT)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+# FLAT TIMING
+FLAT_TOP ?= $(TOP_LEVEL)
+FLAT_NETLISTS ?= $(SIGNOFF_RUNS)/$(TOP_LEVEL)/layout/final.v $(SIGNOFF_RUNS)/$(PARTITION)/layout/final.v
+FLAT_SDC ?= constraints/$(TOP_LEVEL).func.sdc
+FLAT_TOP_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(TOP_LEVEL)/parasitics
+FLAT_BLOCK_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(PARTITION)/parasitics
+FLAT_INSTANCES ?= $(PARTITION_COPIES)
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat
+
+define flat_corner_rules
+$(FLAT_BUILD)/$(1)/timing.tsv: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_TOP_SPEF_DIR)/$(FLAT_STEM_$(1)).spef \
+  $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_SPEF_DIR)/$(FLAT_STEM_$(1)).spef) $(call flat_libs,$(FLAT_STEM_$(1))) \
+  flow/flat_timing.tcl
+	@mkdir -p $$(dir $$@)
+	@echo "flat timing: $(1)"
+	@rm -f $$@
+	@env CORNER=$(1) OUT_DIR=$$(dir $$@) THREADS=$(SIGNOFF_THREADS) TOP=$(FLAT_TOP) SDC=$(FLAT_SDC) \
+	  "LIBERTY_FILES=$(call flat_libs,$(FLAT_STEM_$(1)))" "NETLISTS=$(FLAT_NETLISTS)" \
+	  TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$(FLAT_STEM_$(1)).spef BLOCK_SPEF=$(FLAT_BLOCK_SPEF_DIR)/$(FLAT_STEM_$(1)).spef \
+	  "BLOCK_INSTANCES=$(FLAT_INSTANCES)" "BLOCK_CLOCK_PINS=$(PARTITION_CLOCK_PINS)" "MACRO_CELLS=$(MACRO_CELLS)" \
+	  $(STA_EXE) -no_init -no_splash -threads $(SIGNOFF_THREADS) -exit flow/flat_timing.tcl \
+	  > $$(dir $$@)sta.log 2>&1 || { tail -n 20 $$(dir $$@)sta.log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner_rules,$(corner))))
+
+FLAT_TABLES = $(foreach corner,$(FLAT_CORNERS),--corner $(corner)=$(FLAT_BUILD)/$(corner)/timing.tsv)
+
+.PHONY: flat-timing check-flat-timing check-port-skew
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(corner)/timing.tsv)
+
+check-flat-timing: flat-timing
+	$(CHECK_PYTHON) scripts/check_flat_timing.py $(FLAT_TABLES)
+
+# PORT-REGISTER SKEW AND PARTITION INSERTION
+check-port-skew: flat-timing
+	$(CHECK_PYTHON) scripts/check_port_skew.py $(FLAT_TABLES)
+
+# IR DROP OF BOTH LEVELS
+IR_TOTAL_PCT := 3.0
+
+.PHONY: check-ir-levels
+check-ir-levels:
+	$(CHECK_PYTHON) scripts/check_ir_levels.py --total-pct $(IR_TOTAL_PCT) \
+	  $(foreach level,$(PARTITION) $(TOP_LEVEL),--level $(level)=$(SIGNOFF_RUNS)/$(level))
+
+# FINAL FLOORPLAN
+FINAL_DEF_scheduler_queue ?= $(BUILD)/scheduler_queue/final.def
+FINAL_DEF_instruction_window ?= $(BUILD)/instruction_window/final.def
+FINAL_NETLIST_scheduler_queue ?= $(BUILD)/scheduler_queue/final.v
+FINAL_NETLIST_instruction_window ?= $(BUILD)/instruction_window/final.v
+DIE_RATIO := 2.5
+
+define final_level_rules
+.PHONY: check-final-floorplan-$(1) check-cells-final-$(1)
+check-final-floorplan-$(1):
+	$(CHECK_PYTHON) scripts/check_final_floorplan.py --level $(1) --def $$(FINAL_DEF_$(1)) --settings flow/settings.tcl \
+	  --die-ratio $(DIE_RATIO) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef))
+
+check-cells-final-$(1):
+	$(PYTHON) scripts/check_cells.py $$(FINAL_NETLIST_$(1)) --top $(1) --slvt-cap $(SLVT_CAP) \
+	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(1)),--allow $(cell))
+endef
+$(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call final_level_rules,$(level))))
+
+# CHECK TESTS
+.PHONY: test-signoff-checks
+test-signoff-checks:
+	$(CHECK_PYTHON) -m pytest -q tests/test_signoff_checks.py
+
+# WHOLE SIGN-OFF
+# Every step runs even after a failure, so that one pass shows all that is open.
+SIGNOFF_LOGS := $(CHECKS_BUILD)/signoff_logs
+SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_VERIFY := VERIFY_BUILD=$(CHECKS_BUILD)/verification \
+  $(foreach level,$(PARTITION) $(TOP_LEVEL),RESET_X_NETLIST_$(level)=$(FINAL_NETLIST_$(level)) \
+    SCAN_DEF_$(level)=$(FINAL_DEF_$(level)))
+
+# signoff_step NAME,COMMAND
+define signoff_step
+	@start=$$(date +%s); \
+	if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	printf '%-28s %-6s %6s s\n' $(1) $$verdict $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+# A whole run passes only with the verdict PASS. OPEN, with failures on the pending list, is not signed off.
+signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) \
+  && grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/$(1)/report.json
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@printf '%-28s %-6s %8s\n' step result time > $(SIGNOFF_SUMMARY)
+	$(call signoff_step,layout-$(PARTITION),$(MAKE) final-$(PARTITION))
+	$(call signoff_step,views-$(PARTITION),$(MAKE) views-$(PARTITION))
+	$(call signoff_step,layout-$(TOP_LEVEL),$(MAKE) final-$(TOP_LEVEL))
+	$(call signoff_step,signoff-$(PARTITION),$(call signoff_whole,$(PARTITION)))
+	$(call signoff_step,signoff-$(TOP_LEVEL),$(call signoff_whole,$(TOP_LEVEL)))
+	$(call signoff_step,flat-timing,$(MAKE) check-flat-timing)
+	$(call signoff_step,port-skew,$(MAKE) check-port-skew)
+	$(call signoff_step,ir-levels,$(MAKE) check-ir-levels)
+	$(call signoff_step,floorplan-$(PARTITION),$(MAKE) check-final-floorplan-$(PARTITION))
+	$(call signoff_step,floorplan-$(TOP_LEVEL),$(MAKE) check-final-floorplan-$(TOP_LEVEL))
+	$(call signoff_step,cells-$(PARTITION),$(MAKE) check-cells-final-$(PARTITION))
+	$(call signoff_step,cells-$(TOP_LEVEL),$(MAKE) check-cells-final-$(TOP_LEVEL))
+	$(call signoff_step,reset-x-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(PARTITION))
+	$(call signoff_step,reset-x-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(TOP_LEVEL))
+	$(call signoff_step,scan-shift-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(PARTITION))
+	$(call signoff_step,scan-shift-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(TOP_LEVEL))
+	@echo "signoff: logs in $(SIGNOFF_LOGS)"
+	@if grep -q ' FAIL ' $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: FAIL in $$(grep -c ' FAIL ' $(SIGNOFF_SUMMARY)) steps: $$(awk '$$2 == "FAIL" { printf "%s ", $$1 }' $(SIGNOFF_SUMMARY))"; \
+	  exit 1; \
+	fi
+	@echo "signoff: PASS, every step passed"
