@@ -102,8 +102,8 @@ def main():
         description="Judge the flat timing of both levels: worst setup and hold slack at each corner, and the "
                     "ten worst paths of each.",
         epilog="Each table is one corner's output of flow/flat_timing.tcl. The check fails on negative slack, on "
-               "a driver with loads and without parasitics on all its net, and on a corner without paths. Exit 0 passes, 1 fails a check, 2 "
-               "means the check could not run.")
+               "a driver whose loads lack parasitics, and on a corner without paths. Exit 0 passes, 1 fails a "
+               "check, 2 means the check could not run.")
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=TABLE")
     args = parser.parse_args()
 
@@ -122,8 +122,8 @@ def main():
         loaded = [(extent, driver, loads) for extent, driver, loads in table["unannotated"] if loads > 0]
         print(f"  {name:<8}{''.join(cells)}{len(loaded):>13}")
         for extent, driver, loads in loaded:
-            whole = "any" if extent == "none" else "all its"
-            failures.append(f"{name}: {driver} drives {loads} loads without parasitics on {whole} net")
+            extent = "without parasitics" if extent == "none" else "with parasitics on only part of its net"
+            failures.append(f"{name}: {driver} drives {loads} loads {extent}")
         for check, slack in zip(CHECKS, slacks):
             if slack is None or abs(slack) >= 1e6 or not table["paths"][check]:
                 failures.append(f"{name}: no {check} path was timed")

@@ -110,7 +110,7 @@ SIGNOFF_VERIFY := VERIFY_BUILD=$(CHECKS_BUILD)/verification \
 define signoff_step
 	@start=$$(date +%s); \
 	if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
-	printf '%-28s %-6s %6s s\n' $(1) $$verdict $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
+	printf '%-32s %-6s %6s s\n' $(1) $$verdict $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
 endef
 
 # A whole run passes only with the verdict PASS. OPEN, with failures on the pending list, is not signed off.
@@ -121,7 +121,7 @@ signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@printf '%-28s %-6s %8s\n' step result time > $(SIGNOFF_SUMMARY)
+	@printf '%-32s %-6s %8s\n' step result time > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,layout-$(PARTITION),$(MAKE) final-$(PARTITION))
 	$(call signoff_step,views-$(PARTITION),$(MAKE) views-$(PARTITION))
 	$(call signoff_step,layout-$(TOP_LEVEL),$(MAKE) final-$(TOP_LEVEL))

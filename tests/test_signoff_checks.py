@@ -36,7 +36,7 @@ def test_flat_timing_passes_good_tables():
 @pytest.mark.parametrize("corner, case, code, message", [
     ("fast", "negative_hold_fast.tsv", 1, "fast: hold slack -3.2 ps"),
     ("fast", "no_paths_fast.tsv", 1, "fast: no setup path was timed"),
-    ("slow", "unannotated_load_slow.tsv", 1, "u_queue3/_12345_/Y drives 4 loads without parasitics"),
+    ("slow", "unannotated_load_slow.tsv", 1, "u_queue3/_12345_/Y drives 4 loads with parasitics on only part of its net"),
     ("slow", "cut_short_slow.tsv", 2, "no 'done' row"),
     ("slow", "missing_slow.tsv", 2, "No such file"),
 ])
@@ -165,3 +165,17 @@ def test_final_floorplan_cases_match_their_generator(tmp_path):
     exec(compile(source, "make_cases.py", "exec"), namespace)
     for name, text in namespace["CASES"].items():
         assert (CASES / "final_floorplan" / name).read_text() == text, name
+
+
+# WHOLE SIGN-OFF
+def test_signoff_runs_every_step_after_a_failure(tmp_path):
+    result = subprocess.run(["make", "--no-print-directory", "-f", "signoff/checks.mk", "signoff", "MAKE=true",
+                             "SIGNOFF_EXE=false", f"CHECKS_BUILD={tmp_path}", "BUILD=build"],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode != 0, result.stdout
+    steps = [line.split() for line in (tmp_path / "signoff_logs" / "summary.txt").read_text().splitlines()[1:]]
+    assert len(steps) == 16, result.stdout
+    assert [name for name, verdict, *_ in steps if verdict == "FAIL"] == \
+        ["signoff-scheduler_queue", "signoff-instruction_window"]
+    assert steps[-1][0] == "scan-shift-instruction_window"
+    assert "signoff: FAIL in 2 steps" in result.stdout
