@@ -10,4 +10,6 @@ Run                                Level               Stage reached   WNS      
 ``instruction_window-place-2``     instruction_window  place           -18.8 ps   -33.9 ps   -8.1 ps    n/a        n/a   4764 um2
 ``instruction_window-place-3``     instruction_window  place           -4.9 ps    -4.9 ps    -7.7 ps    n/a        n/a   4852 um2
 ``scheduler_queue-synth-1``        scheduler_queue     synth           0.0 ps     0.0 ns     n/a        n/a        n/a   2674 um2
+``scheduler_queue-backend-1``      scheduler_queue     sign-off        +56.2 ps   0.0 ns     -0.02 FF   0          0     2775 um2
+``scheduler_queue-backend-2``      scheduler_queue     sign-off        +35.1 ps   0.0 ns     +8.4 FF    0          0     2844 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
