@@ -100,6 +100,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 -include flow/flow.mk
 include tests/verification.mk
 include tb/bench.mk
+include signoff/checks.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
