@@ -121,9 +121,11 @@ def main():
         cells = [f"{slack:>10.1f}" if slack is not None and abs(slack) < 1e6 else f"{'none':>10}" for slack in slacks]
         loaded = [(extent, driver, loads) for extent, driver, loads in table["unannotated"] if loads > 0]
         print(f"  {name:<8}{''.join(cells)}{len(loaded):>13}")
-        for extent, driver, loads in loaded:
+        for extent, driver, loads in loaded[:PATH_COUNT]:
             extent = "without parasitics" if extent == "none" else "with parasitics on only part of its net"
             failures.append(f"{name}: {driver} drives {loads} loads {extent}")
+        if len(loaded) > PATH_COUNT:
+            failures.append(f"{name}: {len(loaded) - PATH_COUNT} more drivers with loads lack parasitics")
         for check, slack in zip(CHECKS, slacks):
             if slack is None or abs(slack) >= 1e6 or not table["paths"][check]:
                 failures.append(f"{name}: no {check} path was timed")
@@ -136,9 +138,9 @@ def main():
             if not paths:
                 continue
             print(f"\nTen worst {check} paths at {name} (ps)")
-            print(f"  {'slack':>8}  {'clock':<10}{'startpoint':<50}endpoint")
+            print(f"  {'slack':>8}  {'clock':<10}{'startpoint':<50} endpoint")
             for slack, start, end, clock in paths:
-                print(f"  {slack:>8.1f}  {clock:<10}{start:<50}{end}")
+                print(f"  {slack:>8.1f}  {clock:<10}{start:<50} {end}")
 
     print()
     for failure in failures:
