@@ -33,7 +33,7 @@ $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/cts.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl,$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_backend,$(1),route,$(FLOW_BUILD)/$(1)/cts.odb,flow/route.tcl)
@@ -80,6 +80,12 @@ $(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.st
 	$(call run_backend,scheduler_queue,views_fast,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,fast)
 	@ls $(PARTITION_VIEWS) > /dev/null
 	@touch $@
+
+# CHECK TESTS
+# The route stage's report readers and row fill count, run on good and bad cases.
+.PHONY: test-route-checks
+test-route-checks:
+	tclsh tests/route_checks.tcl
 
 .PHONY: views-scheduler_queue backend
 views-scheduler_queue: $(FLOW_BUILD)/scheduler_queue/views.done

@@ -2,6 +2,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
+source $::env(FLOW_DIR)/route_checks.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
@@ -13,19 +14,8 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 
 # The congestion report lists the gcell edges over their adjusted capacity, which still have free tracks.
 set congestion_file [open $::env(BUILD_DIR)/reports/congestion.rpt]
-set congestion [read $congestion_file]
+lassign [congestion_summary [read $congestion_file]] congested_edges excess_tracks
 close $congestion_file
-set congested_edges 0
-set excess_tracks 0
-foreach line [split $congestion "\n"] {
-  if {[regexp {^violation type} $line]} {
-    incr congested_edges
-  } elseif {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-    incr excess_tracks [expr {$usage - $capacity}]
-  } elseif {[string trim $line] ne "" && ![regexp {^\s+(srcs|bbox|comment):?} $line]} {
-    error "congestion report: unread line '$line'"
-  }
-}
 puts "route: global route without overflow, $congested_edges gcell edges over the adjusted capacity by $excess_tracks tracks"
 estimate_parasitics -global_routing
 report_corners $::env(BUILD_DIR)/reports/global_route_timing.rpt $corners global_route
@@ -42,12 +32,8 @@ check_placement
 # The check runs after fill, so that the count includes the fill cells' rails.
 detailed_route -check_only -output_drc $::env(BUILD_DIR)/reports/route_drc_filled.rpt
 set drc_file [open $::env(BUILD_DIR)/reports/route_drc_filled.rpt]
-set drc [read $drc_file]
+set violations [router_violations [read $drc_file]]
 close $drc_file
-set violations [regexp -all -line {^violation type} $drc]
-if {$violations == 0 && [string trim $drc] ne ""} {
-  error "router check: report without a violation line"
-}
 puts "route: $violations router violations after fill"
 
 # Every row must be filled from end to end, as the kit's rule deck wants.
@@ -65,12 +51,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   dict incr row_widths [$box yMin] [$box dx]
 }
-set gaps 0
-dict for {y width} $row_widths {
-  if {![dict exists $filled $y] || [dict get $filled $y] != $width} {
-    incr gaps
-  }
-}
+set gaps [rows_with_gaps $row_widths $filled]
 if {$gaps > 0} {
   error "fill: $gaps row heights with empty sites or overlaps"
 }
