@@ -40,8 +40,9 @@ Sign-off
 --------
 
 The run took 38 minutes and ended in ``SIGNOFF FAIL`` on ``structure`` and
-``ir`` alone. Both are now listed in ``signoff/pending``, so the next run
-reads ``SIGNOFF OPEN``.
+``ir`` alone. Both are now listed in ``signoff/pending``. Runs of
+``--only structure`` and ``--only ir`` on the same layout then read both
+as open, with the same figures.
 
 =========================  ============  ============
 Figure                     Run 1         Run 2
