@@ -23,3 +23,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, so the RTL's scan ports are only wired through"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized and registered from the top, so it has no reset synchronizer for test_mode to bypass; the port stays so that all six copies keep the scan interface of the top's plan"
