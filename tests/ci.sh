@@ -47,7 +47,7 @@ step bench_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/si
 # LAYOUT OF THE PARTITION TO GLOBAL PLACEMENT
 step place make place-scheduler_queue synth-instruction_window
 step check_cells make check-cells-scheduler_queue check-cells-instruction_window
-step check_placed make check-placed-scheduler_queue test-check-placed
+step check_placed make check-placed-scheduler_queue test-check-placed test-route-checks
 step check_floorplan make check-floorplan-scheduler_queue
 step scan_shift make scan-shift-scheduler_queue test-scan-shift
 step equivalence make equivalence-placed-scheduler_queue
