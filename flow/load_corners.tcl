@@ -24,6 +24,10 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${stem}_nldm_220123.lib
   }
   foreach lib $::env(MACRO_LIBS) {
+    # The top names the partition's slow view and reads the one of each corner beside it.
+    if {$level eq "instruction_window"} {
+      set lib [string map [list _slow.lib _$corner.lib] $lib]
+    }
     read_liberty -corner $corner $lib
   }
 }
