@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin_name $macro_clock_pins {
       set iterm [$inst findITerm $pin_name]
+      # The partitions at the top are blocks without these pins. Their clock pins stay on the tree as sinks,
+      # balanced with the insertion delay of their timing view.
+      if {$iterm eq "NULL"} {
+        continue
+      }
       lappend macro_clock_terms $iterm
       dict lappend macro_clock_groups [$inst getName] $iterm
       $iterm disconnect
@@ -114,7 +119,9 @@ set macro_clock_pin_names {}
 foreach iterm $macro_clock_terms {
   lappend macro_clock_pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_pin_names]
+if {[llength $macro_clock_pin_names] > 0} {
+  set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_pin_names]
+}
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
@@ -122,9 +129,17 @@ check_placement
 
 # REPORTS
 # The register files lose the repair's extra hold uncertainty, so that the report shows what sign-off will.
-unset_clock_uncertainty -hold [get_pins $macro_clock_pin_names]
+if {[llength $macro_clock_pin_names] > 0} {
+  unset_clock_uncertainty -hold [get_pins $macro_clock_pin_names]
+}
 report_corners $::env(BUILD_DIR)/reports/cts_timing.rpt $corners cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD_DIR)/reports/cts_timing.rpt
+
+# LEVEL STEPS
+set level_steps $::env(FLOW_DIR)/$level/backend/cts.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
