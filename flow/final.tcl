@@ -14,3 +14,9 @@ write_verilog $::env(BUILD_DIR)/final.v
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
 report_corners $::env(BUILD_DIR)/reports/final_timing.rpt $corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD_DIR)/reports/final_timing.rpt
+
+# LEVEL STEPS
+set level_steps $::env(FLOW_DIR)/$level/backend/final.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
