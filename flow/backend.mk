@@ -1,7 +1,8 @@
 # BACK END
-# The partition goes from its placed database through the clock tree and routing to the final files and
-# the views that the top reads. Each stage reads the previous stage's database and writes its own.
-BACKEND_LEVELS := scheduler_queue
+# Each level goes from its placed database through the clock tree and routing to the final files, and the
+# partition on to the views that the top reads. Each stage reads the previous stage's database and writes
+# its own. A level's own steps stand in flow/<level>/backend/.
+BACKEND_LEVELS := scheduler_queue instruction_window
 BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load_corners.tcl flow/report_corners.tcl \
   $(CELLSET_REMOVED)
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -10,6 +11,9 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # The register files have no layout in the kit, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY := fakeregfile_.*
+# The top's partitions come in as cells from their own GDS, after the merge with the kit's cells.
+GDS_BLOCKS_instruction_window := $(FLOW_BUILD)/scheduler_queue/final.gds
+GDS_ALLOW_EMPTY_instruction_window := $(GDS_ALLOW_EMPTY)|scheduler_queue
 
 # run_backend LEVEL,STAGE,INPUT_DB,SCRIPT,CORNER
 define run_backend
@@ -27,29 +31,33 @@ endef
 
 define backend_rules
 $(FLOW_BUILD)/$(1)/cts.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(wildcard flow/$(1)/backend/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/cts.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(wildcard flow/$(1)/backend/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_backend,$(1),route,$(FLOW_BUILD)/$(1)/cts.odb,flow/route.tcl)
 
 $(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(wildcard flow/$(1)/backend/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_backend,$(1),final,$(FLOW_BUILD)/$(1)/route.odb,flow/final.tcl)
 
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb scripts/merge_gds.py
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb scripts/merge_gds.py \
+  $(if $(GDS_BLOCKS_$(1)),flow/$(1)/merge_blocks.py $(GDS_BLOCKS_$(1)))
 	@echo "layout: $(1) gds"
 	@$(GDS_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/$(1)/final.def --top $(1) --tech $(GDS_TECH) \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' -o $(FLOW_BUILD)/$(1)/final.partial.gds > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(MACRO_LEFS_$(1))),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty '$(or $(GDS_ALLOW_EMPTY_$(1)),$(GDS_ALLOW_EMPTY))' -o $(FLOW_BUILD)/$(1)/final.partial.gds \
+	  > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+	$(if $(GDS_BLOCKS_$(1)),@$(GDS_PYTHON) flow/$(1)/merge_blocks.py --gds $(FLOW_BUILD)/$(1)/final.partial.gds \
+	  $(foreach gds,$(GDS_BLOCKS_$(1)),--block $(gds)) -o $(FLOW_BUILD)/$(1)/final.partial.gds \
+	  >> $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; })
 	@mv $(FLOW_BUILD)/$(1)/final.partial.gds $$@
 
 .PHONY: cts-$(1) route-$(1) final-$(1) final-picture-$(1)
