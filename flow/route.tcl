@@ -20,12 +20,6 @@ puts "route: global route without overflow, $congested_edges gcell edges over th
 estimate_parasitics -global_routing
 report_corners $::env(BUILD_DIR)/reports/global_route_timing.rpt $corners global_route
 
-# LEVEL STEPS
-set level_steps $::env(FLOW_DIR)/$level/backend/route.tcl
-if {[file exists $level_steps]} {
-  source $level_steps
-}
-
 # DETAILED ROUTE
 detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
