@@ -20,6 +20,10 @@ set macro_hold_uncertainty 50
 
 # ROUTING
 set route_layer_adjustment 0.25
+# The top's wires between the south strip and the band overflow global routing at the partition's value.
+if {$level eq "instruction_window"} {
+  set route_layer_adjustment 0.15
+}
 set route_end_iteration 64
 
 # FILL
