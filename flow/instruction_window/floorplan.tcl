@@ -38,6 +38,21 @@ foreach inst $partitions {
   set x [expr {$x + $partition_width + $channel_width}]
 }
 
+# CHANNELS
+# Soft blockages keep the placer's logic out of the five channels and the west margin, where it spilled
+# from the band and overflowed global routing; repair may still put buffers there. The east margin stays
+# open, since with it blocked too the band's logic moved into the south strip and overflowed there.
+set core_box [$block getCoreArea]
+set partition_box [[lindex $partitions 0] getBBox]
+set edges [list [$core_box xMin]]
+foreach inst $partitions {
+  lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+foreach {left right} [lrange $edges 0 end-1] {
+  set blockage [odb::dbBlockage_create $block $left [$partition_box yMin] $right [$partition_box yMax]]
+  $blockage setSoft
+}
+
 # EXECUTION PINS
 # Each issue_ and cmpl_ bit of partition k goes straight below the partition's own pin, on the same layer.
 proc top_port {net} {
