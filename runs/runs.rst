@@ -12,4 +12,5 @@ Run                                Level               Stage reached   WNS      
 ``scheduler_queue-synth-1``        scheduler_queue     synth           0.0 ps     0.0 ns     n/a        n/a        n/a   2674 um2
 ``scheduler_queue-backend-1``      scheduler_queue     sign-off        +56.2 ps   0.0 ns     -0.02 FF   0          0     2775 um2
 ``scheduler_queue-backend-2``      scheduler_queue     sign-off        +35.1 ps   0.0 ns     +8.4 FF    0          0     2844 um2
+``scheduler_queue-grid-1``         scheduler_queue     sign-off        +14.0 ps   0.0 ns     +12.4 FF   0          0     2845 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
