@@ -1,8 +1,10 @@
 Design review
 =============
 
-Each fault below was found by working a concrete case through the plan before
-design work, and the plan was fixed before any RTL was written.
+Each fault below was found by working a concrete case through the first
+version of this design before design work, and the design was changed before
+any RTL was written. The last row was found later, from the reference model
+and the bench, and changes no hardware.
 
 .. list-table::
    :header-rows: 1

@@ -391,9 +391,11 @@ Margin with RVT cells only          106         226
 
 Both loops close with over 400 ps of margin at SS on this model. With RVT
 cells only, the local loop keeps about 100 ps, which a synthesized path with
-its placement detours could well use up. The SLVT cells on select, the mux and
-the own compares therefore stay in the plan. We synthesize and place the
-partition first, and its placed timing at SS replaces these figures.
+its placement detours could well use up. We therefore allowed SLVT on select,
+the mux and the own compares, and synthesized and placed the partition first.
+Synthesis used SLVT for 2.4% of the cells, mostly on the two loops, and the
+routed partition met 1176 ps at SS with 0.3% SLVT and +35 ps of setup slack
+(``runs/scheduler_queue-backend-2.rst``).
 
 Latency rule
 ------------
@@ -478,7 +480,7 @@ Sizes
 Queue depth
 ~~~~~~~~~~~
 
-``QUEUE_DEPTH`` is 32 in the plan, and any value from 24 to 32 is allowed,
+``QUEUE_DEPTH`` was planned at 32, and any value from 24 to 32 is allowed,
 with the same throughput. We set it once, from the cell count of the first
 synthesis of ``scheduler_queue`` at depth 32, to the depth whose count comes
 nearest 24,000 cells. Most cells scale with the depth and the age matrix with
