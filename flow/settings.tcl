@@ -55,9 +55,6 @@ set partition_m5_width 0.12
 set partition_m5_pitch 5.4
 set partition_m6_width 0.288
 set partition_m6_pitch 5.4
-# The register files take their supply through the macro grid's M5 alone, so its straps are wider than the core's.
-set macro_m5_width 0.216
-set macro_m5_pitch 2.16
 set top_m7_width 0.544
 set top_m7_pitch 10.8
 set top_m8_width 1.6
