@@ -111,11 +111,16 @@ global route row is on estimated parasitics and was +7.9 ps there. The
 runs table takes this run's slacks from the final row, since sign-off's
 slack check did not run.
 
-Open items
-----------
+Outcome
+-------
 
-* The ``ir`` check now fails only because the row
-  ``scheduler_queue:ir:drop/*`` in ``signoff/pending`` covers nothing that
-  fails. That row is to be removed.
-* ``drc``, ``slack`` and the other checks are to run on this layout in the
-  next whole sign-off run.
+The change was taken back. The top's first whole sign-off run, whose GDS
+holds the partition rebuilt with these straps, found 358 markers of
+``M4.W.3`` (an M4 width that is an even multiple of the minimum) over the
+register files, from the wide bar vias that the grid generator chose at this
+strap width. The partition's own run had not checked drc on this grid. The
+partition keeps the grid of ``scheduler_queue-backend-2``, which is clean in
+drc and lvs, and its IR drop stays open. The next grid must keep the vias
+between M4 and M5 at widths that the deck accepts, for example straps of an
+odd multiple of the minimum M4 width in via width, or more straps of the old
+width over the register files.
