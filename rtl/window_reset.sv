@@ -13,6 +13,7 @@ module window_reset (
   logic [5:0] partition_stage;
   logic       window_first_stage;
   logic       window_second_stage;
+  logic       credit_first_stage;
   logic       credit_reset_stage;
 
   reset_sync u_reset_sync (
@@ -33,9 +34,14 @@ module window_reset (
 
   // CREDIT RESET
   // Rises with the synchronizer output at once and falls one edge after the
-  // window has left reset.
+  // window has left reset. The synchronizer output goes through a first stage
+  // of its own, which feeds the credit stage alone, so that every register
+  // behind the reset's asynchronous arcs feeds one register and nothing else.
+  // The synchronizer output holds credit_reset itself until the credit stage
+  // has risen.
   always_ff @(posedge clk) begin
-    credit_reset_stage <= !(reset_sync_n && window_first_stage && window_second_stage);
+    credit_first_stage <= reset_sync_n;
+    credit_reset_stage <= !(credit_first_stage && window_second_stage);
   end
 
   assign partition_reset_n = partition_stage;
