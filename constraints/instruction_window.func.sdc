@@ -45,10 +45,17 @@ set_input_delay {*}$outside -max 590 [get_ports ldret_*]
 set_input_delay {*}$outside -min 0 [get_ports ldret_*]
 
 # Scan and test controls
-set_input_delay {*}$outside -max 530 [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in}]
-set_output_delay {*}$outside -max 470 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# Chains 0 to 59 hold core_clk flops; chain 60 holds the APB domain's and is timed on apb_clk below.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 530 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_output_delay {*}$outside -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # APB CLOCK PORTS
 set apb_outside [at_mean_arrival apb_clk]
@@ -58,6 +65,11 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+# The APB domain's scan chain keeps the core chains' functional budgets, on its own clock.
+set_input_delay {*}$apb_outside -max 530 [get_ports {scan_in[60]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[60]}]
+set_output_delay {*}$apb_outside -max 470 [get_ports {scan_out[60]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[60]}]
 
 # RESETS
 # The core reset is asserted at once and released on the clock by its synchronizer, so it is bounded to one core period with no hold check.

@@ -59,8 +59,10 @@ Ports                    Dir   Clock        Delay (ps)   Source
 ``retire_*``             out   core_clk     470          limits
 ``credit_*``             out   core_clk     470          chosen, registered like ``retire_``
 ``apb_p*``               both  apb_clk      4000         limits
-``scan_in``              in    core_clk     530          chosen for ``func``, 4000 in ``shift``
-``scan_out``             out   core_clk     470          chosen for ``func``, 4000 in ``shift``
+``scan_in[59:0]``        in    core_clk     530          chosen for ``func``, 4000 in ``shift``
+``scan_out[59:0]``       out   core_clk     470          chosen for ``func``, 4000 in ``shift``
+``scan_in[60]``          in    apb_clk      530          chosen for ``func``, 4000 in ``shift``
+``scan_out[60]``         out   apb_clk      470          chosen for ``func``, 4000 in ``shift``
 ``scan_en, test_mode``   in    core_clk     530          constant in both modes, timed by the flow
 ``rst_n, apb_rst_n``     in    none         bounded      asynchronous
 =======================  ====  ===========  ===========  ======================================
@@ -68,7 +70,10 @@ Ports                    Dir   Clock        Delay (ps)   Source
 The scan ports carry no functional data, so in ``func`` we give them the
 rename-side figures only to keep them timed. In ``shift`` they get 40% of the
 10 ns period, as the APB ports do. The functional ports keep their functional
-budgets in ``shift``, where the slow clock meets them with room.
+budgets in ``shift``, where the slow clock meets them with room. Chain 60
+holds the APB domain's flops, so its two ports count from ``apb_clk``. The
+layout's scan stitching reserves that chain for the APB domain by its clock
+port.
 
 Resets and crossings
 --------------------

@@ -94,19 +94,50 @@ set domains [lsort -command {apply {{a b} {
   upvar flops_by_clock flops
   expr {[llength [dict get $flops $b]] - [llength [dict get $flops $a]]}
 }}} [dict keys $flops_by_clock]]
+# A domain named in scan_reserved_ports gets exactly those ports, so that the constraints can time them on
+# the domain's clock; the other domains share the rest.
+set reserved_ports $scan_reserved_ports($level)
 set chain_count [dict create]
+set chain_ports [dict create]
 set needed 0
 foreach domain $domains {
   set count [expr {max(1, int(ceil([llength [dict get $flops_by_clock $domain]] / double($scan_max_chain_length))))}]
-  dict set chain_count $domain $count
-  incr needed $count
+  if {[dict exists $reserved_ports $domain]} {
+    set reserved [dict get $reserved_ports $domain]
+    if {$count > [llength $reserved]} {
+      error "scan: $domain needs $count chains and has [llength $reserved] reserved ports"
+    }
+    foreach index $reserved {
+      set at [lsearch -exact -integer $free_chains $index]
+      if {$at < 0} {
+        error "scan: reserved port scan_in\[$index\] of $domain is not free"
+      }
+      set free_chains [lreplace $free_chains $at $at]
+    }
+    dict set chain_count $domain [llength $reserved]
+    dict set chain_ports $domain $reserved
+  } else {
+    dict set chain_count $domain $count
+    incr needed $count
+  }
+}
+dict for {domain reserved} $reserved_ports {
+  if {![dict exists $flops_by_clock $domain]} {
+    error "scan: ports reserved for $domain, which clocks no scan flop"
+  }
 }
 if {$needed > [llength $free_chains]} {
   error "scan: $needed chains needed, [llength $free_chains] free scan ports"
 }
+set shared_domains {}
+foreach domain $domains {
+  if {![dict exists $chain_ports $domain]} {
+    lappend shared_domains $domain
+  }
+}
 for {set spare [expr {[llength $free_chains] - $needed}]} {$spare > 0} {incr spare -1} {
-  set longest [lindex $domains 0]
-  foreach domain $domains {
+  set longest [lindex $shared_domains 0]
+  foreach domain $shared_domains {
     set length [expr {double([llength [dict get $flops_by_clock $domain]]) / [dict get $chain_count $domain]}]
     set longest_length [expr {double([llength [dict get $flops_by_clock $longest]]) / [dict get $chain_count $longest]}]
     if {$length > $longest_length} {
@@ -154,8 +185,12 @@ foreach domain $domains {
   set count [dict get $chain_count $domain]
   set total [llength $ordered]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set index [lindex $free_chains $next]
-    incr next
+    if {[dict exists $chain_ports $domain]} {
+      set index [lindex [dict get $chain_ports $domain] $chain]
+    } else {
+      set index [lindex $free_chains $next]
+      incr next
+    }
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]

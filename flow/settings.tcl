@@ -68,6 +68,10 @@ set m9_resistance 8.9e-3
 
 # SCAN
 set scan_max_chain_length 400
+# Ports that a clock domain's chains take, by the clock port's name: the top's constraints time scan_in[60]
+# and scan_out[60] on the APB clock.
+set scan_reserved_ports(scheduler_queue) [dict create]
+set scan_reserved_ports(instruction_window) [dict create apb_clk {60}]
 set scan_exclude_modules {sync_* reset_sync}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_inverter INVx2_ASAP7_75t_R
