@@ -55,6 +55,9 @@ set partition_m5_width 0.12
 set partition_m5_pitch 5.4
 set partition_m6_width 0.288
 set partition_m6_pitch 5.4
+# The register files' M4 rails reach the M6 feed only through these M5 straps: at 2.16 um the drop at
+# their pins was 1.5%, and straps of twice the width break M4.W.3 with their bar vias, so the pitch halves.
+set partition_macro_m5_pitch 1.08
 set top_m7_width 0.544
 set top_m7_pitch 10.8
 set top_m8_width 1.6
