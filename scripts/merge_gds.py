@@ -5,6 +5,13 @@ import sys
 import klayout.db as db
 
 
+def fixed_time_options():
+    """Options that leave the time out of the GDS, so that a rebuild of the same layout gives the same file."""
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    return options
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the kit's cell layouts.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -63,7 +70,7 @@ def main():
     if errors:
         sys.exit(f"merge: {errors} errors, no GDS written")
 
-    output.write(arguments.output)
+    output.write(arguments.output, fixed_time_options())
     print(f"merge: wrote {arguments.output} with {sum(1 for _ in output.each_cell())} cells")
 
 

@@ -5,6 +5,13 @@ import sys
 import klayout.db as db
 
 
+def fixed_time_options():
+    """Options that leave the time out of the GDS, so that a rebuild of the same layout gives the same file."""
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    return options
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Fill the empty cells of hardened blocks in a merged GDS from their own GDS.")
     parser.add_argument("--gds", required=True, help="merged GDS whose block cells are still empty")
@@ -65,7 +72,7 @@ def main():
                 renamed += 1
 
         staged = f"{arguments.output}.{block_top.name}.gds"
-        block.write(staged)
+        block.write(staged, fixed_time_options())
         layout.read(staged)
         os.remove(staged)
         print(f"merge blocks: {block_top.name} from {path}, {shared} cells shared with the top, {renamed} renamed")
@@ -77,7 +84,7 @@ def main():
             errors += 1
     if errors:
         sys.exit(f"merge blocks: {errors} errors, no GDS written")
-    layout.write(arguments.output)
+    layout.write(arguments.output, fixed_time_options())
     print(f"merge blocks: wrote {arguments.output} with {sum(1 for _ in layout.each_cell())} cells")
 
 
