@@ -3,6 +3,8 @@
 # partition on to the views that the top reads. Each stage reads the previous stage's database and writes
 # its own. A level's own steps stand in flow/<level>/backend/.
 BACKEND_LEVELS := scheduler_queue instruction_window
+# Levels whose routed timing is repaired in a stage of its own before the final files
+ECO_LEVELS := scheduler_queue instruction_window
 BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load_corners.tcl flow/report_corners.tcl \
   $(CELLSET_REMOVED)
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -31,22 +33,30 @@ endef
 
 define backend_rules
 $(FLOW_BUILD)/$(1)/cts.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(wildcard flow/$(1)/backend/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/cts.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(wildcard flow/$(1)/backend/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(wildcard flow/$(1)/backend/route.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_backend,$(1),route,$(FLOW_BUILD)/$(1)/cts.odb,flow/route.tcl)
 
-$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(wildcard flow/$(1)/backend/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+$(FLOW_BUILD)/$(1)/eco.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/eco.tcl flow/route_checks.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+
+$(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
+	$$(call run_backend,$(1),eco,$(FLOW_BUILD)/$(1)/route.odb,flow/eco.tcl)
+
+ROUTED_$(1) := $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb
+
+$(FLOW_BUILD)/$(1)/final.stamp: flow-force $$(ROUTED_$(1))
+	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
-	$$(call run_backend,$(1),final,$(FLOW_BUILD)/$(1)/route.odb,flow/final.tcl)
+	$$(call run_backend,$(1),final,$$(ROUTED_$(1)),flow/final.tcl)
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb scripts/merge_gds.py \
   $(if $(GDS_BLOCKS_$(1)),flow/$(1)/merge_blocks.py $(GDS_BLOCKS_$(1)))
@@ -60,9 +70,10 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb scripts/merge_gds.py 
 	  >> $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; })
 	@mv $(FLOW_BUILD)/$(1)/final.partial.gds $$@
 
-.PHONY: cts-$(1) route-$(1) final-$(1) final-picture-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) final-picture-$(1)
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.odb
 route-$(1): $(FLOW_BUILD)/$(1)/route.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/eco.odb
 final-$(1): $(FLOW_BUILD)/$(1)/final.gds
 
 final-picture-$(1): $(FLOW_BUILD)/$(1)/final.odb

@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
 set_propagated_clock [all_clocks]
+# The reports hold the scan enable low, as sign-off's modes do, so that its paths timed against the
+# functional clock do not stand among the worst.
+set_case_analysis 0 [get_ports scan_en]
 
 # FINAL FILES
 # They are written before extraction, which drops the router's patches.

@@ -8,6 +8,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
 set_propagated_clock [all_clocks]
 
+# LEVEL STEPS
+set level_steps $::env(FLOW_DIR)/$level/backend/route.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the step stops with an error on any overflow.
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
@@ -37,21 +43,7 @@ close $drc_file
 puts "route: $violations router violations after fill"
 
 # Every row must be filled from end to end, as the kit's rule deck wants.
-set filled [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict incr filled $y [$master getWidth]
-}
-set row_widths [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict incr row_widths [$box yMin] [$box dx]
-}
-set gaps [rows_with_gaps $row_widths $filled]
+set gaps [block_rows_with_gaps $block]
 if {$gaps > 0} {
   error "fill: $gaps row heights with empty sites or overlaps"
 }

@@ -42,3 +42,22 @@ proc rows_with_gaps {row_widths cell_widths} {
   }
   return $gaps
 }
+
+# Row heights of a placed block whose cells, macros aside, do not cover its rows exactly.
+proc block_rows_with_gaps {block} {
+  set filled [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict incr filled $y [$master getWidth]
+  }
+  set row_widths [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict incr row_widths [$box yMin] [$box dx]
+  }
+  return [rows_with_gaps $row_widths $filled]
+}

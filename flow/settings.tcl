@@ -20,10 +20,12 @@ set macro_order {fakeregfile_128x64 fakeregfile_32x46}
 set macro_halo 2.16
 set macro_gap 0.0
 set partition_instances {u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5}
-set top_band_height 23.76
-set top_south_strip 6.48
+# Band and strip grew after the middle of the top had fewer horizontal tracks than nets crossing it (1,327
+# for 1,384) and critical inputs went round the south strip; the channels grew with them.
+set top_band_height 28.08
+set top_south_strip 8.64
 set top_side_margin 3.24
-set channel_width 10.368
+set channel_width 11.664
 set max_channel_width 12.0
 
 # PINS

@@ -35,3 +35,16 @@ foreach vt $cell_vts {
 
 # EXTRACTION
 set extraction_rules rcx_patterns.rules
+
+# CRITICAL NETS
+# Nets of paths this close to failing after the tree get a length bound at the top
+set critical_path_count 5000
+set critical_slack 100
+set critical_detour 1.25
+set critical_slack_length 10.0
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin 5
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
+set eco_hold_margin 10

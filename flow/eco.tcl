@@ -1,0 +1,52 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/report_corners.tcl
+source $::env(FLOW_DIR)/route_checks.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
+set_propagated_clock [all_clocks]
+# Sign-off's functional mode holds the scan enable low, and shift mode times its paths on a 10 ns clock,
+# so the enable's setup paths are no matter for this repair. Hold on the scan inputs stays in view.
+set_case_analysis 0 [get_ports scan_en]
+
+# ROUTED TIMING
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+report_corners $::env(BUILD_DIR)/reports/eco_start_timing.rpt $corners eco_start
+
+# REPAIR
+# Each round repairs on extracted wires, routes the changes and extracts again, and a round that
+# loses is taken back.
+remove_fillers
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/$extraction_rules] \
+  -route_args [list -droute_end_iter $route_end_iteration]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# CHECKS
+detailed_route -check_only -output_drc $::env(BUILD_DIR)/reports/eco_drc_filled.rpt
+set drc_file [open $::env(BUILD_DIR)/reports/eco_drc_filled.rpt]
+set violations [router_violations [read $drc_file]]
+close $drc_file
+if {$violations > 0} {
+  set violations [finish_route]
+}
+if {$violations > 0} {
+  error "eco: $violations router violations after fill"
+}
+puts "eco: 0 router violations after fill"
+set gaps [block_rows_with_gaps $block]
+if {$gaps > 0} {
+  error "fill: $gaps row heights with empty sites or overlaps"
+}
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+report_corners $::env(BUILD_DIR)/reports/eco_timing.rpt $corners eco
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
