@@ -57,9 +57,10 @@ set partition_m5_width 0.12
 set partition_m5_pitch 5.4
 set partition_m6_width 0.288
 set partition_m6_pitch 5.4
-# The register files' M4 rails reach the M6 feed only through these M5 straps: at 2.16 um the drop at
-# their pins was 1.5%, and straps of twice the width break M4.W.3 with their bar vias, so the pitch halves.
-set partition_macro_m5_pitch 1.08
+# The register files' M4 rails reach the M6 feed only through these M5 straps. The drop at their pins was
+# 1.51% at a pitch of 2.16 um and 1.03% at 1.08 um, and straps of twice the width break M4.W.3 with their
+# bar vias, so the pitch is a third of the first.
+set partition_macro_m5_pitch 0.72
 set top_m7_width 0.544
 set top_m7_pitch 10.8
 set top_m8_width 1.6
