@@ -11,13 +11,13 @@ specification.
 Outline
 -------
 
-The outline is 364.61 x 146.88 um, with its origin at the south-west corner.
+The outline is 371.09 x 153.36 um, with its origin at the south-west corner.
 It follows the partition's outline, which the layout flow sizes from the
 partition's netlist, and it is fixed at RTL freeze. The pin positions below
 are given for it. The six partitions of 50.98 x 116.64 um stand in a row on
-the 6.48 um south strip, partition k from x = 61.34k + 3.46 um to
-x = 61.34k + 54.43 um, with channels of 10.37 um. The band above them is
-23.76 um tall.
+the 8.64 um south strip, partition k from x = 62.64k + 3.46 um to
+x = 62.64k + 54.43 um, with channels of 11.66 um. The band above them is
+28.08 um tall.
 
 The block uses M1 to M7 for signals and owns them across its outline. M8 and
 M9 carry only its power straps.
@@ -51,18 +51,18 @@ pins lie among the issue pins.
 Port  Partition (um)    All pins (um)      Completion (um)
 ====  ================  =================  ==================
 0     3.46 to 54.43     10.14 to 47.39     31.93 to 42.20
-1     64.80 to 115.78   71.48 to 108.73    93.28 to 103.55
-2     126.14 to 177.12  132.83 to 170.08   154.62 to 164.89
-3     187.49 to 238.46  194.17 to 231.42   215.96 to 226.24
-4     248.83 to 299.81  255.52 to 292.76   277.31 to 287.58
-5     310.18 to 361.15  316.86 to 354.11   338.65 to 348.92
+1     66.10 to 117.07   72.78 to 110.03    94.57 to 104.84
+2     128.74 to 179.71  135.42 to 172.67   157.21 to 167.48
+3     191.38 to 242.35  198.06 to 235.31   219.85 to 230.12
+4     254.02 to 304.99  260.70 to 297.95   282.49 to 292.76
+5     316.66 to 367.63  323.34 to 360.59   345.13 to 355.40
 ====  ================  =================  ==================
 
 South edge, rename and load return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rename-facing pins and ``ldret_`` form one block of 632 pins in the middle
-of the edge, on M7 at a pitch of 0.128 um, starting at x = 141.84 um. They
+of the edge, on M7 at a pitch of 0.128 um, starting at x = 145.10 um. They
 overlap the execution pins of ports 2 and 3 in x and stay clear of them by
 layer. The groups follow each other in the order of the table.
 
@@ -81,48 +81,48 @@ layer. The groups follow each other in the order of the table.
        ``disp_dst_tag`` bits 8i to 8i+7, ``disp_dst_valid[i]``,
        ``disp_prev_tag`` bits 8i to 8i+7, ``disp_latency`` bits 2i to 2i+1,
        ``disp_payload`` bits 92i to 92i+91, for slot i
-     - 141.84 to 159.89
+     - 145.10 to 163.15
    * - ``disp_`` slot 1
      - 142
      - as slot 0
-     - 160.02 to 178.06
+     - 163.28 to 181.33
    * - ``disp_`` slot 2
      - 142
      - as slot 0
-     - 178.19 to 196.24
+     - 181.46 to 199.50
    * - ``disp_`` slot 3
      - 142
      - as slot 0
-     - 196.37 to 214.42
+     - 199.63 to 217.68
    * - ``credit_``
      - 10
      - ``credit_queue`` bits 0 to 5, ``credit_rob`` bits 0 to 2,
        ``credit_reset``
-     - 214.54 to 215.70
+     - 217.81 to 218.96
    * - ``retire_`` slot 0
      - 9
      - ``retire_valid[i]``, ``retire_tag`` bits 8i to 8i+7, for slot i
-     - 215.82 to 216.85
+     - 219.09 to 220.11
    * - ``retire_`` slot 1
      - 9
      - as slot 0
-     - 216.98 to 218.00
+     - 220.24 to 221.26
    * - ``retire_`` slot 2
      - 9
      - as slot 0
-     - 218.13 to 219.15
+     - 221.39 to 222.42
    * - ``retire_`` slot 3
      - 9
      - as slot 0
-     - 219.28 to 220.30
+     - 222.54 to 223.57
    * - ``ldret_`` port 0
      - 9
      - ``ldret_valid[p]``, ``ldret_tag`` bits 8p to 8p+7, for port p
-     - 220.43 to 221.46
+     - 223.70 to 224.72
    * - ``ldret_`` port 1
      - 9
      - as port 0
-     - 221.58 to 222.61
+     - 224.85 to 225.87
 
 Within a field the lowest bit is the westmost pin, so ``disp_payload[92i]``
 comes before ``disp_payload[92i+91]``.
@@ -133,8 +133,8 @@ North edge
 Every north pin is on M5. The scan pins of partition k sit straight above the
 partition's own scan pins, so its chains need no long wire. The rest form one
 group at a pitch of 0.24 um, with ``clk`` at the middle of the edge,
-x = 182.32 um. The group skips the slots within 0.24 um of a partition's scan
-pin, which leaves one gap from 188.80 to 190.00 um over the scan inputs of
+x = 185.53 um. The group skips the slots within 0.24 um of a partition's scan
+pin, which leaves one gap from 192.49 to 193.93 um over the scan inputs of
 partition 3.
 
 .. list-table::
@@ -149,7 +149,7 @@ partition 3.
      - 16
      - ``scan_in`` bits 8k to 8k+7 and ``scan_out`` bits 8k to 8k+7, above
        the partition's pins
-     - ``scan_in`` from 61.34k + 5.05, ``scan_out`` from 61.34k + 33.66,
+     - ``scan_in`` from 62.64k + 5.05, ``scan_out`` from 62.64k + 33.66,
        0.68 wide each
    * - Centre
      - 120
@@ -159,7 +159,7 @@ partition 3.
        ``apb_pwrite``, ``apb_paddr`` bits 0 to 11, ``apb_pwdata`` bits 0 to
        31, ``apb_pstrb`` bits 0 to 3, ``apb_pprot`` bits 0 to 2,
        ``apb_prdata`` bits 0 to 31, ``apb_pready``, ``apb_pslverr``
-     - 175.84 to 205.36
+     - 179.05 to 208.81
 
 Supply
 ------
@@ -169,14 +169,16 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and timed at
 own M9 straps. We assume the following of the chip.
 
 * A ``VDD`` and a ``VSS`` bump lie over the block at a pitch of at most 50 um
-  for each rail, so about 24 of each over the outline.
+  for each rail. Sign-off takes 21 ``VDD`` and 18 ``VSS`` bumps over the
+  outline.
 * Each bump lands on one M9 strap of its rail and feeds it as a row of points
   along about 16 um of that strap.
 * The chip's own drop up to the bumps is outside the block's budget.
 
 Inside the block the static IR drop stays within 3% per rail, 2% in the top
-and 1% inside a partition. The M9 strap positions will be stated here from
-the first routed layout.
+and 1% inside a partition. The M9 straps are 1.6 um wide and run the full
+height of the block, ``VDD`` centred at x = 5.74 + 25k um and ``VSS`` at
+x = 2.54 + 25k um, for k = 0 to 14.
 
 Clocks
 ------
