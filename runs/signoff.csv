@@ -4,15 +4,15 @@ scheduler_queue,bench_issue_per_cycle,4.938
 scheduler_queue,bench_queued_issue_cycles,46
 scheduler_queue,bench_ready_issue_cycles,6
 scheduler_queue,bench_retire_per_cycle,4
-scheduler_queue,cell_area_um2,2844.19
+scheduler_queue,cell_area_um2,2847.66
 scheduler_queue,core_area_um2,5765.98
 scheduler_queue,die_area_um2,5945.84
 scheduler_queue,excepted_endpoints,0
 scheduler_queue,exceptions,4
-scheduler_queue,hold_slack_ns,0.008421
+scheduler_queue,hold_slack_ns,0.010201
 scheduler_queue,period_ns,1.176
-scheduler_queue,power_mw,30.7869
-scheduler_queue,setup_slack_ns,0.035082
+scheduler_queue,power_mw,30.796
+scheduler_queue,setup_slack_ns,0.033374
 scheduler_queue,synth_cells,15966
 scheduler_queue,timed_endpoints,10760
-scheduler_queue,wire_length_um,171683
+scheduler_queue,wire_length_um,172464
