@@ -25,8 +25,10 @@ and the bench, and changes no hardware.
        cut west of the centre carries about 670 wires (three dispatch
        bundles, the spine, ``done_`` and the record bus).
      - Serious
-     - Band height set by its worst cut, about 24 um.
-     - Global-route overflow of the top in the flow, ``signoff`` routing.
+     - Band height set by its worst cut, about 24 um. The routed top then
+       needed 28.08 um, with a taller south strip and wider channels.
+     - Global-route overflow of the top in the flow, ``signoff`` routing
+       (``instruction_window-backend-3``).
    * - One feed point per bump read 2.7% IR drop at 1.6 W/mm2, over the top's
        2% share, and the block runs near 2 W/mm2.
      - Serious

@@ -513,8 +513,7 @@ the first outline is about 58 x 134 um (7,770 um2, 48.2%). The flops are the
 entry state (1,472), the age matrix (496) and the input, issue, completion and
 broadcast registers. The floorplan script redraws the outline at 48% from the
 cell area of the synthesized netlist. The first synthesis (2,674 um2 of cells)
-gave 50.976 x 116.640 um, and the die followed at 364.6 x 146.9 um. The
-outline is fixed at RTL freeze.
+gave 50.976 x 116.640 um. The outline is fixed at RTL freeze.
 
 Top band
 ~~~~~~~~
@@ -565,6 +564,14 @@ Die            about 408 x 165 um, 2.5 to 1
 
 The width is 6 x 58 + 5 x 10 + 2 x 5 = 408 um and the height 134 + 24 + 5 plus
 the rows at the edges, about 165 um.
+
+The layout changed three of these sizes. With the first band of 23.76 um and
+a strip of 6.48 um, global routing found too few horizontal tracks across the
+die's middle (1,327 tracks for 1,384 nets in one trial), and the first routed
+top took its critical inputs round the strip. The band is now 28.08 um, the
+strip 8.64 um and the channels 11.66 um. With the partitions of 50.98 x
+116.64 um and side margins of 3.46 um, the die is 371.09 x 153.36 um
+(56,910 um2, 2.42 to 1), recorded in ``runs/instruction_window-backend-3.rst``.
 
 Floorplan
 ---------

@@ -109,7 +109,7 @@ Partition budgets
 The partition is hardened once and used six times, so its budgets must hold
 for the worst of the six places. We take them from the top's first floorplan
 below. The layout came out smaller (partitions of 51.0 x 116.6 um, die of
-364.6 x 146.9 um), so every top-side distance is shorter than assumed and the
+371.1 x 153.4 um), so every top-side distance is shorter than assumed and the
 budgets keep their margin.
 
 * Partitions of 58 x 134 um stand in a row along the south edge of the

@@ -114,7 +114,8 @@ define signoff_step
 endef
 
 # A whole run passes only with the verdict PASS. OPEN, with failures on the pending list, is not signed off.
-signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) \
+# SIGNOFF_RECORD=1 adds each level's row to runs/signoff.csv.
+signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
   && grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/$(1)/report.json
 
 .PHONY: signoff
