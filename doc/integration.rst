@@ -176,9 +176,11 @@ own M9 straps. We assume the following of the chip.
 * The chip's own drop up to the bumps is outside the block's budget.
 
 Inside the block the static IR drop stays within 3% per rail, 2% in the top
-and 1% inside a partition. The M9 straps are 1.6 um wide and run the full
-height of the block, ``VDD`` centred at x = 5.74 + 25k um and ``VSS`` at
-x = 2.54 + 25k um, for k = 0 to 14.
+and 1% inside a partition. The M9 straps are 2.0 um wide and run the full
+height of the block, ``VDD`` centred at x = 5.54 + 6k um (k = 0 to 60) and
+``VSS`` at x = 2.54 + 6k um (k = 0 to 61). M8 carries straps of the same
+width and pitch east to west, and M7 straps of 0.544 um at 5.4 um take the
+supply down to the partitions' M6 pins.
 
 Clocks
 ------

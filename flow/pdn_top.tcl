@@ -17,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $partition_m5_width -spacing 0.072 -pitch $partition_m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $partition_m6_width -spacing 0.096 -pitch $partition_m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $top_m7_width -spacing 0.128 -pitch $top_m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_m8_width -spacing 1.6 -pitch $top_m8_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $top_m9_width -spacing 1.6 -pitch $top_m9_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $top_m8_width -spacing $top_m89_spacing -pitch $top_m8_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_m9_width -spacing $top_m89_spacing -pitch $top_m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

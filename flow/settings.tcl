@@ -62,11 +62,15 @@ set partition_m6_pitch 5.4
 # bar vias, so the pitch is a third of the first.
 set partition_macro_m5_pitch 0.72
 set top_m7_width 0.544
-set top_m7_pitch 10.8
-set top_m8_width 1.6
-set top_m9_width 1.6
-set top_m8_pitch 25.0
-set top_m9_pitch 25.0
+# M7 carries the partitions' supply from M8 down to their M6 pins, and the top's signals use little of it.
+set top_m7_pitch 5.4
+# Sign-off reads M7 to M9 at 0.4 ohm a square. The partitions' 185 mW crossed straps of 1.6 um at a 25 um
+# pitch with 6.9% of drop, so M8 and M9 take the widest straps that the deck allows at its spacing for them.
+set top_m8_width 2.0
+set top_m9_width 2.0
+set top_m89_spacing 1.0
+set top_m8_pitch 6.0
+set top_m9_pitch 6.0
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 set m8_resistance 8.4e-3
