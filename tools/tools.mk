@@ -10,6 +10,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH := $(SYNTH_EXE) $(SYNTH_SCRIPT)
 SYNTH_SUMMARY := grep -h -E 'FLOW-04[0-2]'
 PNR := $(PNR_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+PNR_STEPS := tools/pnr_steps.tcl
 SIM := $(SIM_EXE) sim
 EQCHECK := tools/eqcheck.sh
 EQCHECK_BUDGET_S := 1800
