@@ -26,6 +26,7 @@ define run_backend
 	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RTL_FILELIST=$(RTL_FILELIST_$(1)) \
 	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	  INPUT_DB=$(3) OUTPUT_DB=$(FLOW_BUILD)/$(1)/$(2).odb OUTPUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def CORNER=$(5) \
+	  PNR_STEPS=$(PNR_STEPS) \
 	  $(PNR_EXE) -no_init -exit $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "layout: $(1) $(2) took $$(( $$(date +%s) - start )) s"
@@ -39,13 +40,13 @@ $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/cts.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(wildcard flow/$(1)/backend/route.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/route.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_backend,$(1),route,$(FLOW_BUILD)/$(1)/cts.odb,flow/route.tcl)
 
 $(FLOW_BUILD)/$(1)/eco.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/eco.tcl flow/route_checks.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/eco.tcl flow/route_checks.tcl $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call run_backend,$(1),eco,$(FLOW_BUILD)/$(1)/route.odb,flow/eco.tcl)

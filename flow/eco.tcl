@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
+source $::env(PNR_STEPS)
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
@@ -16,12 +17,8 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
 report_corners $::env(BUILD_DIR)/reports/eco_start_timing.rpt $corners eco_start
 
 # REPAIR
-# Each round repairs on extracted wires, routes the changes and extracts again, and a round that
-# loses is taken back.
 remove_fillers
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/$extraction_rules] \
-  -route_args [list -droute_end_iter $route_end_iteration]
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $platform_dir/$extraction_rules $route_end_iteration
 
 # FILL
 filler_placement $fill_cells
@@ -34,7 +31,7 @@ set drc_file [open $::env(BUILD_DIR)/reports/eco_drc_filled.rpt]
 set violations [router_violations [read $drc_file]]
 close $drc_file
 if {$violations > 0} {
-  set violations [finish_route]
+  set violations [mend_route_markers]
 }
 if {$violations > 0} {
   error "eco: $violations router violations after fill"

@@ -3,6 +3,7 @@
 # takes them straight through the channels and not round the south strip, where the first routed top lost
 # up to 340 ps on one detoured span. The scan enable is held low here, since its
 # paths are timed against the shift clock at sign-off.
+source $::env(PNR_STEPS)
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set dbu [$block getDefUnits]
@@ -38,7 +39,7 @@ foreach name [dict keys $critical_nets] {
   set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
   set span [expr {double($x_high - $x_low + $y_high - $y_low) / $dbu}]
-  set_net_routing -max_length [expr {$critical_detour * $span + $critical_slack_length}] [get_nets $name]
+  bound_net_length $name [expr {$critical_detour * $span + $critical_slack_length}]
   incr bounded
 }
 puts "route: $bounded critical nets bounded in length"
