@@ -48,3 +48,10 @@ set eco_rounds 3
 set eco_setup_margin 5
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
 set eco_hold_margin 10
+
+# PORT BUFFERS
+# Clock ports get the tree's root buffer instead.
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+set port_buffer_exempt {clk apb_clk}
+# The buffer of each partition's test_mode pin stands this far north of the partition, in the band.
+set test_mode_buffer_offset 2.0
