@@ -16,4 +16,5 @@ Run                                Level               Stage reached   WNS      
 ``instruction_window-backend-1``   instruction_window  global route    +39.9 ps   0.0 ns     +20.0 FF   4035       n/a   5494 um2
 ``instruction_window-backend-2``   instruction_window  sign-off        -91.9 ps   -0.61 ns   -4.6 FF    0          0     5198 um2
 ``scheduler_queue-backend-3``      scheduler_queue     sign-off        +33.4 ps   0.0 ns     +10.2 FF   0          0     2848 um2
+``instruction_window-backend-3``   instruction_window  sign-off        +41.2 ps   0.0 ns     +13.2 FF   0          0     5216 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
