@@ -193,9 +193,16 @@ Clock        Functional mode (``func``)            Scan shift mode (``shift``)
 ===========  ====================================  ============================
 
 The chip's clock uncertainty at the pins is taken as 35 ps for setup and 10 ps
-for hold. The block's clock trees start at the pins. The insertion delay from
-each clock pin to the registers will be stated here from the first routed
-layout, with its record in ``runs/``.
+for hold. The block's clock trees start at the pins. The mean insertion delay
+from each clock pin to the registers of both levels is as below, from the
+flat timing of ``runs/flat-timing-2.rst``.
+
+===========  ==========  ======  ======
+Clock        Registers   SS      FF
+===========  ==========  ======  ======
+``clk``      19,310      311 ps  191 ps
+``apb_clk``  89          73 ps   42 ps
+===========  ==========  ======  ======
 
 Resets
 ------

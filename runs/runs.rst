@@ -17,4 +17,5 @@ Run                                Level               Stage reached   WNS      
 ``instruction_window-backend-2``   instruction_window  sign-off        -91.9 ps   -0.61 ns   -4.6 FF    0          0     5198 um2
 ``scheduler_queue-backend-3``      scheduler_queue     sign-off        +33.4 ps   0.0 ns     +10.2 FF   0          0     2848 um2
 ``instruction_window-backend-3``   instruction_window  sign-off        +41.2 ps   0.0 ns     +13.2 FF   0          0     5216 um2
+``instruction_window-backend-4``   instruction_window  sign-off        +54.0 ps   0.0 ns     +12.3 FF   0          0     5180 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========

@@ -4,19 +4,19 @@ instruction_window,bench_issue_per_cycle,4.938
 instruction_window,bench_queued_issue_cycles,46
 instruction_window,bench_ready_issue_cycles,6
 instruction_window,bench_retire_per_cycle,4
-instruction_window,cell_area_um2,5215.88
+instruction_window,cell_area_um2,5179.56
 instruction_window,core_area_um2,56344.8
 instruction_window,die_area_um2,56910.1
 instruction_window,excepted_endpoints,586
 instruction_window,exceptions,20
-instruction_window,hold_slack_ns,0.013175
+instruction_window,hold_slack_ns,0.01231
 instruction_window,max_delays_ns,11.176
 instruction_window,period_ns,1.176
-instruction_window,power_mw,198.973
-instruction_window,setup_slack_ns,0.041234
+instruction_window,power_mw,199.306
+instruction_window,setup_slack_ns,0.053954
 instruction_window,synth_cells,21253
 instruction_window,timed_endpoints,24313
-instruction_window,wire_length_um,531213
+instruction_window,wire_length_um,538713
 scheduler_queue,bench_dispatch_per_cycle,4
 scheduler_queue,bench_issue_per_cycle,4.938
 scheduler_queue,bench_queued_issue_cycles,46
