@@ -201,7 +201,9 @@ s+5     ``issue_`` driven, sampled by execution at edge s+6.
 ======  ==============================================================
 
 So an operation with ready sources reaches its port six cycles after it is
-sampled, unless older ready entries of its queue are ahead of it.
+sampled, unless older ready entries of its queue are ahead of it. Its
+broadcast slot can hold it back by up to two more cycles (see Wakeup and
+select), so it reaches its port within eight cycles.
 
 ROB indices are allocated in order. After a reset or a flush the next index is
 0, and each kept valid slot of a group takes the next index in slot order
@@ -253,6 +255,17 @@ latency-2 entry is not eligible when a latency-3 entry was selected in the
 cycle before. Only selected entries with a valid destination and a latency of 1
 to 3 take a slot. Latency-0 entries and entries without a destination never
 need one, so their broadcast slot is always free.
+
+An entry is passed over in a cycle when it is valid, its three sources are
+ready and no issue hold is in force, but its broadcast slot is taken. It is
+then marked from the next cycle until it leaves the queue. A marked entry
+counts in the age order as if it were eligible, so no younger entry is
+selected while it waits, but it is itself selected only once its slot is
+free. Without the mark, a stream of younger entries with other latencies could
+keep taking the slot that an older ready entry needs. With it, a marked entry
+is selected at most three cycles after it was first passed over, and at most
+two when no younger entry was selected in that first cycle. An entry in its
+first cycle of select has no younger valid entry that could be selected.
 
 A load return sampled at edge e puts its tag on the spine in the cycle after
 edge e. Waiting sources match at edge e+1, and a dependent can be driven on
@@ -379,7 +392,9 @@ Rename must have stopped dispatching. The window then:
 1. stops select in every queue and sets ``STATUS.flush_busy``;
 2. lets the dispatch pipeline empty (operations reach their queues);
 3. waits until every ROB entry that has issued is done, so that no late
-   completion or load return can reach a reused ROB index or tag;
+   completion or load return can reach a reused ROB index or tag. This
+   includes an operation selected in the last cycle before select stopped,
+   which reaches ``issue_`` two edges later;
 4. clears every queue, the ROB and the busy table, and adds one credit for
    every entry it cleared;
 5. clears ``STATUS.flush_busy``. The next ROB index is 0.

@@ -42,8 +42,9 @@ The sustained rates are four dispatches, six issues (one per queue) and four
 retirements per cycle. Each queue accepts at most one operation a cycle,
 because its payload memory has one write port, so the slots of one dispatch
 group name different queues. An operation whose sources are ready reaches its
-port six cycles after rename's slot is sampled, unless older ready entries of
-its queue are ahead of it.
+port six cycles after rename's slot is sampled, or at most two cycles later
+when its broadcast slot is taken, unless older ready entries of its queue are
+ahead of it.
 
 Partition units
 ---------------
@@ -98,6 +99,13 @@ table is in the interface specification under Wakeup and select.
 Each queue owns one broadcast register, so only one of its tags can be on the
 spine in a cycle. Select passes over an entry whose tag would need a spine
 cycle that an earlier winner of the same queue has already taken.
+
+A ready entry that is passed over sets a mark flop. From the next cycle the
+marked entry takes part in the age compare as if it requested, so it holds
+back every younger entry, and it is granted once its slot is free. Without the
+mark, younger entries of other latencies could take the slot it needs in every
+cycle, with no bound on its wait. The mark and the request term are both
+registered, so the select loop gains no gate.
 
 Issue stage
 ~~~~~~~~~~~
@@ -193,8 +201,9 @@ Reorder buffer
 The ROB holds 128 entries in flops (valid, issued, done, exception, previous
 tag and its valid bit, queue number). It is interleaved four ways by the two
 low index bits, so the four allocations of a group and the four retirements of
-a cycle each touch one entry per bank. Indices are allocated in order from 0
-after a reset or a flush.
+a cycle each touch one entry per bank. An entry's issued bit is set at the
+edge after its operation is driven on ``issue_``, from the partitions' issue
+registers. Indices are allocated in order from 0 after a reset or a flush.
 
 Dispatch crossbar
 ~~~~~~~~~~~~~~~~~
@@ -234,7 +243,10 @@ A write to ``COMMAND.flush`` starts the sequence below. Rename must have
 stopped first.
 
 #. Assert ``flush_hold`` in every queue and set ``STATUS.flush_busy``.
-#. Let D0 to D3 empty, so that every dispatched operation sits in its queue.
+#. Wait eight cycles. D0 to D3 empty, so every dispatched operation sits in
+   its queue, and an operation selected in the last cycle before the hold
+   reached the queues has reached ``issue_`` and set its ROB entry's issued
+   bit.
 #. Wait until every ROB entry that has issued is done.
 #. Pulse ``flush_clear``, clear the ROB and the busy table, and owe one credit
    for every cleared entry.

@@ -93,6 +93,7 @@ class Operation:
     slot: DispatchSlot
     rob_index: int
     ready: list
+    marked: bool = False  # passed over for its broadcast slot
 
     @property
     def queue(self):
@@ -347,17 +348,28 @@ class WindowModel:
             return winners, own_wake
         for queue in range(QUEUES):
             slots = self.broadcast_slots[queue]
+            passed = []
+            winner = None
+            held_back = False
             for entry in self.queues[queue]:
                 if not all(entry.ready):
                     continue
                 if entry.broadcasts and cycle + entry.slot.latency in slots:
+                    passed.append(entry)
+                    if entry.marked and winner is None:
+                        held_back = True
                     continue
-                winners[queue] = entry
-                if entry.broadcasts:
-                    slots[cycle + entry.slot.latency] = entry.slot.dst_tag
-                    if entry.slot.latency == 1:
-                        own_wake[queue].add(entry.slot.dst_tag)
-                break
+                if winner is None and not held_back:
+                    winner = entry
+            for entry in passed:
+                entry.marked = True
+            if winner is None:
+                continue
+            winners[queue] = winner
+            if winner.broadcasts:
+                slots[cycle + winner.slot.latency] = winner.slot.dst_tag
+                if winner.slot.latency == 1:
+                    own_wake[queue].add(winner.slot.dst_tag)
         return winners, own_wake
 
     def _dispatch(self, spine):

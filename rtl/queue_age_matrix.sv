@@ -5,6 +5,7 @@ module queue_age_matrix #(
   input  logic                   clk,
   input  logic [QUEUE_DEPTH-1:0] allocate,
   input  logic [QUEUE_DEPTH-1:0] eligible,
+  input  logic [QUEUE_DEPTH-1:0] request,   // eligible or marked
   output logic [QUEUE_DEPTH-1:0] grant
 );
 
@@ -29,22 +30,22 @@ module queue_age_matrix #(
   end
 
   // SELECT
-  logic [QUEUE_DEPTH-1:0] older_eligible;
+  logic [QUEUE_DEPTH-1:0] older_request;
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      older_eligible[entry] = 1'b0;
+      older_request[entry] = 1'b0;
       for (int other = 0; other < QUEUE_DEPTH; other++) begin
         if (other < entry) begin
-          older_eligible[entry] = older_eligible[entry] | (eligible[other] & pair_older[entry*(entry-1)/2 + other]);
+          older_request[entry] = older_request[entry] | (request[other] & pair_older[entry*(entry-1)/2 + other]);
         end
         else if (other > entry) begin
-          older_eligible[entry] = older_eligible[entry] | (eligible[other] & ~pair_older[other*(other-1)/2 + entry]);
+          older_request[entry] = older_request[entry] | (request[other] & ~pair_older[other*(other-1)/2 + entry]);
         end
       end
     end
   end
 
-  assign grant = eligible & ~older_eligible;
+  assign grant = eligible & ~older_request;
 
 endmodule

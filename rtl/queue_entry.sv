@@ -28,6 +28,7 @@ module queue_entry (
 
   output logic        valid,
   output logic        eligible,
+  output logic        request,              // takes part in the age compare
   output logic [23:0] source_tag,
   output logic [7:0]  dst_tag,
   output logic        dst_valid,
@@ -67,11 +68,13 @@ module queue_entry (
   // SELECTABLE
   // Hold and broadcast slot terms are resolved a cycle early so that select sees one register.
   logic [1:0] slot_need_next;
+  logic       slot_taken_next;
   logic       blocked_next;
   logic       selectable;
 
   assign slot_need_next = allocate ? write_broadcast[1:0] : broadcast[1:0];
-  assign blocked_next = hold_next | (slot_need_next[0] & slot_one_taken_next) | (slot_need_next[1] & slot_two_taken_next);
+  assign slot_taken_next = (slot_need_next[0] & slot_one_taken_next) | (slot_need_next[1] & slot_two_taken_next);
+  assign blocked_next = hold_next | slot_taken_next;
 
   always_ff @(posedge clk) begin
     selectable <= valid_next & ~blocked_next;
@@ -106,6 +109,27 @@ module queue_entry (
     ready <= ready_next;
   end
 
+  // PASSED-OVER MARK
+  // A ready entry that loses its broadcast slot keeps its place in the age compare from the next cycle,
+  // so that younger entries of other latencies cannot take its slot in every cycle. The request term is
+  // registered with the mark, so the select loop sees one flop as before.
+  logic slot_only_blocked;
+  logic marked;
+  logic marked_next;
+  logic request_q;
+
+  always_ff @(posedge clk) begin
+    slot_only_blocked <= valid_next & ~hold_next & slot_taken_next;
+  end
+
+  assign marked_next = valid_next & (marked | (slot_only_blocked & (&ready)));
+
+  always_ff @(posedge clk) begin
+    marked <= marked_next;
+    request_q <= (valid_next & ~blocked_next) | marked_next;
+  end
+
   assign eligible = selectable & (&ready);
+  assign request = request_q & (&ready);
 
 endmodule

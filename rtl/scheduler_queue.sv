@@ -137,6 +137,7 @@ module scheduler_queue #(
 
   // ENTRIES
   logic [QUEUE_DEPTH-1:0]              eligible;
+  logic [QUEUE_DEPTH-1:0]              request;
   logic [QUEUE_DEPTH-1:0]              grant;
   logic [QUEUE_DEPTH*ENTRY_FIELDS-1:0] entry_fields;
   logic                                slot_one_taken_next;
@@ -174,6 +175,7 @@ module scheduler_queue #(
       .slot_two_taken_next (slot_two_taken_next),
       .valid               (entry_valid[entry]),
       .eligible            (eligible[entry]),
+      .request             (request[entry]),
       .source_tag          (source_tag),
       .dst_tag             (dst_tag),
       .dst_valid           (dst_valid),
@@ -217,6 +219,7 @@ module scheduler_queue #(
     .clk      (clk),
     .allocate (allocate),
     .eligible (eligible),
+    .request  (request),
     .grant    (grant)
   );
 

@@ -203,6 +203,41 @@ def test_entries_without_broadcast_never_wait_for_a_slot():
     assert release_together([2, 1, 0]) == [0, 2, 1]
 
 
+def stream_into_one_queue(latencies):
+    bench = Bench(independent_plan)
+    bench.run(40)
+    samples = []
+    for position, latency in enumerate(latencies):
+        samples.append(bench.edge)
+        bench.step([op(3, position, dst=100 + position % 100, latency=latency)])
+    bench.run(40)
+    return samples, [bench.issue_edge(position) for position in range(len(latencies))]
+
+
+def unqueued_waits(samples, issues):
+    waits = []
+    for position, (sample, issue) in enumerate(zip(samples, issues)):
+        if all(issues[older] < sample + 6 for older in range(position)):
+            waits.append((position, issue - sample))
+    return waits
+
+
+def test_passed_over_entry_holds_back_younger_entries():
+    latencies = [3, 3, 1] + [2] * 12
+    samples, issues = stream_into_one_queue(latencies)
+    assert issues[2] - samples[2] == 8
+    assert issues[3] > issues[2]
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_ready_operation_waits_at_most_eight_cycles_for_its_slot(seed):
+    generator = random.Random(seed)
+    latencies = [generator.choice([1, 2, 3]) for _ in range(60)]
+    samples, issues = stream_into_one_queue(latencies)
+    for position, wait in unqueued_waits(samples, issues):
+        assert wait <= 8, f"operation {position} waited {wait} cycles"
+
+
 def test_operation_without_destination_sets_no_busy_bit():
     bench = Bench()
     bench.step([DispatchSlot(queue=1, dst_tag=60, dst_valid=False, latency=1, payload=1)])
