@@ -45,7 +45,10 @@ set critical_slack_length 10.0
 
 # ECO
 set eco_rounds 3
-set eco_setup_margin 5
+# The top's setup slack moved by 45 ps when the partition changed by 96 flops, with its outline and pins
+# fixed, so its repair aims well above zero.
+set eco_setup_margin(scheduler_queue) 5
+set eco_setup_margin(instruction_window) 30
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
 set eco_hold_margin 10
 

@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned utilization, in the planned aspect.
+# The frozen outline is checked against the one that the synthesized cells and macros would need at the
+# planned utilization and aspect, so that a growth of the logic is seen in the log.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -16,9 +17,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$cell_area / $partition_utilization}]
 set core_width [expr {sqrt($core_area / $partition_aspect)}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / $width_pitch) * $width_pitch}]
-set die_height [expr {ceil(($core_area / ($die_width - 2 * $core_margin) + 2 * $core_margin) / $placement_pitch) * $placement_pitch}]
-puts "outline: cells and macros [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
+set drawn_width [expr {ceil(($core_width + 2 * $core_margin) / $width_pitch) * $width_pitch}]
+set drawn_height [expr {ceil(($core_area / ($drawn_width - 2 * $core_margin) + 2 * $core_margin) / $placement_pitch) * $placement_pitch}]
+set die_width $partition_die_width
+set die_height $partition_die_height
+set core_utilization [expr {$cell_area / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
+puts "outline: cells and macros [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um\
+  (frozen), [format %.1f [expr {100 * $core_utilization}]]% of the core; at [expr {round(100 * $partition_utilization)}]%\
+  it would be [format %.3f $drawn_width] x [format %.3f $drawn_height] um"
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
