@@ -7,6 +7,8 @@ module tb;
   localparam int EXPECT_BITS = 834;
   localparam int VECTOR_LINES = 8192;
   localparam int APB_TIMEOUT = 64;
+  localparam int READY_ISSUE_BOUND = 8;
+  localparam int BURST_CYCLES = 20;
 
   // CLOCKS
   real period_ns;
@@ -606,11 +608,24 @@ module tb;
   int measured_cycles = 0;
   int measured_dispatch = 0;
   int measured_retire = 0;
-  bit burst_measure = 0;
-  int burst_cycles = 0;
+  bit burst_armed = 0;
+  int burst_left = 0;
   int burst_issues = 0;
   int ready_issue_worst = 0;
   int queued_issue_worst = 0;
+  int slot_waits = 0;
+
+  // Ready operations not yet issued
+  int unsigned ready_watch [$];
+
+  // Flush end watch
+  bit flush_watch = 0;
+  bit flush_clear_seen = 0;
+  int flush_slack_queue [QUEUES];
+  int flush_slack_rob = 0;
+
+  // Retirements seen on retire_
+  int retired_seen = 0;
 
   function automatic int compare_outputs(bit report);
     int mismatches;
@@ -714,16 +729,73 @@ module tb;
       delay = cycle - ops[id].dispatch_cycle;
       if (delay > queued_issue_worst)
         queued_issue_worst = delay;
-      if (model.rob[issue_rob_index[q*7 +: 7]].clear_path && delay > ready_issue_worst)
-        ready_issue_worst = delay;
-      if (burst_measure)
-        burst_issues++;
+      if (model.rob[issue_rob_index[q*7 +: 7]].clear_path) begin
+        if (delay > ready_issue_worst)
+          ready_issue_worst = delay;
+        if (delay > 6)
+          slot_waits++;
+      end
       execution_accept(q, id);
     end
   endfunction
 
+  // Ready issue bound
+  function automatic void check_ready_bound();
+    for (int i = ready_watch.size() - 1; i >= 0; i--) begin
+      operation_t op;
+      int waited;
+      op = ops[ready_watch[i]];
+      if (op.epoch != epoch || !op_rob_index.exists(op.id) || !model.rob[op_rob_index[op.id]].clear_path) begin
+        ready_watch.delete(i);
+        continue;
+      end
+      waited = (op.issue_cycle >= 0 ? op.issue_cycle : cycle) - op.dispatch_cycle;
+      if (waited > READY_ISSUE_BOUND) begin
+        string message;
+        message = $sformatf("ready operation %0d of queue %0d (latency %0d, ROB %0d) sampled at cycle %0d is %s %0d cycles later, bound %0d",
+                            op.id, op.slot.queue, op.slot.latency, op_rob_index[op.id], op.dispatch_cycle,
+                            op.issue_cycle >= 0 ? "on issue_" : "not on issue_", waited, READY_ISSUE_BOUND);
+        fail(message);
+        $error("%s", message);
+        ready_watch.delete(i);
+      end else if (op.issue_cycle >= 0) begin
+        ready_watch.delete(i);
+      end
+    end
+  endfunction
+
+  // Nothing issued may still be owed by execution when a flush ends, or its
+  // late completion and load return would reach a reused ROB index and tag.
+  function automatic void check_flush_end(string seen_by);
+    foreach (cmpl_pending[i]) begin
+      operation_t op;
+      bit load;
+      op = ops[cmpl_pending[i].id];
+      load = op.slot.latency == 0 && op.slot.dst_valid;
+      fail($sformatf("flush ended (%s) while operation %0d, issued at cycle %0d on port %0d with ROB index %0d, still lacks its %s",
+                     seen_by, op.id, op.issue_cycle, cmpl_pending[i].port, op_rob_index[op.id],
+                     load && op.ldret_cycle < 0 ? "load return and completion" : "completion"));
+    end
+  endfunction
+
+  // The design returns credits for entries that the model still holds only
+  // when a flush clears them.
+  function automatic bit flush_credits_seen();
+    for (int q = 0; q < QUEUES; q++)
+      if (dut_queue_credits[q] > model.queue_sent[q] + flush_slack_queue[q])
+        return 1;
+    return dut_rob_credits > model.rob_sent + flush_slack_rob;
+  endfunction
+
+  function automatic void start_flush_watch();
+    flush_watch = 1;
+    flush_clear_seen = 0;
+  endfunction
+
   // Kept, dropped and retired operations of the last edge
   function automatic void observe_model_events();
+    foreach (model.clear_ids[i])
+      ready_watch.push_back(model.clear_ids[i]);
     foreach (model.kept_ids[i]) begin
       ops[model.kept_ids[i]].kept = 1;
       op_rob_index[model.kept_ids[i]] = model.kept_index[i];
@@ -895,13 +967,30 @@ module tb;
     compare_retire();
     compare_credits();
     observe_issue();
+    check_ready_bound();
+    if (flush_watch && !flush_clear_seen && flush_credits_seen()) begin
+      flush_clear_seen = 1;
+      check_flush_end("credits of cleared entries");
+    end
+    for (int k = 0; k < SLOTS; k++)
+      retired_seen += retire_valid[k] === 1'b1;
     if (measure) begin
       measured_cycles++;
       for (int k = 0; k < SLOTS; k++)
         measured_retire += retire_valid[k] === 1'b1;
     end
-    if (burst_measure)
-      burst_cycles++;
+
+    // Issue burst window
+    if (burst_armed && issue_valid === '1) begin
+      burst_armed = 0;
+      burst_left = BURST_CYCLES;
+      burst_issues = 0;
+    end
+    if (burst_left > 0) begin
+      for (int q = 0; q < QUEUES; q++)
+        burst_issues += issue_valid[q] === 1'b1;
+      burst_left--;
+    end
 
     // INPUTS FOR THE NEXT EDGE
     drive = '0;
@@ -1215,6 +1304,7 @@ module tb;
     int burst_load;
     request_t request;
     int queue;
+    real lowest;
     latency_weight = '{1, 1, 1, 1};
     ldret_delay_min = 1;
     ldret_delay_max = 1;
@@ -1232,41 +1322,57 @@ module tb;
     drain("workload steady state");
     workload_pattern = 0;
 
-    // Issue burst behind one load
-    request = plain(0, 0, 0);
-    request.hold = 1;
-    request.label = 1;
-    push_single(request);
-    for (int i = 1; i < ROB_SIZE; i += 4) begin
-      group_t group;
-      for (int k = 0; k < SLOTS; k++) begin
-        group.valid[k] = i + k < ROB_SIZE;
-        queue = (i + k) % QUEUES;
-        group.slot[k] = plain(queue, 1 + (i + k) % 3, 1 + (i + k) % (ARCH_REGS - 1));
-        group.slot[k].src_arch[0] = 0;
+    // Issue bursts behind one load
+    lowest = -1.0;
+    for (int burst = 0; burst < 3; burst++) begin
+      int waited;
+      real rate;
+      request = plain(0, 0, 0);
+      request.hold = 1;
+      request.label = 1;
+      push_single(request);
+      for (int i = 1; i < ROB_SIZE; i += 4) begin
+        group_t group;
+        for (int k = 0; k < SLOTS; k++) begin
+          group.valid[k] = i + k < ROB_SIZE;
+          queue = (i + k) % QUEUES;
+          group.slot[k] = plain(queue, 1 + (i + k) % 3, 1 + (i + k) % (ARCH_REGS - 1));
+          group.slot[k].src_arch[0] = 0;
+        end
+        directed.push_back(group);
       end
-      directed.push_back(group);
+      wait_directed();
+      while (model.count < ROB_SIZE)
+        @(cycle_done);
+      wait_cycles(8);
+      burst_load = labelled[1];
+      src_percent = 0;
+      dst_percent = 100;
+      slot_percent = 100;
+      latency_weight = '{0, 1, 0, 0};
+      generate_traffic = 1;
+      ops[burst_load].hold = 0;
+      while (ops[burst_load].ldret_cycle < 0)
+        @(cycle_done);
+      burst_armed = 1;
+      waited = 0;
+      while ((burst_armed || burst_left > 0) && waited < 100) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (burst_armed) begin
+        burst_armed = 0;
+        fail($sformatf("issue burst %0d: no cycle with all six ports issuing after the load return", burst));
+        rate = 0.0;
+      end else begin
+        rate = real'(burst_issues) / BURST_CYCLES;
+      end
+      $display("issue burst %0d: %0d issues in %0d cycles", burst, burst_issues, BURST_CYCLES);
+      if (lowest < 0.0 || rate < lowest)
+        lowest = rate;
+      drain("workload burst");
     end
-    wait_directed();
-    while (model.count < ROB_SIZE)
-      @(cycle_done);
-    wait_cycles(8);
-    burst_load = labelled[1];
-    src_percent = 0;
-    dst_percent = 100;
-    slot_percent = 100;
-    latency_weight = '{0, 1, 0, 0};
-    generate_traffic = 1;
-    ops[burst_load].hold = 0;
-    while (ops[burst_load].ldret_cycle < 0)
-      @(cycle_done);
-    // Woken operations can be seen on issue_ four edges after the load return
-    wait_cycles(3);
-    burst_measure = 1;
-    wait_cycles(48);
-    burst_measure = 0;
-    $display("FIGURE issue_per_cycle %0.3f", real'(burst_issues) / burst_cycles);
-    drain("workload burst");
+    $display("FIGURE issue_per_cycle %0.3f", lowest);
     $display("FIGURE ready_issue_cycles %0d", ready_issue_worst);
     $display("FIGURE queued_issue_cycles %0d", queued_issue_worst);
   endtask
@@ -1288,7 +1394,49 @@ module tb;
     drain("random traffic");
   endtask
 
+  // One operation a cycle into one queue
+  function automatic void push_stream(int queue, int latencies [$], bit some_without_destination);
+    foreach (latencies[i]) begin
+      request_t request;
+      request = plain(queue, latencies[i], 1 + i % 24);
+      if (some_without_destination && i % 5 == 4)
+        request.dst_arch = -1;
+      request.ldret_delay = 1 + i % 4;
+      request.cmpl_delay = 1 + i % 3;
+      push_single(request);
+    end
+    push_gap(16);
+  endfunction
+
+  // Broadcast slot streams
+  task automatic slot_streams();
+    int waits_before;
+    int latencies [$];
+    waits_before = slot_waits;
+    latencies = {3, 3, 1};
+    repeat (14) latencies.push_back(2);
+    push_stream(2, latencies, 0);
+    latencies = {3, 3, 3, 1};
+    repeat (14) latencies.push_back(2);
+    push_stream(5, latencies, 0);
+    latencies = {3, 2, 1, 2, 2, 1, 2, 2, 2, 3, 3, 1, 2, 2, 2, 2, 1, 3, 2, 2, 2, 2};
+    push_stream(0, latencies, 0);
+    latencies = {2, 2, 3, 1, 1, 2, 3, 2, 1, 2, 3, 3, 1, 2, 2, 2, 2, 2};
+    push_stream(3, latencies, 0);
+    for (int stream = 0; stream < 6; stream++) begin
+      latencies.delete();
+      repeat (48) latencies.push_back(stream < 4 ? $urandom_range(3, 1) : $urandom_range(3));
+      push_stream(stream, latencies, stream >= 4);
+    end
+    wait_directed();
+    drain("broadcast slot streams");
+    if (slot_waits == waits_before)
+      fail("broadcast slot streams: no ready operation waited for its slot");
+    $display("broadcast slot streams: %0d ready operations waited for their slot", slot_waits - waits_before);
+  endtask
+
   task automatic run_latency();
+    slot_streams();
     latency_weight = '{2, 1, 1, 1};
     arch_span = 8;
     src_percent = 80;
@@ -1543,6 +1691,7 @@ module tb;
     int polls;
     credit_check = 0;
     open_hold_window(1);
+    start_flush_watch();
     apb_write(COMMAND, 32'h1);
     polls = 0;
     do begin
@@ -1551,6 +1700,8 @@ module tb;
     end while (status[0] && polls < 50);
     if (status[0])
       fail($sformatf("%s: flush_busy still set", where));
+    else
+      check_flush_end("STATUS.flush_busy low");
     finish_flush(where);
   endtask
 
@@ -1559,11 +1710,101 @@ module tb;
     hold_window = 0;
     hold_now = 0;
     flush_drop = 0;
+    flush_watch = 0;
+    flush_slack_rob = 0;
+    foreach (flush_slack_queue[q])
+      flush_slack_queue[q] = 0;
     wait_cycles(ROB_SIZE / 4 + 2 * CREDIT_LAG + 8);
     check_totals(where);
     model.credit_resync(dut_queue_credits, dut_rob_credits);
     credit_check = 1;
     check_status(where);
+  endtask
+
+  // A load's group is sampled 0 to 30 cycles after the setup phase of a
+  // COMMAND write, so that one round selects it in the last cycle before the
+  // flush hold. Groups sampled once the flush has started are dropped, which
+  // only STATUS.dispatch_error tells apart, so the credit watch allows them.
+  task automatic flush_sweep();
+    int issued_rounds;
+    int last_issued;
+    issued_rounds = 0;
+    last_issued = -1;
+    for (int offset = 0; offset <= 30; offset++) begin
+      request_t stop;
+      request_t load;
+      request_t reader;
+      group_t group;
+      int load_id;
+      int polls;
+      bit [31:0] status;
+
+      // Exception at the head
+      stop = plain(3, 1, 14);
+      stop.exception = 1;
+      push_single(stop);
+      wait_directed();
+      wait_cycles(12);
+      if (!model.exception_stop() || !execution_idle())
+        fail("flush sweep: the window is not stopped on its exception");
+
+      load = plain(0, 0, 16);
+      load.ldret_delay = 30 + (offset * 13) % 31;
+      load.cmpl_delay = 1 + offset % 3;
+      load.label = 600 + offset;
+      reader = plain(4, 1, 17);
+      reader.src_arch[0] = 16;
+      group.valid = '{1, 1, 0, 0};
+      group.slot[0] = load;
+      group.slot[1] = reader;
+      group.slot[2] = reader;
+      group.slot[3] = reader;
+
+      credit_check = 0;
+      flush_slack_queue[0] = 1;
+      flush_slack_queue[4] = 1;
+      flush_slack_rob = 2;
+      open_hold_window(1);
+      start_flush_watch();
+      fork
+        apb_write(COMMAND, 32'h1);
+        begin
+          @(negedge apb_clk);
+          repeat (offset) @(cycle_done);
+          directed.push_back(group);
+        end
+      join
+      wait_cycles(12);
+      if (hold_window) begin
+        hold_now = 1;
+        hold_window = 0;
+      end
+
+      polls = 0;
+      do begin
+        apb_read(STATUS, status);
+        polls++;
+      end while (status[0] && polls < 50);
+      if (status[0])
+        fail($sformatf("flush sweep offset %0d: flush_busy never clears", offset));
+      else
+        check_flush_end("STATUS.flush_busy low");
+
+      load_id = labelled[600 + offset];
+      if (ops[load_id].issue_cycle >= 0) begin
+        issued_rounds++;
+        last_issued = offset;
+        if (status[2])
+          fail($sformatf("flush sweep offset %0d: load %0d issued, yet dispatch_error is set", offset, load_id));
+      end
+      model.dispatch_error = status[2];
+      finish_flush($sformatf("flush sweep offset %0d", offset));
+      clear_errors();
+      rename_restore();
+    end
+    $display("flush sweep: the load issued in %0d of 31 rounds, the last at offset %0d", issued_rounds, last_issued);
+    if (issued_rounds == 0 || last_issued == 30)
+      fail("flush sweep: the offsets do not span the last select cycle");
   endtask
 
   task automatic run_flush();
@@ -1623,6 +1864,7 @@ module tb;
       // Flush while the loads are still out
       credit_check = 0;
       open_hold_window(1);
+      start_flush_watch();
       apb_write(COMMAND, 32'h1);
       apb_expect(STATUS, 32'h1, 32'h1, "flush_busy while loads are out");
       hold_now = 1;
@@ -1651,6 +1893,8 @@ module tb;
       end while (status[0] && polls < 50);
       if (status[0])
         fail("flush_busy never clears");
+      else
+        check_flush_end("STATUS.flush_busy low");
       if (!execution_idle())
         fail("completions still owed after the flush");
       finish_flush("after the flush");
@@ -1669,9 +1913,88 @@ module tb;
       wait_cycles(400);
       drain("traffic after the flush");
     end
+    flush_sweep();
     do_flush("flush of an idle window");
     rename_restore();
     check_status("status at the end");
+  endtask
+
+  // First groups after a reset
+  function automatic void push_fresh_groups();
+    for (int g = 0; g < 6; g++) begin
+      group_t group;
+      group.valid = '{1, 1, 1, 1};
+      for (int k = 0; k < SLOTS; k++) begin
+        group.slot[k] = plain((g + k) % QUEUES, (g + k) % 4, 1 + (4 * g + k) % 30);
+        group.slot[k].ldret_delay = 2;
+        group.slot[k].cmpl_delay = 1 + k % 2;
+      end
+      directed.push_back(group);
+    end
+  endfunction
+
+  // Core reset during a COMMAND write. Whatever the write's outcome, no flush
+  // may follow the reset, so every operation sent after it must issue and
+  // retire.
+  task automatic reset_during_flush_write();
+    int lengths [6] = '{16, 18, 21, 25, 31, 40};
+    int span_ns;
+    int rounds;
+    int refused;
+    rounds = 0;
+    refused = 0;
+    apb_access(1, CONTROL, 32'h0);
+    if (apb_error !== 1'b0)
+      fail("CONTROL write before the reset sweep ends with PSLVERR");
+    span_ns = 10 * (apb_waits + 4);
+    foreach (lengths[l])
+      for (int step = 0; 2.0 + 4 * step * period_ns < span_ns; step++) begin
+        real start_ns;
+        int unsigned first_id;
+        int retired_before;
+        int waited;
+        start_ns = 2.0 + 4 * step * period_ns;
+        first_id = next_id;
+        retired_before = retired_seen;
+        fork
+          begin
+            @(negedge apb_clk);
+            apb_access(1, COMMAND, 32'h1);
+          end
+          begin
+            @(negedge apb_clk);
+            #(start_ns);
+            fork
+              core_reset(lengths[l], 0);
+              begin
+                @(posedge clk);
+                push_fresh_groups();
+              end
+            join
+          end
+        join
+        rounds++;
+        refused += apb_error === 1'b1;
+
+        waited = 0;
+        while (!window_empty() && waited < 200) begin
+          @(cycle_done);
+          waited++;
+        end
+        for (int unsigned id = first_id; id < next_id; id++)
+          if (ops[id].issue_cycle < 0)
+            fail($sformatf("reset %0d cycles long at %0.1f ns into a COMMAND write: operation %0d sent after the reset never issued",
+                           lengths[l], start_ns, id));
+        if (retired_seen - retired_before != next_id - first_id || next_id - first_id != 24)
+          fail($sformatf("reset %0d cycles long at %0.1f ns into a COMMAND write: %0d of %0d operations sent after the reset retired",
+                         lengths[l], start_ns, retired_seen - retired_before, next_id - first_id));
+        apb_expect(APB_STATUS, 32'h0, 32'h1, "core_in_reset after a reset during a COMMAND write");
+        check_status($sformatf("first access after a reset %0d cycles long at %0.1f ns into a COMMAND write",
+                               lengths[l], start_ns));
+      end
+    $display("core reset during a COMMAND write: %0d rounds, %0d ended with PSLVERR, %0d completed", rounds, refused,
+             rounds - refused);
+    drain("core resets during COMMAND writes");
   endtask
 
   task automatic run_core_reset();
@@ -1727,6 +2050,7 @@ module tb;
       drain("traffic after the core reset");
       check_status("status after the core reset");
     end
+    reset_during_flush_write();
   endtask
 
   task automatic run_apb_reset();

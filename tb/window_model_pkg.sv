@@ -25,6 +25,7 @@ package window_model_pkg;
     bit [6:0] rob_index;
     int unsigned age;
     bit first_cycle;
+    bit marked;        // passed over for its broadcast slot
   } entry_t;
 
   typedef struct packed {
@@ -110,6 +111,7 @@ package window_model_pkg;
     int unsigned dropped_ids [$];
     int unsigned kept_ids [$];
     bit [6:0] kept_index [$];
+    int unsigned clear_ids [$];
 
     function new();
       reset();
@@ -222,6 +224,7 @@ package window_model_pkg;
       dropped_ids.delete();
       kept_ids.delete();
       kept_index.delete();
+      clear_ids.delete();
 
       // SPINE OF THE CYCLE
       for (int q = 0; q < QUEUES; q++) begin
@@ -241,33 +244,59 @@ package window_model_pkg;
       end
 
       // SELECT
+      // Clear path of each entry
       for (int q = 0; q < QUEUES; q++) begin
+        bit any_ready;
+        int unsigned oldest_ready;
+        any_ready = 0;
+        oldest_ready = 0;
         for (int i = 0; i < DEPTH; i++)
-          if (entry_valid[q][i] && entry[q][i].first_cycle) begin
-            bit older_ready;
-            older_ready = 0;
-            for (int other = 0; other < DEPTH; other++)
-              if (entry_valid[q][other] && entry[q][other].ready == 3'b111 && entry[q][other].age < entry[q][i].age)
-                older_ready = 1;
-            rob[entry[q][i].rob_index].clear_path = entry[q][i].ready == 3'b111 && !older_ready;
-            entry[q][i].first_cycle = 0;
+          if (entry_valid[q][i] && entry[q][i].ready == 3'b111 && (!any_ready || entry[q][i].age < oldest_ready)) begin
+            any_ready = 1;
+            oldest_ready = entry[q][i].age;
           end
+        for (int i = 0; i < DEPTH; i++) begin
+          bit older_ready;
+          if (!entry_valid[q][i])
+            continue;
+          older_ready = any_ready && oldest_ready < entry[q][i].age;
+          if (entry[q][i].first_cycle) begin
+            rob[entry[q][i].rob_index].clear_path = entry[q][i].ready == 3'b111 && !older_ready && !in.hold;
+            if (rob[entry[q][i].rob_index].clear_path)
+              clear_ids.push_back(entry[q][i].op.payload[31:0]);
+            entry[q][i].first_cycle = 0;
+          end else if (older_ready || in.hold) begin
+            rob[entry[q][i].rob_index].clear_path = 0;
+          end
+        end
       end
       for (int q = 0; q < QUEUES; q++) begin
+        bit passed [DEPTH];
         winner[q] = -1;
         own_wake[q] = 0;
         own_tag[q] = '0;
-        if (!in.hold)
+        for (int i = 0; i < DEPTH; i++)
+          passed[i] = 0;
+        if (!in.hold) begin
+          // Marked entries take part in the age order, so the oldest of them
+          // stops every younger entry until its slot is free.
           for (int i = 0; i < DEPTH; i++) begin
             int latency;
             if (!entry_valid[q][i] || entry[q][i].ready != 3'b111)
               continue;
             latency = entry[q][i].op.latency;
-            if (entry[q][i].op.dst_valid && latency != 0 && slot_taken[q][latency])
+            passed[i] = entry[q][i].op.dst_valid && latency != 0 && slot_taken[q][latency];
+            if (passed[i] && !entry[q][i].marked)
               continue;
             if (winner[q] < 0 || entry[q][i].age < entry[q][winner[q]].age)
               winner[q] = i;
           end
+          if (winner[q] >= 0 && passed[winner[q]])
+            winner[q] = -1;
+          for (int i = 0; i < DEPTH; i++)
+            if (passed[i])
+              entry[q][i].marked = 1;
+        end
         if (winner[q] >= 0 && entry[q][winner[q]].op.dst_valid && entry[q][winner[q]].op.latency == 1) begin
           own_wake[q] = 1;
           own_tag[q] = entry[q][winner[q]].op.dst_tag;
