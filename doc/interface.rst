@@ -429,8 +429,11 @@ In the first cycle with ``credit_reset`` low every port accepts transfers.
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` is synchronized in the APB domain. It clears the APB-domain
-registers (``SCRATCH``) and any APB access in progress. The core domain and its
+``apb_rst_n`` is synchronized in the APB domain by two ``apb_clk`` stages,
+so the APB block leaves reset at the second edge after ``apb_rst_n`` rises.
+An access whose setup phase falls on that edge is taken one cycle later and
+completes with one wait state. The reset clears the APB-domain registers
+(``SCRATCH``) and any APB access in progress. The core domain and its
 registers are not disturbed, and traffic on the core ports goes on. An access
 that was waiting on the core is abandoned, and the core side completes its half
 of the handshake on its own. The first access after the APB reset ends works

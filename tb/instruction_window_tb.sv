@@ -1435,8 +1435,168 @@ module tb;
     $display("broadcast slot streams: %0d ready operations waited for their slot", slot_waits - waits_before);
   endtask
 
+  // PASSED-OVER MARK AT EVERY ENTRY
+  // Each pattern is released by one load return into three queues at once,
+  // with its key entry built at a chosen index. Fillers below the key wait on a
+  // second load and a placeholder on a third. Allocation takes the lowest free
+  // index, so the placeholder frees the key's index when the key would
+  // otherwise land above it, or frees index 0 for the younger operation when
+  // the key sits at the top.
+  localparam int PATTERN_ARCH = 28;
+  localparam int FILLER_ARCH = 29;
+  localparam int PLACEHOLDER_ARCH = 30;
+  localparam int MARK_LOADS = 4000;
+  localparam int MARK_PLACEHOLDERS = 4100;
+  localparam int MARK_PATTERN = 4200;
+
+  function automatic request_t waiting_on(int latency, int dst_arch, int source_arch);
+    request_t request;
+    request = plain(0, latency, dst_arch);
+    request.src_arch[0] = source_arch;
+    return request;
+  endfunction
+
+  // One group with the same request for each queue
+  function automatic void push_across(int queues [$], request_t request, int label);
+    group_t group;
+    group.valid = '{0, 0, 0, 0};
+    foreach (queues[i]) begin
+      group.valid[i] = 1;
+      group.slot[i] = request;
+      group.slot[i].queue = queues[i];
+      group.slot[i].label = label == 0 ? 0 : label + queues[i];
+    end
+    directed.push_back(group);
+  endfunction
+
+  task automatic wait_issued(int queues [$], int label, string what);
+    int waited;
+    waited = 0;
+    foreach (queues[i])
+      while (ops[labelled[label + queues[i]]].issue_cycle < 0 && waited < 60) begin
+        @(cycle_done);
+        waited++;
+      end
+    if (waited >= 60)
+      fail($sformatf("mark sweep: %s never issued", what));
+  endtask
+
+  task automatic mark_pattern(int queues [$], int helpers [$], int key, int latencies [$], int key_position,
+                              int offsets [$]);
+    int older;
+    int younger;
+    bit early;
+    bit late;
+    int fillers;
+    int waited;
+    group_t loads;
+    older = key_position;
+    younger = latencies.size() - key_position - 1;
+    early = key < older;
+    late = key + younger >= DEPTH;
+
+    // Loads of the pattern, the fillers and the placeholder
+    loads.valid = '{1, 1, 1, 0};
+    foreach (helpers[i]) begin
+      loads.slot[i] = plain(helpers[i], 0, PATTERN_ARCH + i);
+      loads.slot[i].hold = 1;
+      loads.slot[i].label = MARK_LOADS + i;
+    end
+    directed.push_back(loads);
+
+    // Entries up to the key
+    if (late)
+      push_across(queues, waiting_on(1, -1, PLACEHOLDER_ARCH), MARK_PLACEHOLDERS);
+    fillers = early ? key : key - older - late;
+    repeat (fillers) push_across(queues, waiting_on(1, -1, FILLER_ARCH), 0);
+    if (early)
+      push_across(queues, waiting_on(1, -1, PLACEHOLDER_ARCH), MARK_PLACEHOLDERS);
+    for (int i = 0; i < older; i++)
+      push_across(queues, waiting_on(latencies[i], 1 + i, PATTERN_ARCH), MARK_PATTERN + 10 * i);
+    if (early) begin
+      wait_directed();
+      wait_cycles(6);
+      ops[labelled[MARK_LOADS + 2]].hold = 0;
+      wait_issued(queues, MARK_PLACEHOLDERS, "placeholder");
+    end
+    push_across(queues, waiting_on(latencies[older], 1 + older, PATTERN_ARCH), MARK_PATTERN + 10 * older);
+    if (late) begin
+      wait_directed();
+      wait_cycles(6);
+      ops[labelled[MARK_LOADS + 2]].hold = 0;
+      wait_issued(queues, MARK_PLACEHOLDERS, "placeholder");
+    end
+    for (int i = older + 1; i < latencies.size(); i++)
+      push_across(queues, waiting_on(latencies[i], 1 + i, PATTERN_ARCH), MARK_PATTERN + 10 * i);
+    wait_directed();
+    wait_cycles(6);
+
+    foreach (queues[i]) begin
+      int unsigned id;
+      id = labelled[MARK_PATTERN + 10 * older + queues[i]];
+      if (!model.entry_valid[queues[i]][key] || model.entry[queues[i]][key].op.payload[31:0] != id)
+        fail($sformatf("mark sweep: key operation %0d of queue %0d is not at entry %0d", id, queues[i], key));
+    end
+
+    // Release the pattern, then the fillers
+    ops[labelled[MARK_LOADS]].hold = 0;
+    for (int i = 0; i < latencies.size(); i++)
+      wait_issued(queues, MARK_PATTERN + 10 * i, "pattern operation");
+    foreach (queues[q]) begin
+      int seen [$];
+      int first;
+      bit differs;
+      first = ops[labelled[MARK_PATTERN + queues[q]]].issue_cycle;
+      seen.delete();
+      differs = 0;
+      for (int i = 0; i < latencies.size(); i++) begin
+        seen.push_back(ops[labelled[MARK_PATTERN + 10 * i + queues[q]]].issue_cycle - first);
+        differs |= seen[i] != offsets[i];
+      end
+      if (differs)
+        fail($sformatf("mark sweep: latencies %p with the key at entry %0d of queue %0d issue at offsets %p, expected %p",
+                       latencies, key, queues[q], seen, offsets));
+    end
+    ops[labelled[MARK_LOADS + 1]].hold = 0;
+    ops[labelled[MARK_LOADS + 2]].hold = 0;
+    waited = 0;
+    while (!window_empty() && waited < 400) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!window_empty())
+      fail($sformatf("mark sweep: window not empty after the pattern at entry %0d", key));
+  endtask
+
+  // Latencies 2, 1, 3 pass over the latency-1 entry only after it lost to an
+  // older entry, and 3, 3, 1, 2 need the mark of the latency-1 entry to hold
+  // back the younger latency-2 entry.
+  task automatic mark_sweep();
+    for (int half = 0; half < 2; half++) begin
+      int queues [$];
+      int helpers [$];
+      int first_latencies [$];
+      int first_offsets [$];
+      int second_latencies [$];
+      int second_offsets [$];
+      queues = {3 * half, 3 * half + 1, 3 * half + 2};
+      helpers = {3 - 3 * half, 4 - 3 * half, 5 - 3 * half};
+      first_latencies = {2, 1, 3};
+      first_offsets = {0, 2, 1};
+      second_latencies = {3, 3, 1, 2};
+      second_offsets = {0, 1, 4, 5};
+      for (int key = 0; key < DEPTH; key++) begin
+        mark_pattern(queues, helpers, key, first_latencies, 1, first_offsets);
+        mark_pattern(queues, helpers, key, second_latencies, 2, second_offsets);
+      end
+    end
+    drain("passed-over mark at every entry");
+    $display("mark sweep: both patterns with the key at each of the %0d entries of every queue", DEPTH);
+  endtask
+
   task automatic run_latency();
     slot_streams();
+    mark_sweep();
     latency_weight = '{2, 1, 1, 1};
     arch_span = 8;
     src_percent = 80;
@@ -1997,6 +2157,51 @@ module tb;
     drain("core resets during COMMAND writes");
   endtask
 
+  // Exception at every ROB index. Each round starts from a core reset, so
+  // that the index is reached by operations that retire, and ends with the
+  // window stopped on the exception until the next reset.
+  task automatic exception_sweep();
+    for (int index = 0; index < ROB_SIZE; index++) begin
+      request_t stop;
+      group_t group;
+      int waited;
+      core_reset(16, 0);
+      for (int i = 0; i < index; i += SLOTS) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          group.valid[k] = i + k < index;
+          group.slot[k] = plain((i / SLOTS + k) % QUEUES, 1 + k % 3, 1 + k);
+        end
+        directed.push_back(group);
+      end
+      stop = plain(index % QUEUES, 1 + index % 3, 14);
+      stop.exception = 1;
+      group.valid = '{1, 1, 1, 0};
+      group.slot[0] = stop;
+      for (int k = 1; k < 3; k++)
+        group.slot[k] = plain((index + k) % QUEUES, 1, 14 + k);
+      directed.push_back(group);
+      wait_directed();
+      waited = 0;
+      while (!model.exception_stop() && waited < 40) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (!model.exception_stop() || model.head != index[6:0])
+        fail($sformatf("exception sweep: the head stopped at %0d, not on the exception at ROB index %0d", model.head,
+                       index));
+      wait_cycles(8);
+      if (index % 8 == 3)
+        apb_expect(EXCEPTION, {1'b1, 20'b0, 3'(index % QUEUES), 1'b0, index[6:0]}, 32'h8000_07FF,
+                   $sformatf("EXCEPTION at ROB index %0d", index));
+    end
+    $display("exception sweep: the window stopped on an exception at each of the %0d ROB indices", ROB_SIZE);
+    core_reset(16, 0);
+    generate_traffic = 1;
+    wait_cycles(100);
+    drain("after the exception sweep");
+    check_status("status after the exception sweep");
+  endtask
+
   task automatic run_core_reset();
     apb_write(SCRATCH, 32'hA5C3_0F96);
     for (int round = 0; round < 2; round++) begin
@@ -2051,6 +2256,7 @@ module tb;
       check_status("status after the core reset");
     end
     reset_during_flush_write();
+    exception_sweep();
   endtask
 
   task automatic run_apb_reset();
@@ -2082,10 +2288,14 @@ module tb;
       apb_penable = 0;
       @(negedge apb_clk);
       apb_rst_n = 1;
-      // First access after the reset
+      // First access after the reset. Its setup phase falls on the second
+      // apb_clk edge after the release, which the two-stage synchronizer still
+      // holds in reset, so it completes with exactly one wait state.
       apb_access(0, SCRATCH, 0);
       if (apb_error !== 1'b0 || apb_rdata !== 32'h0)
         fail($sformatf("first access after the APB reset: SCRATCH %h PSLVERR %b", apb_rdata, apb_error));
+      if (apb_waits != 1)
+        fail($sformatf("first access after the APB reset: %0d wait states, expected 1", apb_waits));
       apb_expect(ID, 32'h4957_0100, '1, "ID after the APB reset");
       apb_expect(RECORD_SEL, 32'h0000_0305, 32'h0000_07FF, "RECORD_SEL kept through an APB reset");
       apb_expect(APB_STATUS, 32'h0, 32'h1, "core_in_reset after the APB reset");
