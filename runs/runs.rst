@@ -18,4 +18,12 @@ Run                                Level               Stage reached   WNS      
 ``scheduler_queue-backend-3``      scheduler_queue     sign-off        +33.4 ps   0.0 ns     +10.2 FF   0          0     2848 um2
 ``instruction_window-backend-3``   instruction_window  sign-off        +41.2 ps   0.0 ns     +13.2 FF   0          0     5216 um2
 ``instruction_window-backend-4``   instruction_window  sign-off        +54.0 ps   0.0 ns     +12.3 FF   0          0     5180 um2
+``instruction_window-backend-5``   instruction_window  routed          +21.5 ps   0.0 ns     +17.4 FF   0          0     n/a
+``scheduler_queue-backend-4``      scheduler_queue     sign-off        +38.3 ps   0.0 ns     +11.6 FF   0          0     2884 um2
+``instruction_window-backend-6``   instruction_window  sign-off        +21.5 ps   0.0 ns     +17.4 FF   0          0     5262 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
+
+Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
+two whole runs of ``make signoff`` at commit ``3aad8a4``, recorded together in
+``make-signoff-2.rst``. Run ``instruction_window-backend-5`` was judged by the
+``slack`` and ``electrical`` checks alone.
