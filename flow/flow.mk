@@ -98,4 +98,30 @@ $(FLOW_BUILD)/instruction_window/power_sources.toml: $(FLOW_BUILD)/instruction_w
 
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/instruction_window/power_sources.toml
+
+# SCAN PORT RESERVATION
+# The stitcher must refuse reserved ports that are taken, too few for the domain, or given to a clock that
+# reaches no scan flop. Each case runs on the partition's floorplan with its own reservation.
+SCAN_RESERVED_BUILD := $(FLOW_BUILD)/scan_reserved
+
+# scan_reserved_case CASE,MESSAGE
+define scan_reserved_case
+	@mkdir -p $(SCAN_RESERVED_BUILD)/$(1)
+	@status=0; env LEVEL=scheduler_queue FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BUILD_DIR=$(SCAN_RESERVED_BUILD)/$(1) NETLIST=$(NETLIST_scheduler_queue) SDC=$(SDC_scheduler_queue) \
+	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_scheduler_queue)" \
+	  MACRO_LIBS="$(MACRO_LIBS_scheduler_queue)" INPUT_DB=$(FLOW_BUILD)/scheduler_queue/floorplan.odb \
+	  CASE=tests/cases/scan_stitch/$(1).tcl $(PNR_EXE) -no_init -exit tests/scan_stitch/reserved_ports.tcl \
+	  > $(SCAN_RESERVED_BUILD)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '$(2)' $(SCAN_RESERVED_BUILD)/$(1).log; then \
+	  tail -n 20 $(SCAN_RESERVED_BUILD)/$(1).log; echo "scan reservation $(1): expected a refusal with '$(2)'"; exit 1; \
+	fi
+	@echo "scan reservation $(1): refused as it must"
+endef
+
+.PHONY: test-scan-reserved
+test-scan-reserved: $(FLOW_BUILD)/scheduler_queue/floorplan.odb
+	$(call scan_reserved_case,reserved_taken,reserved port scan_in\[99\] of clk is not free)
+	$(call scan_reserved_case,reserved_short,clk needs [0-9]* chains and has 1 reserved ports)
+	$(call scan_reserved_case,reserved_unclocked,ports reserved for apb_clk, which clocks no scan flop)
 include flow/backend.mk

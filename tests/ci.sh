@@ -78,7 +78,7 @@ step check_cells make check-cells-scheduler_queue check-cells-instruction_window
 step check_placed make check-placed-scheduler_queue test-check-placed test-route-checks
 step check_floorplan listed_miss scheduler_queue_placed_utilization '^check_floorplan: utilization: ' \
     make check-floorplan-scheduler_queue
-step scan_shift make scan-shift-scheduler_queue test-scan-shift
+step scan_shift make scan-shift-scheduler_queue test-scan-shift test-scan-reserved
 step equivalence make equivalence-placed-scheduler_queue
 step early_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue.early \
     --early build/scheduler_queue/place.def

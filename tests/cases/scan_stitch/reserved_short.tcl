@@ -1,0 +1,1 @@
+set scan_reserved_ports(scheduler_queue) [dict create clk {0}]
