@@ -1481,7 +1481,7 @@ module tb;
       fail($sformatf("mark sweep: %s never issued", what));
   endtask
 
-  task automatic mark_pattern(int queues [$], int helpers [$], int key, int latencies [$], int key_position,
+  task automatic mark_pattern(int queues [$], int load_queues [$], int key, int latencies [$], int key_position,
                               int offsets [$]);
     int older;
     int younger;
@@ -1497,8 +1497,8 @@ module tb;
 
     // Loads of the pattern, the fillers and the placeholder
     loads.valid = '{1, 1, 1, 0};
-    foreach (helpers[i]) begin
-      loads.slot[i] = plain(helpers[i], 0, PATTERN_ARCH + i);
+    foreach (load_queues[i]) begin
+      loads.slot[i] = plain(load_queues[i], 0, PATTERN_ARCH + i);
       loads.slot[i].hold = 1;
       loads.slot[i].label = MARK_LOADS + i;
     end
@@ -1574,20 +1574,20 @@ module tb;
   task automatic mark_sweep();
     for (int half = 0; half < 2; half++) begin
       int queues [$];
-      int helpers [$];
+      int load_queues [$];
       int first_latencies [$];
       int first_offsets [$];
       int second_latencies [$];
       int second_offsets [$];
       queues = {3 * half, 3 * half + 1, 3 * half + 2};
-      helpers = {3 - 3 * half, 4 - 3 * half, 5 - 3 * half};
+      load_queues = {3 - 3 * half, 4 - 3 * half, 5 - 3 * half};
       first_latencies = {2, 1, 3};
       first_offsets = {0, 2, 1};
       second_latencies = {3, 3, 1, 2};
       second_offsets = {0, 1, 4, 5};
       for (int key = 0; key < DEPTH; key++) begin
-        mark_pattern(queues, helpers, key, first_latencies, 1, first_offsets);
-        mark_pattern(queues, helpers, key, second_latencies, 2, second_offsets);
+        mark_pattern(queues, load_queues, key, first_latencies, 1, first_offsets);
+        mark_pattern(queues, load_queues, key, second_latencies, 2, second_offsets);
       end
     end
     drain("passed-over mark at every entry");
