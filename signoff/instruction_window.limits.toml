@@ -87,3 +87,7 @@ min = 6.0
 [[goal]]
 figure = "bench_ready_issue_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 64000
