@@ -354,8 +354,16 @@ Spine tag during dispatch           The source becomes ready (no broadcast is
                                     missed in the cycles between edges s and
                                     s+3, the queue's own latency-1 winner of
                                     the cycle before edge s+3 included).
-Completion and APB record read of   The read returns the record held before
-one ROB entry on one edge           the completion's write.
+Completion and APB record read of   The read samples the record memory at one
+one ROB entry                       core edge inside the access, which the
+                                    ports do not show. It returns the record
+                                    of every completion to the entry sampled
+                                    on ``cmpl_`` before the first APB edge of
+                                    the access phase, and of none sampled
+                                    after the edge that completes the
+                                    access. For
+                                    a completion sampled between them either
+                                    record is correct.
 Completion to an unallocated ROB    Dropped. The ROB is unchanged and
 entry                               ``STATUS.completion_error`` is set. The
                                     record memory may be written.
@@ -521,11 +529,14 @@ Port                  Dir   Width  Description
 ``cmpl_exception``    in    1
 ``cmpl_record``       in    64
 ``done_valid``        out   1      Registered completion to the ROB.
-``done_rob_index``    out   7
-``done_exception``    out   1
+``done_rob_index``    out   7      Held while ``done_valid`` is low, outside
+                                   reset.
+``done_exception``    out   1      Held while ``done_valid`` is low, outside
+                                   reset.
 ``record_read``       in    1      Record read request.
 ``record_index``      in    7
-``record_data``       out   64     Read data, two cycles after the request.
+``record_data``       out   64     Read data, two cycles after the request,
+                                   held until the next request's data.
 ``credit_valid``      out   1      One queue credit.
 ``credit_drop``       in    2      Dropped slots for this queue (0 to 3).
 ``flush_hold``        in    1      Stop select.
