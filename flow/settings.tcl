@@ -10,10 +10,12 @@ set cell_vts {R L SL}
 set partition_master scheduler_queue
 set partition_utilization 0.48
 set partition_aspect [expr {134.0 / 58.0}]
-# The outline was drawn at RTL freeze from the synthesized cells and macros at the planned utilization, and
-# stays fixed since, so a later change of the logic shows as utilization and moves no top pin or strap.
-set partition_die_width 50.976
-set partition_die_height 116.640
+# The outline is frozen at RTL freeze. It is drawn so that the placed partition, with scan flops and
+# placement repair in and before the clock tree, uses the planned utilization. Repair added 4.5% to the
+# scan-inserted cells at the first outline (3,094.1 against 2,959.5 um2).
+set partition_repair_growth 1.045
+set partition_die_width 54.000
+set partition_die_height 123.120
 set core_margin 0.54
 # Heights and macro origins go on a 2.16 um pitch, where rows (0.27) and M4 tracks (0.048) agree, and
 # widths on 0.432 um, where sites (0.054) and the M1, M3 and M5 tracks agree.

@@ -3,37 +3,22 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# The frozen outline is checked against the one that the synthesized cells and macros would need at the
-# planned utilization and aspect, so that a growth of the logic is seen in the log.
-set cell_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  }
-}
-set core_area [expr {$cell_area / $partition_utilization}]
-set core_width [expr {sqrt($core_area / $partition_aspect)}]
-set drawn_width [expr {ceil(($core_width + 2 * $core_margin) / $width_pitch) * $width_pitch}]
-set drawn_height [expr {ceil(($core_area / ($drawn_width - 2 * $core_margin) + 2 * $core_margin) / $placement_pitch) * $placement_pitch}]
 set die_width $partition_die_width
 set die_height $partition_die_height
-set core_utilization [expr {$cell_area / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
-puts "outline: cells and macros [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um\
-  (frozen), [format %.1f [expr {100 * $core_utilization}]]% of the core; at [expr {round(100 * $partition_utilization)}]%\
-  it would be [format %.3f $drawn_width] x [format %.3f $drawn_height] um"
-
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS
-# The operand file goes at the bottom, the two payload files above it, all flush with the east edge of the
-# core. The first one starts within a halo of the core's bottom edge, so no rows are left below it.
+# The record memory goes at the bottom, the two payload memories above it, all flush with the east edge
+# of the core. The first one starts within a halo of the core's bottom edge, so no rows are left below it.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 set core [$block getCoreArea]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
@@ -109,6 +94,29 @@ source $::env(FLOW_DIR)/pdn_partition.tcl
 
 # SCAN
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# OUTLINE CHECK
+# The frozen outline is compared with the one that the scan-inserted cells and macros, grown by the
+# measured placement repair, need at the planned utilization and aspect, so that a growth of the logic
+# shows in the log.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set placed_area [expr {$cell_area * $partition_repair_growth}]
+set core_area [expr {$placed_area / $partition_utilization}]
+set core_width [expr {sqrt($core_area / $partition_aspect)}]
+set drawn_width [expr {ceil(($core_width + 2 * $core_margin) / $width_pitch) * $width_pitch}]
+set drawn_height [expr {ceil(($core_area / ($drawn_width - 2 * $core_margin) + 2 * $core_margin) / $placement_pitch) * $placement_pitch}]
+set frozen_core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts "outline: scan-inserted cells and macros [format %.1f $cell_area] um2, [format %.1f $placed_area] um2 after\
+  repair, [format %.1f [expr {100 * $placed_area / $frozen_core}]]% of the frozen core of [format %.3f $die_width] x\
+  [format %.3f $die_height] um; at [expr {round(100 * $partition_utilization)}]% it would be\
+  [format %.3f $drawn_width] x [format %.3f $drawn_height] um"
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
