@@ -14,6 +14,12 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -routability_driven -density $place_density($level)
 
+# LEVEL STEPS
+set level_steps $::env(FLOW_DIR)/$level/place.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -21,6 +27,9 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+if {[info procs check_held_registers] ne ""} {
+  check_held_registers
+}
 
 # REPORTS
 set report $::env(BUILD_DIR)/reports/place_timing.rpt

@@ -33,6 +33,12 @@ set top_south_strip 8.64
 set top_side_margin 3.24
 set channel_width 11.664
 set max_channel_width 12.0
+# D0 registers by field. Those whose D1 paths have no time for the crossing from the south edge stand in
+# the band, and those whose input paths need not take it in the strip next to their pins. The destination
+# and previous tags have time for the crossing in either stage.
+set d0_band_fields {src_high src_low src_tag queue dst_valid}
+set d0_strip_fields {payload latency src_valid}
+set d0_free_fields {dst_tag prev_tag}
 
 # PINS
 set partition_north_prefixes {disp_ wake_ bcast_ done_ record_ credit_ flush clk rst_n scan_ test_mode}
