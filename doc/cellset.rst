@@ -15,7 +15,8 @@ cell belongs to it if it is a macro of the flavour's cell LEF
 pins and sequential groups come from the SS Liberty of the AO, INVBUF, OA,
 SIMPLE and SEQ groups.
 
-* The register file macros (``fakeregfile_*``) are not standard cells.
+* The payload and record memory macros (``fakeregfile_*``) are not standard
+  cells.
 * The multi-bit flops of the kit's placeholder Liberty (``DFFHQNV2X`` and its
   kin) have no layout in the kit's GDS, so they are not in the base set.
 * The SRAM flavour is not one of the three flavours the customer named.
@@ -109,10 +110,10 @@ Checks
   50% and a wrong netlist.
 * ``make check-cells-<level>`` runs the netlist check on the synthesized
   netlist. It fails on any instance of a cell outside the approved set, other
-  than the register file macros and, at the top, the ``scheduler_queue``
-  partitions. It also fails where SLVT cells are more than 25% of the level's
-  standard-cell instances. Tap, filler and decap cells, macros and partitions
-  are not counted in that share.
+  than the payload and record memory macros and, at the top, the
+  ``scheduler_queue`` partitions. It also fails where SLVT cells are more than
+  25% of the level's standard-cell instances. Tap, filler and decap cells,
+  macros and partitions are not counted in that share.
 
 The netlist check reads hierarchical netlists as a whole and the routed
 netlists of the layout tools, with escaped names and unconnected physical

@@ -276,5 +276,5 @@ SPEF           Parasitics of the top and of the partition, at the maximum and
 SDC            Constraints of both modes, ``func`` and ``shift``.
 =============  =============================================================
 
-The register-file macros come with abstract timing models only, so every
+The payload and record memory macros come with abstract timing models only, so every
 figure of the views that runs through them is an estimate.

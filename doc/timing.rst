@@ -19,10 +19,10 @@ Clock          Port         ``func``         ``shift``        Level
 =============  ===========  ===============  ===============  ===============
 
 Every clock has 35 ps of setup and 10 ps of hold uncertainty. We derate cell
-and net delays by 5% early and late, and the register-file macros by 10%,
-because their Liberty has a typical view only. The two clocks are asynchronous
-and are not put in clock groups. Their crossings keep a bound instead (see
-`Resets and crossings`_).
+and net delays by 5% early and late, and the payload and record memory macros
+by 10%, because their Liberty has a typical view only. The two clocks are
+asynchronous and are not put in clock groups. Their crossings keep a bound
+instead (see `Resets and crossings`_).
 
 The modes differ only in the core clock's period, the case analysis and the
 scan port budgets.
