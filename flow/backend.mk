@@ -11,7 +11,7 @@ GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-# The register files have no layout in the kit, so their cells stay empty in the GDS.
+# The payload and record memory macros have no layout in the kit, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY := fakeregfile_.*
 # The top's partitions come in as cells from their own GDS, after the merge with the kit's cells.
 GDS_BLOCKS_instruction_window := $(FLOW_BUILD)/scheduler_queue/final.gds

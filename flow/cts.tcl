@@ -14,8 +14,9 @@ buffer_ports
 detailed_placement
 
 # MACRO CLOCK PINS
-# The tree builder would put the register files on a macro tree of their own, clocked well before the
-# registers that talk to them. Their clock pins come off the net here and join the register tree below.
+# The tree builder would put the payload and record memories on a macro tree of their own, clocked well
+# before the registers that talk to them. Their clock pins come off the net here and join the register
+# tree below.
 set macro_clock_terms {}
 set macro_clock_groups [dict create]
 foreach inst [$block getInsts] {
@@ -40,7 +41,7 @@ puts "clock tree: [llength $macro_clock_terms] macro clock pins taken off the cl
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 # Leaf nets of the register tree are those reached from the clock port through buffers alone, so that no
-# register file hangs behind a clock gate.
+# memory macro hangs behind a clock gate.
 set leaf_nets {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue] > 0} {
@@ -67,8 +68,9 @@ if {[llength $leaf_nets] == 0} {
   error "no register leaf on the clock tree"
 }
 
-# Each register file gets a clock buffer of its own beside the leaf buffer nearest to it, fed from the
-# same net. Its clock pins load 25 fF each, which would slow the edges of a shared leaf's registers.
+# Each payload and record memory macro gets a clock buffer of its own beside the leaf buffer nearest to
+# it, fed from the same net. Its clock pins load 25 fF each, which would slow the edges of a shared
+# leaf's registers.
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_count 0
 dict for {inst_name pins} $macro_clock_groups {
@@ -128,7 +130,7 @@ detailed_placement
 check_placement
 
 # REPORTS
-# The register files lose the repair's extra hold uncertainty, so that the report shows what sign-off will.
+# The memory macros lose the repair's extra hold uncertainty, so that the report shows what sign-off will.
 if {[llength $macro_clock_pin_names] > 0} {
   unset_clock_uncertainty -hold [get_pins $macro_clock_pin_names]
 }

@@ -31,12 +31,12 @@ read_sdc $::env(SDC)
 # the parasitics are read again.
 read_parasitics
 set_propagated_clock [all_clocks]
-# The top's constraints see each partition as a block, so the register files inside it get their 10%
-# derate here, as in the partition's own constraints.
-set register_files [get_lib_cells -quiet [lmap cell $::env(MACRO_CELLS) { string cat */ $cell }]]
-if {[llength $register_files]} {
-  set_timing_derate -early -cell_delay 0.90 $register_files
-  set_timing_derate -late -cell_delay 1.10 $register_files
+# The top's constraints see each partition as a block, so the payload and record memories inside it get
+# their 10% derate here, as in the partition's own constraints.
+set memory_macros [get_lib_cells -quiet [lmap cell $::env(MACRO_CELLS) { string cat */ $cell }]]
+if {[llength $memory_macros]} {
+  set_timing_derate -early -cell_delay 0.90 $memory_macros
+  set_timing_derate -late -cell_delay 1.10 $memory_macros
 }
 
 set table [open $out_dir/timing.tsv w]
@@ -87,7 +87,7 @@ foreach {side check} {max setup min hold} {
 
 # CLOCK ARRIVALS
 # Each rising-edge register of each clock, with its early and late arrival from the clock's port and
-# the level that holds it. The register files have clock buffers of their own and are left out.
+# the level that holds it. The payload and record memories have clock buffers of their own and are left out.
 proc level_of {name} {
   foreach instance $::env(BLOCK_INSTANCES) {
     if {[string match $instance/* $name]} {

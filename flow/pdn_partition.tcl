@@ -15,7 +15,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The register files have their supplies on M4 across the whole width, so M5 straps over them pick these up.
+# The payload and record memory macros have their supplies on M4 across the whole width, so M5 straps over
+# them pick these up.
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $partition_m5_width -spacing 0.072 -pitch $partition_macro_m5_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}

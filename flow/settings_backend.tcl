@@ -1,5 +1,6 @@
 # CORNERS
-# Each corner reads the kit's Liberty of this process stem. The register files have one view for all three.
+# Each corner reads the kit's Liberty of this process stem. The payload and record memories have one view
+# for all three.
 set corner_stems {slow SS typical TT fast FF}
 
 # CLOCK TREE
@@ -14,7 +15,7 @@ set setup_margin 10
 # Routing takes up to 10 ps of hold at the fast corner, and flat timing at the top reads hold inside a
 # partition 4 to 6 ps worse than the partition alone.
 set hold_margin 20
-# The register files' inputs need 50 ps of hold at every corner, so during repair their clock pins carry
+# The memory macros' inputs need 50 ps of hold at every corner, so during repair their clock pins carry
 # 40 ps more hold uncertainty than the clock's 10.
 set macro_hold_uncertainty 50
 
