@@ -5,7 +5,7 @@
 BACKEND_LEVELS := scheduler_queue instruction_window
 # Levels whose routed timing is repaired in a stage of its own before the final files
 ECO_LEVELS := scheduler_queue instruction_window
-BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load_corners.tcl flow/report_corners.tcl \
+BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load.tcl flow/report_corners.tcl \
   $(CELLSET_REMOVED)
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,5 +1,5 @@
 set corners {slow fast}
-source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)

@@ -1,6 +1,6 @@
 set corners {slow fast}
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
 set_propagated_clock [all_clocks]
 # The reports hold the scan enable low, as sign-off's modes do, so that its paths timed against the

@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/settings.tcl
+# A back-end stage names its corners in $corners before it sources this file.
+if {[info exists corners]} {
+  source $::env(FLOW_DIR)/settings_backend.tcl
+}
 set_thread_count $thread_count
 
 # TECHNOLOGY AND CELLS
@@ -11,15 +15,36 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # TIMING LIBRARIES
+# Stages up to placement read the SS views alone, without naming a corner.
 set lib_dir $platform_dir/lib/NLDM
-foreach vt $cell_vts {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz
+proc read_libraries {stem {corner ""}} {
+  global lib_dir cell_vts level
+  set corner_option {}
+  if {$corner ne ""} {
+    set corner_option [list -corner $corner]
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  foreach vt $cell_vts {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}VT_${stem}_nldm_${date}.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${stem}_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    # The top names the partition's slow view and reads the one of each corner beside it.
+    if {$corner ne "" && $level eq "instruction_window"} {
+      set lib [string map [list _slow.lib _$corner.lib] $lib]
+    }
+    read_liberty {*}$corner_option $lib
+  }
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_libraries [dict get $corner_stems $corner] $corner
+  }
+} else {
+  read_libraries SS
 }
 
 # DESIGN

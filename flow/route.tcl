@@ -1,6 +1,6 @@
 set corners {slow fast}
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
 set block [ord::get_db_block]

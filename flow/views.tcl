@@ -3,7 +3,7 @@
 set corners [list $::env(CORNER)]
 set ::timing_view 1
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
