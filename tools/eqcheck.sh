@@ -2,8 +2,8 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: tools/eqcheck.sh --top T --netlist N --hints DIR --files LIST --work DIR --lib L.." >&2
-    echo "       [--blackbox M..] [--clock C..] [--constant NAME=0|1..] [--remove-port P..]" >&2
+    echo "usage: tools/eqcheck.sh --top T --netlist N --synth-dir DIR --files LIST --work DIR --lib L.." >&2
+    echo "       [--blackbox M..] [--clock C..] [--constant NAME=0|1..] [--skip-output P..]" >&2
     echo "       [--budget SECONDS] [--threads N]" >&2
     exit 2
 }
@@ -16,13 +16,14 @@ while [ $# -gt 0 ]; do
         --top) top=$2 ;;
         --netlist) netlist=$2 ;;
         --hints) hints=$2 ;;
+        --synth-dir) hints=$2/hints ;;
         --files) file_list=$2 ;;
         --work) work=$2 ;;
         --lib) libs+=("$2") ;;
         --blackbox) blackboxes+=("$2") ;;
         --clock) clocks+=("$2") ;;
         --constant) constants+=("$2") ;;
-        --remove-port) removed+=("$2") ;;
+        --remove-port|--skip-output) removed+=("$2") ;;
         --budget) budget=$2 ;;
         --threads) threads=$2 ;;
         *) usage ;;

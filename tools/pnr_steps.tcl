@@ -1,4 +1,16 @@
-# Layout steps that use the router's own commands; the scripts in flow/ call these by name.
+# Layout steps that use the router's own commands and options; the scripts in flow/ call these by name.
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless a bound is given.
+proc build_clock_tree {buffers root_buffer max_skew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+}
+
+# EXTRACTION
+# The timer takes the extracted wires directly, with no SPEF in between.
+proc extract_for_timing {extraction_rules} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
 
 # LENGTH BOUND
 proc bound_net_length {net_name length} {
@@ -15,6 +27,11 @@ proc repair_routed {rounds setup_margin hold_margin extraction_rules route_end_i
 }
 
 # ROUTE MARKERS
+# Writes the router's violations in the layout as it stands to the report, routing nothing.
+proc check_route_markers {report_file} {
+  detailed_route -check_only -output_drc $report_file
+}
+
 # Mends what the router left and returns the count that remains.
 proc mend_route_markers {} {
   return [finish_route]
