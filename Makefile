@@ -27,9 +27,6 @@ test-scripts:
 
 # SYNTHESIS SETTINGS
 SYNTH_FLAVOURS ?= RVT LVT SLVT
-SYNTH_EFFORT ?= medium
-SYNTH_LEAK_PRICE ?=
-SDC_READ_DIRS ?= /opt/signoff
 SLVT_CAP ?= 25
 MACRO_CELLS := fakeregfile_32x46 fakeregfile_128x64
 MACRO_LIBS := $(foreach macro,$(MACRO_CELLS),$(KIT)/lib/NLDM/$(macro).lib)
@@ -65,16 +62,16 @@ $(BUILD)/%/standin.func.sdc:
 define synth_rules
 $(BUILD)/$(1)/synth.stamp: content-force $(call synth_sdc,$(1))
 	$$(call content_stamp,$$@,rtl/$(1).f $$(shell cat rtl/$(1).f 2>/dev/null) $(call synth_sdc,$(1)) \
-	  cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) $(SYNTH_EFFORT) \
-	  $(SYNTH_LEAK_PRICE) $(BLACKBOXES_$(1)) $(CELL_LIBS) $(MACRO_LIBS) $$(shell $(SYNTH_EXE) --version))
+	  cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) $(SYNTH) \
+	  $(BLACKBOXES_$(1)) $(CELL_LIBS) $(MACRO_LIBS) $$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis: $(1)"
 	@$(SYNTH) top=$(1) file_list=rtl/$(1).f sdc=$(call synth_sdc,$(1)) dont_use=cellset/dont_use.txt \
-	  kit=$(KIT) out=$(BUILD)/$(1)/synth threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) \
+	  kit=$(KIT) out=$(BUILD)/$(1)/synth threads=$(TOOL_THREADS) \
 	  "flavours=$(SYNTH_FLAVOURS)" "blackboxes=$(BLACKBOXES_$(1))" "macro_libs=$(MACRO_LIBS)" \
-	  "macro_lefs=$(MACRO_LEFS)" "sdc_dirs=$(SDC_READ_DIRS)" leak_price=$(SYNTH_LEAK_PRICE) \
+	  "macro_lefs=$(MACRO_LEFS)" \
 	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth.log
 
@@ -86,9 +83,9 @@ check-cells-$(1): $(BUILD)/$(1)/synth/synth.v
 	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(1)),--allow $(cell))
 
 equivalence-$(1): $(BUILD)/$(1)/synth/synth.v
-	$(EQUIVALENCE) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
+	$(EQUIVALENCE) --top $(1) --netlist $$< --synth-dir $(BUILD)/$(1)/synth --files rtl/$(1).f \
 	  --work $(BUILD)/$(1)/equivalence --budget $(EQUIVALENCE_BUDGET_S) --threads $(TOOL_THREADS) \
-	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
+	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--skip-output $(port)) \
 	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
 endef
@@ -144,9 +141,9 @@ check-placed-fault:
 define placed_equivalence_rules
 .PHONY: equivalence-placed-$(1)
 equivalence-placed-$(1): $(VERIFY_BUILD)/scan_shift/$(1)/stitched.v $(BUILD)/$(1)/synth/synth.v
-	$(EQUIVALENCE) --top $(1) --netlist $$< --hints $(BUILD)/$(1)/synth/hints --files rtl/$(1).f \
+	$(EQUIVALENCE) --top $(1) --netlist $$< --synth-dir $(BUILD)/$(1)/synth --files rtl/$(1).f \
 	  --work $(BUILD)/$(1)/equivalence_placed --budget $(EQUIVALENCE_BUDGET_S) --threads $(TOOL_THREADS) \
-	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
+	  --constant scan_en=0 $(foreach port,$(SCAN_OUTPUTS_$(1)),--skip-output $(port)) \
 	  $(foreach clock,$(CLOCKS_$(1)),--clock $(clock)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
 endef

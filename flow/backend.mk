@@ -34,7 +34,7 @@ endef
 
 define backend_rules
 $(FLOW_BUILD)/$(1)/cts.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
@@ -54,7 +54,7 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 ROUTED_$(1) := $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb
 
 $(FLOW_BUILD)/$(1)/final.stamp: flow-force $$(ROUTED_$(1))
-	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_backend,$(1),final,$$(ROUTED_$(1)),flow/final.tcl)
@@ -91,7 +91,7 @@ PARTITION_VIEWS := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef \
   $(foreach corner,slow typical fast,$(FLOW_BUILD)/scheduler_queue/scheduler_queue_$(corner).lib)
 
 $(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb
-	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.stamp
 	$(call run_backend,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/abstract.tcl)

@@ -1,6 +1,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
+source $::env(PNR_STEPS)
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
@@ -38,7 +39,7 @@ puts "clock tree: [llength $macro_clock_terms] macro clock pins taken off the cl
 
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+build_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew
 
 # Leaf nets of the register tree are those reached from the clock port through buffers alone, so that no
 # memory macro hangs behind a clock gate.

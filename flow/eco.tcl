@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_for_timing $platform_dir/$extraction_rules
 report_corners $::env(BUILD_DIR)/reports/eco_start_timing.rpt $corners eco_start
 
 # REPAIR
@@ -26,7 +26,7 @@ global_connect
 check_placement
 
 # CHECKS
-detailed_route -check_only -output_drc $::env(BUILD_DIR)/reports/eco_drc_filled.rpt
+check_route_markers $::env(BUILD_DIR)/reports/eco_drc_filled.rpt
 set drc_file [open $::env(BUILD_DIR)/reports/eco_drc_filled.rpt]
 set violations [router_violations [read $drc_file]]
 close $drc_file
@@ -42,7 +42,7 @@ if {$gaps > 0} {
   error "fill: $gaps row heights with empty sites or overlaps"
 }
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_for_timing $platform_dir/$extraction_rules
 report_corners $::env(BUILD_DIR)/reports/eco_timing.rpt $corners eco
 
 write_db $::env(OUTPUT_DB)

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report_corners.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
+source $::env(PNR_STEPS)
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) -clock $min_clock_layer-$max_routing_layer($level)
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
@@ -36,7 +37,7 @@ check_placement
 
 # CHECKS
 # The check runs after fill, so that the count includes the fill cells' rails.
-detailed_route -check_only -output_drc $::env(BUILD_DIR)/reports/route_drc_filled.rpt
+check_route_markers $::env(BUILD_DIR)/reports/route_drc_filled.rpt
 set drc_file [open $::env(BUILD_DIR)/reports/route_drc_filled.rpt]
 set violations [router_violations [read $drc_file]]
 close $drc_file

@@ -4,7 +4,8 @@ set corners [list $::env(CORNER)]
 set ::timing_view 1
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(PNR_STEPS)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_for_timing $platform_dir/$extraction_rules
 write_timing_model -library_name ${level}_$::env(CORNER) $::env(BUILD_DIR)/${level}_$::env(CORNER).lib

@@ -72,12 +72,12 @@ for group in AO INVBUF OA SIMPLE SEQ; do
 done
 expect equivalence_synthesis 0 $SYNTH top=eq_case file_list=tests/cases/eq_case.f \
     sdc=tests/cases/eq_case.sdc dont_use=cellset/dont_use.txt kit="$kit" out="$work/equivalence_case" flavours=RVT
-eq_job=(--top eq_case --hints "$work/equivalence_case/hints" --files tests/cases/eq_case.f --clock clk
-        --constant scan_en=0 --remove-port scan_out --budget 300 "${libs[@]}")
+eq_job=(--top eq_case --synth-dir "$work/equivalence_case" --files tests/cases/eq_case.f --clock clk
+        --constant scan_en=0 --skip-output scan_out --budget 300 "${libs[@]}")
 expect equivalence_synthesized 0 $EQUIVALENCE --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_good" "${eq_job[@]}"
 expect equivalence_wrong_netlist 1 $EQUIVALENCE --netlist tests/cases/eq_case_wrong.v --work "$work/equivalence_wrong" "${eq_job[@]}"
-expect equivalence_missing_hints 2 $EQUIVALENCE --netlist "$work/equivalence_case/synth.v" --work "$work/equivalence_none" \
-    "${eq_job[@]}" --hints "$work/no_hints"
+expect equivalence_missing_synthesis 2 $EQUIVALENCE --netlist "$work/equivalence_case/synth.v" \
+    --work "$work/equivalence_none" "${eq_job[@]}" --synth-dir "$work/no_synthesis"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

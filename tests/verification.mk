@@ -22,8 +22,8 @@ define expect_failure
 	$(need_sim_run)
 	@status=0; $(call sim_run,$(1).f,$(2),$(3)) > $(1).log 2>&1 || status=$$?; \
 	grep -h -E '^(reset_x|scan_shift):' $(1).log; \
-	if [ $$status -ne 1 ] || ! grep -q -E '$(4)' $(1).log; then \
-	  tail -n 30 $(1).log; echo "$(1): expected exit 1 and '$(4)', got exit $$status"; exit 1; \
+	if [ $$status -ne $(SIM_ERROR_STATUS) ] || ! grep -q -E '$(4)' $(1).log; then \
+	  tail -n 30 $(1).log; echo "$(1): expected exit $(SIM_ERROR_STATUS) and '$(4)', got exit $$status"; exit 1; \
 	fi
 	@echo "$(1): fails as it must"
 endef

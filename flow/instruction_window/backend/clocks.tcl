@@ -4,7 +4,7 @@ proc report_partition_clocks {report_file corners stage} {
   # The timer counts a partition's clock pin as a sink. The internal latency adds the insertion delay that the
   # partition's view gives behind that pin, so the spread is that of the registers on both levels.
   foreach corner $corners {
-    with_output_to_variable text [list report_clock_latency -clock core_clk -scenes $corner -include_internal_latency -digits 1]
+    with_output_to_variable text [list report_clock_latency -clocks core_clk -scenes $corner -include_internal_latency -digits 1]
     if {![regexp {([-0-9.]+)\s+([-0-9.]+) latency\s+([-0-9.]+) skew} $text -> early late skew]} {
       close $summary
       error "clock latency report of $corner without a latency line"
@@ -27,9 +27,9 @@ proc report_partition_clocks {report_file corners stage} {
   close $summary
 
   foreach corner $corners {
-    report_clock_latency -clock core_clk -scenes $corner -include_internal_latency -digits 1 >> $report_file
-    report_clock_latency -clock core_clk -scenes $corner -digits 1 >> $report_file
-    report_clock_skew -clock core_clk -scenes $corner -include_internal_latency -digits 1 >> $report_file
-    report_clock_skew -hold -clock core_clk -scenes $corner -include_internal_latency -digits 1 >> $report_file
+    report_clock_latency -clocks core_clk -scenes $corner -include_internal_latency -digits 1 >> $report_file
+    report_clock_latency -clocks core_clk -scenes $corner -digits 1 >> $report_file
+    report_clock_skew -clocks core_clk -scenes $corner -include_internal_latency -digits 1 >> $report_file
+    report_clock_skew -hold -clocks core_clk -scenes $corner -include_internal_latency -digits 1 >> $report_file
   }
 }
