@@ -15,7 +15,6 @@ while [ $# -gt 0 ]; do
     case $1 in
         --top) top=$2 ;;
         --netlist) netlist=$2 ;;
-        --hints) hints=$2 ;;
         --synth-dir) hints=$2/hints ;;
         --files) file_list=$2 ;;
         --work) work=$2 ;;
@@ -23,7 +22,7 @@ while [ $# -gt 0 ]; do
         --blackbox) blackboxes+=("$2") ;;
         --clock) clocks+=("$2") ;;
         --constant) constants+=("$2") ;;
-        --remove-port|--skip-output) removed+=("$2") ;;
+        --skip-output) removed+=("$2") ;;
         --budget) budget=$2 ;;
         --threads) threads=$2 ;;
         *) usage ;;
