@@ -349,11 +349,25 @@ Allocation and issue of one entry   An entry that leaves the queue at edge t+1
                                     can be written again at edge t+2 at the
                                     earliest, so a payload write never meets
                                     the read of the same word on one edge.
+Select as ``flush_hold`` rises      A ``flush_hold`` sampled high at edge h
+                                    stops select from the cycle after edge h.
+                                    An entry selected in the cycle that ends at
+                                    edge h still leaves the queue and issues.
+                                    ``CONTROL.hold_issue`` takes effect in the
+                                    same way.
 Busy set and clear of one tag       The set wins.
 Spine tag during dispatch           The source becomes ready (no broadcast is
                                     missed in the cycles between edges s and
                                     s+3, the queue's own latency-1 winner of
                                     the cycle before edge s+3 included).
+Load return and broadcast of a tag  In one cycle they act as one spine tag. The
+                                    busy bit is cleared at the next edge and
+                                    every matching source becomes ready.
+Two load returns of one tag         As one load return.
+Load return of a tag not busy       Clears nothing that is set and wakes every
+                                    matching source.
+Load return after its completion    Not allowed (see `Ordering rules for the
+                                    environment`_).
 Completion and APB record read of   The read samples the record memory at one
 one ROB entry                       core edge inside the access, which the
                                     ports do not show. It returns the record
@@ -364,17 +378,51 @@ one ROB entry                       core edge inside the access, which the
                                     access. For
                                     a completion sampled between them either
                                     record is correct.
-Completion to an unallocated ROB    Dropped. The ROB is unchanged and
-entry                               ``STATUS.completion_error`` is set. The
+Completion to an unallocated entry  Dropped. The ROB is unchanged and
+                                    ``STATUS.completion_error`` is set. The
                                     record memory may be written.
 Completion during a core reset      Ignored.
-APB access to core registers while  Completes at once with PSLVERR high. A
-the core is in reset                read returns 0. A write has no effect.
-APB access during an APB reset      Not accepted (``apb_pready`` is low).
+Completion across a core reset      Not allowed for an operation issued before
+                                    the reset, nor its load return (see
+                                    `Ordering rules for the environment`_).
 Two completions of one ROB index    Not allowed (the ROB entry's outcome is
                                     undefined).
-Load return of a tag that is not    Clears nothing that is set and wakes every
-busy                                matching source.
+Credit return and a drop            Both count. A queue or the ROB adds the
+                                    dropped slots in the cycle in which it
+                                    returns a credit, so no credit is lost or
+                                    returned twice.
+Four drops for one queue            Only a group sampled during a flush can
+                                    drop four slots of one queue. All four
+                                    queue credits are returned, the fourth a
+                                    cycle after the others, since
+                                    ``credit_drop`` carries at most three.
+APB access during a core reset      An access to a core register while
+                                    ``APB_STATUS.core_in_reset`` is 1 completes
+                                    at once with PSLVERR high. A read returns
+                                    0. A write has no effect.
+Core reset during an APB access     An access to a core register completes. It
+                                    ends with PSLVERR high and a read returns
+                                    0, unless the core's acknowledge reached
+                                    the APB block first. Then it ends without
+                                    error and a read returns an undefined
+                                    value. The reset clears the core registers
+                                    whether or not a write reached them.
+APB access during an APB reset      Not accepted (``apb_pready`` is low).
+``STATUS`` clear and a new error    The error wins, and its bit stays set.
+``RECORD_SEL`` write during a read  Not possible, because the core registers
+                                    take one access at a time. A read of
+                                    ``RECORD_LOW`` or ``RECORD_HIGH`` uses
+                                    ``RECORD_SEL`` as the last completed write
+                                    left it.
+``COMMAND.flush`` during a flush    Ignored, and the access completes normally.
+                                    A write that the core takes in the last
+                                    cycle of the flush starts a new one.
+``CONTROL.hold_issue`` and a flush  Select stays stopped while either is in
+                                    force.
+Retirement and the flush clear      Retirement pauses for the two cycles before
+                                    the clear takes effect. Every ROB entry is
+                                    either retired or cleared, and its credit
+                                    is returned once.
 Flush with operations in flight     See `Flush`_.
 ==================================  ===========================================
 
