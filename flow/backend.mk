@@ -5,13 +5,13 @@
 BACKEND_LEVELS := scheduler_queue instruction_window
 # Levels whose routed timing is repaired in a stage of its own before the final files
 ECO_LEVELS := scheduler_queue instruction_window
-BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load_corners.tcl flow/report_corners.tcl \
+BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl flow/load.tcl flow/report_corners.tcl \
   $(CELLSET_REMOVED)
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-# The register files have no layout in the kit, so their cells stay empty in the GDS.
+# The payload and record memory macros have no layout in the kit, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY := fakeregfile_.*
 # The top's partitions come in as cells from their own GDS, after the merge with the kit's cells.
 GDS_BLOCKS_instruction_window := $(FLOW_BUILD)/scheduler_queue/final.gds
@@ -34,7 +34,7 @@ endef
 
 define backend_rules
 $(FLOW_BUILD)/$(1)/cts.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
@@ -54,7 +54,7 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 ROUTED_$(1) := $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb
 
 $(FLOW_BUILD)/$(1)/final.stamp: flow-force $$(ROUTED_$(1))
-	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_backend,$(1),final,$$(ROUTED_$(1)),flow/final.tcl)
@@ -91,7 +91,7 @@ PARTITION_VIEWS := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef \
   $(foreach corner,slow typical fast,$(FLOW_BUILD)/scheduler_queue/scheduler_queue_$(corner).lib)
 
 $(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb
-	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.stamp
 	$(call run_backend,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/abstract.tcl)
