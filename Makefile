@@ -101,6 +101,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 include tests/verification.mk
 include tb/bench.mk
 include signoff/checks.mk
+include flow/views.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
