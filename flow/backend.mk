@@ -90,8 +90,8 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
 PARTITION_VIEWS := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef \
   $(foreach corner,slow typical fast,$(FLOW_BUILD)/scheduler_queue/scheduler_queue_$(corner).lib)
 
-$(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb
-	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR))
+$(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb $(FLOW_BUILD)/scheduler_queue/spef.done
+	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(wildcard $(FLOW_BUILD)/scheduler_queue/scheduler_queue_*.spef) $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR))
 
 $(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.stamp
 	$(call run_backend,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/abstract.tcl)

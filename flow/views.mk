@@ -21,8 +21,9 @@ TOP_FLOW_VIEWS := $(FLOW_BUILD)/instruction_window/instruction_window.lef \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/instruction_window/instruction_window_$(corner).lib)
 
 $(FLOW_BUILD)/instruction_window/views.stamp: flow-force $(FLOW_BUILD)/instruction_window/final.odb \
-  $(FLOW_BUILD)/scheduler_queue/views.done
-	$(call write_stamp,$@,$(FLOW_BUILD)/instruction_window/final.odb $(SDC_instruction_window) \
+  $(FLOW_BUILD)/instruction_window/spef.done $(FLOW_BUILD)/scheduler_queue/views.done
+	$(call write_stamp,$@,$(FLOW_BUILD)/instruction_window/final.odb \
+	  $(wildcard $(FLOW_BUILD)/instruction_window/instruction_window_*.spef) $(SDC_instruction_window) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call VIEW_BLOCK_LIBS_instruction_window,$(corner))) $(BACKEND_COMMON) \
 	  flow/abstract.tcl flow/abstract_supply.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR) $(VIEW_CORNERS))
 

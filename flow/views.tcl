@@ -6,5 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
 set_propagated_clock [all_clocks]
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+# The view reads the level's delivered SPEF. Written from the router's quick extraction for the timer, the
+# ports read up to 31 ps apart from that SPEF.
+read_spef $::env(BUILD_DIR)/${level}_$::env(CORNER).spef
 write_timing_model -library_name ${level}_$::env(CORNER) $::env(BUILD_DIR)/${level}_$::env(CORNER).lib
