@@ -89,3 +89,63 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
 
 .PHONY: views
 views: $(foreach level,$(VIEW_LEVELS),check-view-files-$(level))
+
+# VIEW CHECK
+# Each level's Liberty, read in place of the routed level, must time its ports as the routed level does,
+# and its abstract must hold the routed layout's outline and pins.
+VIEW_CHECK_BUILD := $(BUILD)/view_check
+VIEW_DRIVER := BUFx2_ASAP7_75t_R
+VIEW_STEM_slow := SS
+VIEW_STEM_fast := FF
+
+# view_timing_rules LEVEL,CORNER
+define view_timing_rules
+$(VIEW_CHECK_BUILD)/$(1)/$(2)/routed.tsv: flow/view_timing.tcl constraints/$(1).func.sdc $(FLOW_BUILD)/$(1)/final.v \
+  $(FLOW_BUILD)/$(1)/$(1)_$(2).spef $(call flat_libs,$(VIEW_STEM_$(2))) $(call VIEW_BLOCK_LIBS_$(1),$(2))
+	@mkdir -p $$(@D)
+	@echo "view check: $(1) routed at $(2)"
+	@env CORNER=$(2) KIND=routed THREADS=$(TOOL_THREADS) TOP=$(1) NETLISTS=$(FLOW_BUILD)/$(1)/final.v \
+	  SPEF=$(FLOW_BUILD)/$(1)/$(1)_$(2).spef SDC=constraints/$(1).func.sdc DRIVER=$(VIEW_DRIVER) OUT=$$@ \
+	  "LIBERTY_FILES=$(call flat_libs,$(VIEW_STEM_$(2))) $(call VIEW_BLOCK_LIBS_$(1),$(2))" \
+	  $(PNR) flow/view_timing.tcl > $$(@D)/routed.log 2>&1 || { tail -n 20 $$(@D)/routed.log; rm -f $$@; exit 1; }
+
+$(VIEW_CHECK_BUILD)/$(1)/$(2)/view.tsv: flow/view_timing.tcl constraints/$(1).func.sdc $(FLOW_BUILD)/$(1)/final.v \
+  $(VIEWS_BUILD)/$(1)/$(1)_$(2).lib $(call flat_libs,$(VIEW_STEM_$(2)))
+	@mkdir -p $$(@D)
+	@echo "view check: $(1) view at $(2)"
+	@env CORNER=$(2) KIND=view THREADS=$(TOOL_THREADS) TOP=$(1) PORTS_NETLIST=$(FLOW_BUILD)/$(1)/final.v \
+	  SDC=constraints/$(1).func.sdc DRIVER=$(VIEW_DRIVER) OUT=$$@ \
+	  "LIBERTY_FILES=$(call flat_libs,$(VIEW_STEM_$(2))) $(VIEWS_BUILD)/$(1)/$(1)_$(2).lib" \
+	  $(PNR) flow/view_timing.tcl > $$(@D)/view.log 2>&1 || { tail -n 20 $$(@D)/view.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rules,$(level),$(corner)))))
+
+# A view's error inside this bound leaves at least half of the 10 ps of hold that the routed repair keeps
+# at each level, and is under 0.5% of the core period.
+VIEW_TOLERANCE_PS := 5
+# Ports whose differences are printed and not judged. The timing model keeps only the global derates, so
+# the record memory's read data lacks the extra 5% that its typical-only view takes, about 11 ps. The
+# resets are bounded by set_max_delay -ignore_clock_latency, which no timing model carries, so the view
+# times them against the clock's insertion.
+VIEW_TIMING_EXEMPT_scheduler_queue := record_data*
+VIEW_TIMING_EXEMPT_instruction_window := rst_n apb_rst_n
+
+define view_check_rules
+.PHONY: check-views-$(1)
+check-views-$(1): $(VIEWS_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/final.def \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_BUILD)/$(1)/$(corner)/routed.tsv $(VIEW_CHECK_BUILD)/$(1)/$(corner)/view.tsv)
+	@status=0; \
+	$(PYTHON) scripts/check_views.py abstract --lef $(VIEWS_BUILD)/$(1)/$(1).lef --def $(FLOW_BUILD)/$(1)/final.def \
+	  --macro $(1) || status=1; \
+	$(PYTHON) scripts/check_views.py timing --tolerance $(VIEW_TOLERANCE_PS) \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEW_CHECK_BUILD)/$(1)/$(corner)/routed.tsv,$(VIEW_CHECK_BUILD)/$(1)/$(corner)/view.tsv) \
+	  $(foreach port,$(VIEW_TIMING_EXEMPT_$(1)),--exempt $(port)) || status=1; \
+	exit $$$$status
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_check_rules,$(level))))
+
+.PHONY: check-views test-check-views
+check-views: $(foreach level,$(VIEW_LEVELS),check-views-$(level))
+
+test-check-views:
+	$(PYTHON) -m pytest -q tests/test_check_views.py

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 import argparse
-import math
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -30,9 +30,8 @@ def lef_tokens(text):
     return re.findall(r'"[^"]*"|;|[^\s;]+', text)
 
 
-def read_lef(path, macro_name):
+def read_lef(path, macro_name, units):
     tokens = lef_tokens(Path(path).read_text())
-    units = 1000.0
     size = None
     pins = {}
     index = 0
@@ -43,10 +42,7 @@ def read_lef(path, macro_name):
 
     while index < len(tokens):
         word = tokens[index]
-        if word == "DATABASE" and tokens[index + 1] == "MICRONS":
-            units = float(tokens[index + 2])
-            index += 3
-        elif word == "MACRO":
+        if word == "MACRO":
             inside = tokens[index + 1] == macro_name
             index += 2
         elif inside and word == "SIZE":
@@ -149,9 +145,14 @@ def read_def_pins(path):
     return units, die, pins
 
 
+def shape_text(shape, units):
+    layer, *box = shape
+    return f"{layer} ({' '.join(f'{value / units:.3f}' for value in box)}) um"
+
+
 def check_abstract(lef_path, def_path, macro_name):
-    size, lef_pins = read_lef(lef_path, macro_name)
     units, die, def_pins = read_def_pins(def_path)
+    size, lef_pins = read_lef(lef_path, macro_name, units)
     failures = []
     if size != die:
         failures.append(f"size: LEF {size[0]} x {size[1]}, routed die {die[0]} x {die[1]} (database units)")
@@ -168,9 +169,9 @@ def check_abstract(lef_path, def_path, macro_name):
         if lef_pins[name] != def_pins[name]:
             missing = sorted(def_pins[name] - lef_pins[name])
             extra = sorted(lef_pins[name] - def_pins[name])
-            detail = f"routed {missing[0]}" if missing else f"LEF {extra[0]}"
-            failures.append(f"pin {name}: {len(missing)} shapes differ from the routed layout, {len(extra)} "
-                            f"from the LEF, first {detail}")
+            detail = f"routed {shape_text(missing[0], units)}" if missing else f"LEF {shape_text(extra[0], units)}"
+            failures.append(f"pin {name}: {len(missing)} routed shapes not in the LEF and {len(extra)} LEF shapes "
+                            f"not routed, such as {detail}")
         shapes += len(def_pins[name])
         for shape in def_pins[name]:
             layers.setdefault(shape[0], set()).add(name)
@@ -210,10 +211,14 @@ def read_port_table(path, corner, kind):
     return ports
 
 
-def check_timing(corner, routed_path, view_path, tolerance):
+def check_timing(corner, routed_path, view_path, tolerance, exempt):
     routed = read_port_table(routed_path, corner, "routed")
     view = read_port_table(view_path, corner, "view")
     failures = []
+    for pattern in exempt:
+        if not fnmatch.filter(set(routed) & set(view), pattern):
+            raise ViewError(f"exempt port {pattern} matches no port of both tables at {corner}")
+    unjudged = []
     for name in sorted(set(routed) ^ set(view)):
         failures.append(f"{corner}: port {name} only in the {'routed' if name in routed else 'view'} table")
 
@@ -230,8 +235,12 @@ def check_timing(corner, routed_path, view_path, tolerance):
                 side = "view" if routed_slack is None else "routed level"
                 failures.append(f"{corner}: {check} of {direction} {name} is timed only in the {side}")
                 continue
-            timed[check] += 1
             difference = view_slack - routed_slack
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt):
+                unjudged.append(f"  {'exempt':<8}{check:<7}{difference:>+15.1f} ps{routed_slack:>10.1f}"
+                                f"{view_slack:>10.1f}  {name}")
+                continue
+            timed[check] += 1
             key = (direction, check)
             if key not in worst or abs(difference) > abs(worst[key][0]):
                 worst[key] = (difference, name, routed_slack, view_slack)
@@ -244,6 +253,8 @@ def check_timing(corner, routed_path, view_path, tolerance):
     print(f"  {'ports':<8}{'check':<7}{'worst difference':>18}{'routed':>10}{'view':>10}  port")
     for (direction, check), (difference, name, routed_slack, view_slack) in sorted(worst.items()):
         print(f"  {direction + 's':<8}{check:<7}{difference:>+15.1f} ps{routed_slack:>10.1f}{view_slack:>10.1f}  {name}")
+    for row in unjudged:
+        print(row)
     return failures
 
 
@@ -263,6 +274,8 @@ def parse_arguments():
     timing.add_argument("--corner", action="append", required=True, metavar="NAME=ROUTED,VIEW",
                         help="a corner with its routed and view tables")
     timing.add_argument("--tolerance", type=float, required=True, help="largest slack difference, in ps")
+    timing.add_argument("--exempt", action="append", default=[], metavar="PORT",
+                        help="a port, or a pattern of ports, whose differences are printed and not judged")
     return parser.parse_args()
 
 
@@ -285,7 +298,7 @@ def main():
                 routed_path, _, view_path = tables.partition(",")
                 if not name or not routed_path or not view_path:
                     raise ViewError(f"cannot read the corner '{entry}'")
-                failures += check_timing(name, routed_path, view_path, arguments.tolerance)
+                failures += check_timing(name, routed_path, view_path, arguments.tolerance, arguments.exempt)
                 corners.append(name)
             subject = f"view timing at {', '.join(corners)}"
     except (ViewError, OSError) as error:
