@@ -218,7 +218,7 @@ def check_timing(corner, routed_path, view_path, tolerance, exempt):
     for pattern in exempt:
         if not fnmatch.filter(set(routed) & set(view), pattern):
             raise ViewError(f"exempt port {pattern} matches no port of both tables at {corner}")
-    unjudged = []
+    unjudged = {}
     for name in sorted(set(routed) ^ set(view)):
         failures.append(f"{corner}: port {name} only in the {'routed' if name in routed else 'view'} table")
 
@@ -236,9 +236,12 @@ def check_timing(corner, routed_path, view_path, tolerance, exempt):
                 failures.append(f"{corner}: {check} of {direction} {name} is timed only in the {side}")
                 continue
             difference = view_slack - routed_slack
-            if any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt):
-                unjudged.append(f"  {'exempt':<8}{check:<7}{difference:>+15.1f} ps{routed_slack:>10.1f}"
-                                f"{view_slack:>10.1f}  {name}")
+            pattern = next((pattern for pattern in exempt if fnmatch.fnmatchcase(name, pattern)), None)
+            if pattern is not None:
+                count, worst_exempt = unjudged.get((pattern, check), (0, None))
+                if worst_exempt is None or abs(difference) > abs(worst_exempt[0]):
+                    worst_exempt = (difference, name, routed_slack, view_slack)
+                unjudged[(pattern, check)] = (count + 1, worst_exempt)
                 continue
             timed[check] += 1
             key = (direction, check)
@@ -253,8 +256,9 @@ def check_timing(corner, routed_path, view_path, tolerance, exempt):
     print(f"  {'ports':<8}{'check':<7}{'worst difference':>18}{'routed':>10}{'view':>10}  port")
     for (direction, check), (difference, name, routed_slack, view_slack) in sorted(worst.items()):
         print(f"  {direction + 's':<8}{check:<7}{difference:>+15.1f} ps{routed_slack:>10.1f}{view_slack:>10.1f}  {name}")
-    for row in unjudged:
-        print(row)
+    for (pattern, check), (count, (difference, name, routed_slack, view_slack)) in sorted(unjudged.items()):
+        print(f"  {'exempt':<8}{check:<7}{difference:>+15.1f} ps{routed_slack:>10.1f}{view_slack:>10.1f}  {name}, "
+              f"worst of {count} not judged")
     return failures
 
 
