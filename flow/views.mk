@@ -149,3 +149,13 @@ check-views: $(foreach level,$(VIEW_LEVELS),check-views-$(level))
 
 test-check-views:
 	$(PYTHON) -m pytest -q tests/test_check_views.py
+
+# INTEGRATION TABLES
+# The pin and clock tables of doc/integration.rst, from the routed top and its views.
+.PHONY: integration-tables
+integration-tables: $(FLOW_BUILD)/instruction_window/final.def $(VIEWS_BUILD)/scheduler_queue/scheduler_queue.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/instruction_window/instruction_window_$(corner).lib)
+	@$(PYTHON) scripts/integration_tables.py --def $(FLOW_BUILD)/instruction_window/final.def \
+	  --partition-lef $(VIEWS_BUILD)/scheduler_queue/scheduler_queue.lef \
+	  --lib SS=$(VIEWS_BUILD)/instruction_window/instruction_window_slow.lib \
+	  --lib FF=$(VIEWS_BUILD)/instruction_window/instruction_window_fast.lib
