@@ -21,9 +21,12 @@ Run                                Level               Stage reached   WNS      
 ``instruction_window-backend-5``   instruction_window  routed          +21.5 ps   0.0 ns     +17.4 FF   0          0     n/a
 ``scheduler_queue-backend-4``      scheduler_queue     sign-off        +38.3 ps   0.0 ns     +11.6 FF   0          0     2884 um2
 ``instruction_window-backend-6``   instruction_window  sign-off        +21.5 ps   0.0 ns     +17.4 FF   0          0     5262 um2
+``instruction_window-views-1``     instruction_window  views           +34.3 ps   0.0 ns     +15.8 FF   0          0     n/a
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
 
 Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
 two whole runs of ``make signoff`` at commit ``3aad8a4``, recorded together in
 ``make-signoff-2.rst``. Run ``instruction_window-backend-5`` was judged by the
-``slack`` and ``electrical`` checks alone.
+``slack`` and ``electrical`` checks alone. Run ``instruction_window-views-1``
+checked the views against the routed levels, with the flow's own slacks, on
+the layout scripts of ``c7b559f``.
