@@ -5,182 +5,144 @@ Integration notes
 interfaces sit on the south edge, facing rename in the middle and the six
 execution ports either side. APB, clocks, resets and scan sit on the north
 edge. These notes give what chip integration needs to place, feed, clock and
-test the block. Port behaviour and timing in cycles are in the interface
-specification.
+test the block from its views alone. Port behaviour and timing in cycles are
+in the interface specification.
 
-Outline
--------
+Figures come from run ``instruction_window-views-1`` (the layout scripts of
+commit ``c7b559f``, views written at commit ``96b871f``) unless a row names
+another run. The design is being closed again at this outline, so every
+figure is to be read again from the final run.
 
-The outline is 371.09 x 153.36 um, with its origin at the south-west corner.
-It follows the partition's outline, which the layout flow sizes from the
-partition's netlist, and it is fixed at RTL freeze. The pin positions below
-are given for it. The six partitions of 50.98 x 116.64 um stand in a row on
-the 8.64 um south strip, partition k from x = 62.64k + 3.46 um to
-x = 62.64k + 54.43 um, with channels of 11.66 um. The band above them is
-28.08 um tall.
+Outline and layers
+------------------
 
-The block uses M1 to M7 for signals and owns them across its outline. M8 and
-M9 carry only its power straps.
+The outline is 389.232 x 159.840 um, with its origin at the south-west
+corner. The six partitions of 54.000 x 123.120 um stand in a row on the
+8.64 um south strip, with side margins of 3.46 um and channels of 11.66 um.
+The band above them is 28.08 um tall.
+
+The block routes its signals on M2 to M7 and its supply on M1 to M9, and it
+owns every layer across its outline. The abstract obstructs M1 to M8 over the
+whole outline and M9 everywhere but on its own supply straps, so the chip can
+place the block's bumps on the straps and must route nothing over the block.
+No halo is needed inside the outline, since every pin reaches its edge.
 
 Pin placement
 -------------
 
-Pins on the north and south edges are on vertical layers. The x ranges in the
-tables are rounded to 0.01 um.
-
-* The execution pins and the partitions' scan pins sit straight below or
-  above the partition pin that they feed, so their order is the partition's
-  own pin order and their pitch is at least 0.096 um.
-* Every other group starts at its start x and steps east by its pitch, in the
-  order given, bit 0 of each field first. Pin n of such a group sits at start
-  x plus n times the pitch, on a track of its layer.
+Pins on the north and south edges are on vertical layers, 0.024 um wide on M5
+and 0.032 um on M7, and reach 0.084 um (M5) or 0.070 um (M7) into the
+outline. The tables below are printed by ``make integration-tables``
+(``scripts/integration_tables.py``) from the routed DEF and the views of the
+run named above. Positions are pin centres in um, rounded to 0.01 um, and the
+pitch is the smallest step between neighbours of a group.
 
 South edge, execution ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The issue and completion pins of port k (k = 0 to 5) are on M5, each straight
-below the pin of partition k that drives or reads it. Each port holds 133
-issue pins (``issue_valid[k]``, ``issue_payload`` bits 92k to 92k+91,
-``issue_src_tag`` bits 24k to 24k+23, ``issue_dst_tag`` bits 8k to 8k+7,
-``issue_dst_valid[k]``, ``issue_rob_index`` bits 7k to 7k+6) and 73
-completion pins (``cmpl_valid[k]``, ``cmpl_rob_index`` bits 7k to 7k+6,
-``cmpl_exception[k]``, ``cmpl_record`` bits 64k to 64k+63). The completion
-pins lie among the issue pins.
+The issue and completion pins of port k sit straight below the pin of
+partition k that drives or reads them, so they follow the partition's own pin
+order. Each port holds 133 issue pins (``issue_valid[k]``, ``issue_payload``
+bits 92k to 92k+91, ``issue_src_tag`` bits 24k to 24k+23, ``issue_dst_tag``
+bits 8k to 8k+7, ``issue_dst_valid[k]``, ``issue_rob_index`` bits 7k to 7k+6)
+and 73 completion pins (``cmpl_valid[k]``, ``cmpl_rob_index`` bits 7k to
+7k+6, ``cmpl_exception[k]``, ``cmpl_record`` bits 64k to 64k+63). The
+completion pins lie among the issue pins.
 
-====  ================  =================  ==================
-Port  Partition (um)    All pins (um)      Completion (um)
-====  ================  =================  ==================
-0     3.46 to 54.43     10.14 to 47.39     31.93 to 42.20
-1     66.10 to 117.07   72.78 to 110.03    94.57 to 104.84
-2     128.74 to 179.71  135.42 to 172.67   157.21 to 167.48
-3     191.38 to 242.35  198.06 to 235.31   219.85 to 230.12
-4     254.02 to 304.99  260.70 to 297.95   282.49 to 292.76
-5     316.66 to 367.63  323.34 to 360.59   345.13 to 355.40
-====  ================  =================  ==================
+====  =========  ================  ================  ================  =====  ==========  ====
+Port  Partition  Partition x (um)  All pins (um)     Completion (um)   Layer  Pitch (um)  Pins
+====  =========  ================  ================  ================  =====  ==========  ====
+0     u_queue0   3.46 to 57.46     10.04 to 50.65    35.29 to 45.28    M5     0.096       206
+1     u_queue1   69.12 to 123.12   75.71 to 116.32   100.96 to 110.94  M5     0.096       206
+2     u_queue2   134.78 to 188.78  141.37 to 181.98  166.62 to 176.60  M5     0.096       206
+3     u_queue3   200.45 to 254.45  207.04 to 247.64  232.28 to 242.27  M5     0.096       206
+4     u_queue4   266.11 to 320.11  272.70 to 313.31  297.95 to 307.93  M5     0.096       206
+5     u_queue5   331.78 to 385.78  338.36 to 378.97  363.61 to 373.60  M5     0.096       206
+====  =========  ================  ================  ================  =====  ==========  ====
 
 South edge, rename and load return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rename-facing pins and ``ldret_`` form one block of 632 pins in the middle
-of the edge, on M7 at a pitch of 0.128 um, starting at x = 145.10 um. They
-overlap the execution pins of ports 2 and 3 in x and stay clear of them by
-layer. The groups follow each other in the order of the table.
+of the edge on M7. It overlaps the execution pins of ports 2 and 3 in x and
+stays clear of them by layer. Within a group the fields follow in the order
+below, bit 0 of each field first and westmost.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 6 58 20
+* ``disp_`` slot i: ``disp_valid[i]``, ``disp_queue`` bits 3i to 3i+2,
+  ``disp_src_tag`` bits 24i to 24i+23, ``disp_src_valid`` bits 3i to 3i+2,
+  ``disp_dst_tag`` bits 8i to 8i+7, ``disp_dst_valid[i]``, ``disp_prev_tag``
+  bits 8i to 8i+7, ``disp_latency`` bits 2i to 2i+1, ``disp_payload`` bits
+  92i to 92i+91.
+* ``credit_``: ``credit_queue`` bits 0 to 5, ``credit_rob`` bits 0 to 2,
+  ``credit_reset``.
+* ``retire_`` slot i: ``retire_valid[i]``, ``retire_tag`` bits 8i to 8i+7.
+* ``ldret_`` port p: ``ldret_valid[p]``, ``ldret_tag`` bits 8p to 8p+7.
 
-   * - Group
-     - Pins
-     - Order
-     - x (um)
-   * - ``disp_`` slot 0
-     - 142
-     - ``disp_valid[i]``, ``disp_queue`` bits 3i to 3i+2, ``disp_src_tag``
-       bits 24i to 24i+23, ``disp_src_valid`` bits 3i to 3i+2,
-       ``disp_dst_tag`` bits 8i to 8i+7, ``disp_dst_valid[i]``,
-       ``disp_prev_tag`` bits 8i to 8i+7, ``disp_latency`` bits 2i to 2i+1,
-       ``disp_payload`` bits 92i to 92i+91, for slot i
-     - 145.10 to 163.15
-   * - ``disp_`` slot 1
-     - 142
-     - as slot 0
-     - 163.28 to 181.33
-   * - ``disp_`` slot 2
-     - 142
-     - as slot 0
-     - 181.46 to 199.50
-   * - ``disp_`` slot 3
-     - 142
-     - as slot 0
-     - 199.63 to 217.68
-   * - ``credit_``
-     - 10
-     - ``credit_queue`` bits 0 to 5, ``credit_rob`` bits 0 to 2,
-       ``credit_reset``
-     - 217.81 to 218.96
-   * - ``retire_`` slot 0
-     - 9
-     - ``retire_valid[i]``, ``retire_tag`` bits 8i to 8i+7, for slot i
-     - 219.09 to 220.11
-   * - ``retire_`` slot 1
-     - 9
-     - as slot 0
-     - 220.24 to 221.26
-   * - ``retire_`` slot 2
-     - 9
-     - as slot 0
-     - 221.39 to 222.42
-   * - ``retire_`` slot 3
-     - 9
-     - as slot 0
-     - 222.54 to 223.57
-   * - ``ldret_`` port 0
-     - 9
-     - ``ldret_valid[p]``, ``ldret_tag`` bits 8p to 8p+7, for port p
-     - 223.70 to 224.72
-   * - ``ldret_`` port 1
-     - 9
-     - as port 0
-     - 224.85 to 225.87
-
-Within a field the lowest bit is the westmost pin, so ``disp_payload[92i]``
-comes before ``disp_payload[92i+91]``.
+==================  ====  =====  ==========  ================
+Group               Pins  Layer  Pitch (um)  x (um)
+==================  ====  =====  ==========  ================
+``disp_`` slot 0    142   M7     0.128       154.19 to 172.24
+``disp_`` slot 1    142   M7     0.128       172.37 to 190.42
+``disp_`` slot 2    142   M7     0.128       190.54 to 208.59
+``disp_`` slot 3    142   M7     0.128       208.72 to 226.77
+``credit_``         10    M7     0.128       226.90 to 228.05
+``retire_`` slot 0  9     M7     0.128       228.18 to 229.20
+``retire_`` slot 1  9     M7     0.128       229.33 to 230.35
+``retire_`` slot 2  9     M7     0.128       230.48 to 231.50
+``retire_`` slot 3  9     M7     0.128       231.63 to 232.66
+``ldret_`` port 0   9     M7     0.128       232.78 to 233.81
+``ldret_`` port 1   9     M7     0.128       233.94 to 234.96
+==================  ====  =====  ==========  ================
 
 North edge
 ~~~~~~~~~~
 
-Every north pin is on M5. The scan pins of partition k sit straight above the
-partition's own scan pins, so its chains need no long wire. The rest form one
-group at a pitch of 0.24 um, with ``clk`` at the middle of the edge,
-x = 185.53 um. The group skips the slots within 0.24 um of a partition's scan
-pin, which leaves one gap from 192.49 to 193.93 um over the scan inputs of
+Every north pin is on M5. The 16 scan pins of partition k (``scan_in`` and
+``scan_out`` bits 8k to 8k+7) sit straight above the partition's own scan
+pins, so its chains need no long wire.
+
+=========  =====  ==================  ===================
+Partition  Layer  ``scan_in`` x (um)  ``scan_out`` x (um)
+=========  =====  ==================  ===================
+0          M5     4.28 to 4.96        35.20 to 35.96
+1          M5     69.95 to 70.62      100.86 to 101.63
+2          M5     135.61 to 136.28    166.52 to 167.29
+3          M5     201.28 to 201.95    232.19 to 232.96
+4          M5     266.94 to 267.61    297.85 to 298.62
+5          M5     332.60 to 333.28    363.52 to 364.28
+=========  =====  ==================  ===================
+
+The rest form one group around the middle of the edge, with ``clk`` at
+x = 194.60 um. The group skips the slots within 0.24 um of a partition's scan
+pin, which leaves one gap from 200.84 to 202.28 um over the scan inputs of
 partition 3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 6 58 20
-
-   * - Group
-     - Pins
-     - Order
-     - x (um)
-   * - Scan of partition k
-     - 16
-     - ``scan_in`` bits 8k to 8k+7 and ``scan_out`` bits 8k to 8k+7, above
-       the partition's pins
-     - ``scan_in`` from 62.64k + 5.05, ``scan_out`` from 62.64k + 33.66,
-       0.68 wide each
-   * - Centre
-     - 120
-     - ``scan_in`` bits 48 to 59, ``scan_out`` bits 48 to 59, ``scan_en``,
-       ``test_mode``, ``rst_n``, ``clk``, ``apb_clk``, ``apb_rst_n``,
-       ``scan_in[60]``, ``scan_out[60]``, ``apb_psel``, ``apb_penable``,
-       ``apb_pwrite``, ``apb_paddr`` bits 0 to 11, ``apb_pwdata`` bits 0 to
-       31, ``apb_pstrb`` bits 0 to 3, ``apb_pprot`` bits 0 to 2,
-       ``apb_prdata`` bits 0 to 31, ``apb_pready``, ``apb_pslverr``
-     - 179.05 to 208.81
+Centre group: 120 pins on M5, x 188.12 to 217.88 um, pitch at least 0.240 um, west to east: ``scan_in`` bits 48 to 59, ``scan_out`` bits 48 to 59, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``apb_clk``, ``apb_rst_n``, ``scan_in[60]``, ``scan_out[60]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` bits 0 to 11, ``apb_pwdata`` bits 0 to 31, ``apb_pstrb`` bits 0 to 3, ``apb_pprot`` bits 0 to 2, ``apb_prdata`` bits 0 to 31, ``apb_pready``, ``apb_pslverr``.
 
 Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and timed at
 0.63 V. It draws its power only from the chip's bumps above it, through its
-own M9 straps. We assume the following of the chip.
+own M9 straps, which are its supply pins in the abstract.
 
+* The M9 straps are 2.0 um wide and run from y = 0.53 to 159.31 um. ``VDD``
+  straps are centred at x = 5.54 + 6k um (k = 0 to 63) and ``VSS`` straps at
+  x = 2.54 + 6k um (k = 0 to 64).
+* M8 carries straps of the same width and pitch east to west, and M7 straps
+  of 0.544 um at 5.4 um take the supply down to the partitions' M6 pins.
 * A ``VDD`` and a ``VSS`` bump lie over the block at a pitch of at most 50 um
-  for each rail. Sign-off takes 21 ``VDD`` and 18 ``VSS`` bumps over the
-  outline.
-* Each bump lands on one M9 strap of its rail and feeds it as a row of points
-  along about 16 um of that strap.
-* The chip's own drop up to the bumps is outside the block's budget.
+  for each rail. Each bump lands on one M9 strap of its rail and feeds it along
+  about 16 um of that strap. Sign-off's feed points are written by
+  ``flow/power_sources.py`` from the placed top.
+* The static IR drop inside the block stays within 3% per rail, 1% inside a
+  partition and 2% in the top. The chip's own drop up to the bumps is outside
+  that budget.
 
-Inside the block the static IR drop stays within 3% per rail, 2% in the top
-and 1% inside a partition. The M9 straps are 2.0 um wide and run the full
-height of the block, ``VDD`` centred at x = 5.54 + 6k um (k = 0 to 60) and
-``VSS`` at x = 2.54 + 6k um (k = 0 to 61). M8 carries straps of the same
-width and pitch east to west, and M7 straps of 0.544 um at 5.4 um take the
-supply down to the partitions' M6 pins.
+Power and IR drop are estimates, because the payload and record memories have
+one typical Liberty view for all corners. At the old outline, run
+``make-signoff-2`` (commit ``3aad8a4``) read 196.1 mW at TT for the workload
+and an IR drop of both levels of 1.82% on ``VDD`` and 2.24% on ``VSS``. They
+have not been measured at this outline.
 
 Clocks
 ------
@@ -193,24 +155,33 @@ Clock        Functional mode (``func``)            Scan shift mode (``shift``)
 ===========  ====================================  ============================
 
 The chip's clock uncertainty at the pins is taken as 35 ps for setup and 10 ps
-for hold. The block's clock trees start at the pins. The mean insertion delay
-from each clock pin to the registers of both levels is as below, from the
-flat timing of ``runs/flat-timing-2.rst``.
+for hold. The block's clock trees start at its pins. The chip sees the
+insertion delay in the Liberty views as the shortest and longest clock tree
+path from each clock pin to the top's own registers, below for an ideal edge
+at the pin. With 40 ps of slew at the pin they grow by about 11 ps at SS and
+7 ps at FF.
 
-===========  ==========  ======  ======
-Clock        Registers   SS      FF
-===========  ==========  ======  ======
-``clk``      19,310      311 ps  191 ps
-``apb_clk``  89          73 ps   42 ps
-===========  ==========  ======  ======
+===========  =================  ==============  =================  ==============
+Clock pin    SS insertion (ps)  SS spread (ps)  FF insertion (ps)  FF spread (ps)
+===========  =================  ==============  =================  ==============
+``clk``      275.0 to 337.7     62.7            161.8 to 204.9     43.1
+``apb_clk``  49.7 to 60.1       10.4            29.3 to 35.5       6.2
+===========  =================  ==============  =================  ==============
+
+The partitions' registers are clocked through their own views, whose insertion
+the timing arcs of the top's view already hold. With them, the flow's clock
+report of the same run, on its quick extraction, reads 299.0 to 396.2 ps at SS
+and 173.4 to 239.5 ps at FF for ``clk``.
 
 Resets
 ------
 
 ``rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins. Each
-is synchronized inside its own domain, asserted at once and released on the
-clock. Every other register resets synchronously, so each clock must run while
-its reset is low.
+enters one ``reset_sync`` in its own domain, two flops that assert the reset
+at once and release it on the clock. Every other register resets
+synchronously, so each clock must run while its reset is low. The core reset
+is registered once more in the top for each partition and again at the
+partition's input, so the top and all six partitions leave reset on one edge.
 
 * ``rst_n`` must be held low for at least 16 ``clk`` cycles.
 * ``apb_rst_n`` must be held low for at least 4 ``apb_clk`` cycles.
@@ -219,26 +190,32 @@ its reset is low.
 * ``credit_reset`` tells rename when the core side is out of reset, as the
   interface specification defines.
 
-In functional mode ``scan_en`` and ``test_mode`` are held low. ``test_mode``
-takes both synchronizers out of the reset path, so the tester drives the
-resets directly.
+In functional mode ``scan_en`` and ``test_mode`` are held low. A high
+``test_mode`` takes both synchronizers out of the reset path, so the tester
+drives the resets directly, and it must stay high while the chains shift. The
+views time each reset against its clock's edge at the register, so the chip
+must give each reset pin its own bound of one period of its clock, as the
+block's constraints do.
 
 Scan
 ----
 
-The block has 61 chains of muxed scan flops. No chain mixes clock domains.
+The block has 61 chains of muxed scan flops, shifted by ``clk`` and
+``apb_clk`` at 100 MHz with ``scan_en`` high. No chain mixes clock domains,
+and ``scan_en`` is buffered inside the block. ASAP7's scan flop has only an
+inverted output, so the stream is inverted at every flop, and each
+``scan_out`` buffer keeps the polarity of the last one.
 
-==========  ===========  ===========================  ===============
-Scan bits   Domain       Owner                        Flops per chain
-==========  ===========  ===========================  ===============
-8k to 8k+7  ``clk``      partition k (k = 0 to 5)     about 300
-48 to 59    ``clk``      top                          about 330
-60          ``apb_clk``  top, APB block               about 130
-==========  ===========  ===========================  ===============
+==========  ==============  ===========  ==============  ===============
+Scan bits   Shift clock     Owner        Flops a chain   Longest load
+==========  ==============  ===========  ==============  ===============
+8k to 8k+7  ``clk``         partition k  319 to 320      3.2 us
+48 to 59    ``clk``         top          377 to 378      3.8 us
+60          ``apb_clk``     APB block    83              0.8 us
+==========  ==============  ===========  ==============  ===============
 
-Every chain holds at most about 400 flops. At the 100 MHz shift clock one load
-takes at most about 4 us, and both clocks run at 100 MHz during shift.
-``scan_en`` is buffered inside the block.
+The flops of each chain are listed from ``scan_in`` to ``scan_out`` in each
+level's ``scan_chains.txt``, which the layout flow writes.
 
 Execution-side rules
 --------------------
@@ -260,21 +237,42 @@ and a ROB credit for every slot it sends, and must not dispatch while
 Delivered views
 ---------------
 
-=============  =============================================================
-View           Contents
-=============  =============================================================
-GDS            The merged layout of the top, the six partitions and their
-               macros.
-LEF            Abstract with every pin, obstructions on M1 to M7 over the
-               outline, and the ``VDD`` and ``VSS`` pins on the M9 straps.
-Liberty        Timing model of the block in mode ``func``, one for each
-               corner: SS at 0.63 V and 100 C, FF at 0.77 V and 0 C.
-Netlist        Verilog of the top with the six partition netlists, scan
-               stitched, with the chain order.
-SPEF           Parasitics of the top and of the partition, at the maximum and
-               minimum RC corners.
-SDC            Constraints of both modes, ``func`` and ``shift``.
-=============  =============================================================
+``make views`` writes the views of both levels under ``build/views/<level>/``
+and fails when one is missing or empty. ``make check-views`` compares each
+abstract with the routed pins and each Liberty view with the routed level.
 
-The register-file macros come with abstract timing models only, so every
-figure of the views that runs through them is an estimate.
+=====================================  =========================================================
+View                                   Contents and use
+=====================================  =========================================================
+``instruction_window.gds``             The merged layout of the top and the six partitions. The
+                                       payload and record memories have no layout in the kit, so
+                                       their cells stay empty.
+``instruction_window.lef``             The abstract, to be read after the kit's technology LEF.
+                                       Every signal pin with its shape, ``VDD`` and ``VSS`` on
+                                       the M9 straps, and obstructions as above.
+``instruction_window_slow.lib``        Timing model in mode ``func`` at SS (0.63 V, 100 C) and FF
+``instruction_window_fast.lib``        (0.77 V, 0 C). Written with the scan enable free, test mode
+                                       low and no driving cell on any pin, from the delivered
+                                       SPEF. The arcs carry the block's own 5% derates.
+``instruction_window.v``               The final netlist, ``scheduler_queue`` first, scan
+                                       stitched. It holds the fill and tap cells, which have no
+                                       Liberty.
+``instruction_window_slow.spef``       Parasitics of the top's nets, with the partitions as
+``instruction_window_typical.spef``    instances. ASAP7 has one set of extraction rules, so the
+``instruction_window_fast.spef``       three corners' files are one extraction. For flat timing,
+                                       read the partition's SPEF under each ``u_queue0`` to
+                                       ``u_queue5`` with ``read_spef -path``.
+``instruction_window.func.sdc``        The constraints of each mode as sign-off reads them,
+``instruction_window.shift.sdc``       written by the timer with the clock tree built. Port
+                                       budgets count from a register clock pin near the mean
+                                       arrival (``-reference_pin``), chosen at SS.
+``scheduler_queue.*``                  The same views of the partition, for flat timing and
+                                       checks inside the block.
+=====================================  =========================================================
+
+Run ``instruction_window-views-1`` found both abstracts equal to the routed
+pins and every judged port of both Liberty views within 2 ps of the routed
+levels at SS and FF. The partition's view lacks the record memory's extra 5%
+of derate on ``record_data``, about 11 ps, which ends inside the top. Every
+figure that runs through the payload or record memories rests on their
+typical-only view and is an estimate.

@@ -127,7 +127,8 @@ def pin_tables(def_path, lef_path, master):
     south = [key for key in groups if key[0] not in ("port", "scan", "centre") and groups[key][0][3] == "south"]
     for key in sorted(south, key=lambda key: groups[key][0][0]):
         members = groups[key]
-        label = key[0] if key[1] is None else f"{key[0]} {key[1]}"
+        prefix, _, word = key[0].partition(" ")
+        label = f"``{prefix}`` {word} {key[1]}" if key[1] is not None else f"``{prefix}``"
         rows.append([label, str(len(members)), "/".join(sorted({m[2] for m in members})),
                      pitch([m[0] for m in members]), span([m[0] for m in members])])
     out.append(table(["Group", "Pins", "Layer", "Pitch (um)", "x (um)"], rows))
