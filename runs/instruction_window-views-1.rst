@@ -81,7 +81,8 @@ apart at the top (``scan_out[48]``, output setup) and 31 ps at the partition
 (``record_data``, output hold, on the optimistic side). The same comparison
 with the routed top on the quick extraction agreed within 2.5 ps, so the
 difference was the extraction and not the model. Commit ``4128e1a`` writes
-each level's Liberty from the SPEF that is delivered beside it.
+each level's Liberty from the SPEF that is delivered beside it. The first
+column below is from the first build, before the top was rebuilt.
 
 ============================  =====================  =====================
 Top, worst difference (ps)    Quick extraction       Delivered SPEF
