@@ -7,5 +7,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(PNR_STEPS)
 set_propagated_clock [all_clocks]
 
-extract_for_timing $platform_dir/$extraction_rules
+# The view reads the level's delivered SPEF. Written from the router's quick extraction for the timer, the
+# ports read up to 31 ps apart from that SPEF.
+read_spef $::env(BUILD_DIR)/${level}_$::env(CORNER).spef
 write_timing_model -library_name ${level}_$::env(CORNER) $::env(BUILD_DIR)/${level}_$::env(CORNER).lib
