@@ -98,7 +98,8 @@ table is in the interface specification under Wakeup and select.
 
 Each queue owns one broadcast register, so only one of its tags can be on the
 spine in a cycle. Select passes over an entry whose tag would need a spine
-cycle that an earlier winner of the same queue has already taken.
+cycle that an earlier winner of the same queue has already taken. Every reset
+edge empties both pending stages and the broadcast register.
 
 A ready entry that is passed over sets a mark flop. From the next cycle the
 marked entry takes part in the age compare as if it requested, so it holds
@@ -219,6 +220,8 @@ The spine carries eight tags across the band in every cycle. Six come from the
 queues' ``bcast_`` registers and two from the load-return registers, which
 register ``ldret_`` on arrival at the spine's centre. The spine feeds every
 queue's ``wake_`` inputs, the busy table and the dispatch snoop in D1 to D3.
+Each load-return tag register is clock gated by its ``ldret_valid`` bit, and
+outside a reset it holds its tag until the next return on its port.
 
 Retirement
 ~~~~~~~~~~

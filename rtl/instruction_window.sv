@@ -570,4 +570,27 @@ module instruction_window (
   // tied low here and their inputs are left unread.
   assign scan_out[60:48] = '0;
 
+  // PARTITION PORT ASSERTIONS
+  // DONE FIELDS HELD WHILE DONE_VALID IS LOW
+  assert property (@(posedge clk) $past(partition_reset_n[0], 2) && !done_valid[0]
+                   |-> $stable(done_rob_index[6:0]) && $stable(done_exception[0]));
+  assert property (@(posedge clk) $past(partition_reset_n[1], 2) && !done_valid[1]
+                   |-> $stable(done_rob_index[13:7]) && $stable(done_exception[1]));
+  assert property (@(posedge clk) $past(partition_reset_n[2], 2) && !done_valid[2]
+                   |-> $stable(done_rob_index[20:14]) && $stable(done_exception[2]));
+  assert property (@(posedge clk) $past(partition_reset_n[3], 2) && !done_valid[3]
+                   |-> $stable(done_rob_index[27:21]) && $stable(done_exception[3]));
+  assert property (@(posedge clk) $past(partition_reset_n[4], 2) && !done_valid[4]
+                   |-> $stable(done_rob_index[34:28]) && $stable(done_exception[4]));
+  assert property (@(posedge clk) $past(partition_reset_n[5], 2) && !done_valid[5]
+                   |-> $stable(done_rob_index[41:35]) && $stable(done_exception[5]));
+
+  // RECORD DATA HELD WITHOUT A REQUEST
+  assert property (@(posedge clk) $past(!record_read[0]) |=> $stable(record_data[63:0]));
+  assert property (@(posedge clk) $past(!record_read[1]) |=> $stable(record_data[127:64]));
+  assert property (@(posedge clk) $past(!record_read[2]) |=> $stable(record_data[191:128]));
+  assert property (@(posedge clk) $past(!record_read[3]) |=> $stable(record_data[255:192]));
+  assert property (@(posedge clk) $past(!record_read[4]) |=> $stable(record_data[319:256]));
+  assert property (@(posedge clk) $past(!record_read[5]) |=> $stable(record_data[383:320]));
+
 endmodule

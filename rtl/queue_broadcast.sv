@@ -75,4 +75,8 @@ module queue_broadcast (
   assign bcast_valid = ~bcast_valid_inverted;
   assign bcast_tag = ~bcast_tag_inverted;
 
+  // ASSERTIONS
+  // EMPTY AFTER A RESET EDGE
+  assert property (@(posedge clk) reset_active |=> !second_valid && !third_valid && !bcast_valid);
+
 endmodule

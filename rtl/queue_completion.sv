@@ -85,4 +85,11 @@ module queue_completion (
     .read_data     (record_data)
   );
 
+  // ASSERTIONS
+  // DONE FIELDS HELD WITHOUT A COMPLETION
+  assert property (@(posedge clk) !reset_active && !cmpl_valid |=> $stable(done_rob_index) && $stable(done_exception));
+
+  // RECORD DATA HELD WITHOUT A REQUEST
+  assert property (@(posedge clk) $past(!record_read) |=> $stable(record_data));
+
 endmodule

@@ -41,6 +41,10 @@ module window_spine (
     assign return_tag[port*8 +: 8] = tag_q;
   end
 
+  // TAGS HELD WITHOUT A RETURN
+  assert property (@(posedge clk) window_reset_n && !ldret_valid[0] |=> $stable(return_tag[7:0]));
+  assert property (@(posedge clk) window_reset_n && !ldret_valid[1] |=> $stable(return_tag[15:8]));
+
   // SPINE
   assign wake_valid = {return_valid, bcast_valid};
   assign wake_tag = {return_tag, bcast_tag};
