@@ -16,3 +16,24 @@ test-bench: $(BENCH_BUILD)/bench.f
 	  +vectors_stim=$(BENCH_CASES)/overfull_queue.stim +vectors_expect=$(BENCH_CASES)/flipped_bit.expect,vector line 46 differs)
 	@cp $(BENCH_BUILD)/bench.f $(BENCH_BUILD)/no_stimulus.f
 	$(call expect_failure,$(BENCH_BUILD)/no_stimulus,tb,+test=vectors +vectors_stim=$(BENCH_CASES)/absent.stim,is missing or empty)
+
+# BENCH RUNS IN THE SIMULATOR
+# Every run of designs/instruction_window.json in four states, from the file list BENCH_LIST. A run passes when
+# the simulator exits 0 and the run's last line is BENCH PASS.
+BENCH_LIST ?= $(BENCH_BUILD)/bench.f
+BENCH_RUN_LOGS := $(BENCH_BUILD)/runs
+
+.PHONY: bench-sim
+bench-sim: $(BENCH_LIST)
+	@mkdir -p $(BENCH_RUN_LOGS)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/instruction_window.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_RUN_LOGS)/runs.txt
+	@failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  status=0; $(call sim_run,$(BENCH_LIST),tb,$$args) > $(BENCH_RUN_LOGS)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_RUN_LOGS)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "bench: PASS $$name"; \
+	  else \
+	    echo "bench: FAIL $$name (exit $$status), $(BENCH_RUN_LOGS)/$$name.log"; failed=1; \
+	  fi; \
+	done < $(BENCH_RUN_LOGS)/runs.txt; exit $$failed

@@ -9,6 +9,8 @@ module tb;
   localparam int APB_TIMEOUT = 64;
   localparam int READY_ISSUE_BOUND = 8;
   localparam int BURST_CYCLES = 20;
+  localparam int BROADCAST_STREAM = 16;
+  localparam int RECORD_TRIALS = 36;
 
   // CLOCKS
   real period_ns;
@@ -568,6 +570,20 @@ module tb;
   endfunction
 
 
+  // Data fields of cmpl_ and ldret_ while no transfer is driven. They draw
+  // from a seed of their own, so that the traffic of every run stays as it was.
+  int idle_seed = 7;
+
+  function automatic void idle_fields(ref edge_inputs_t drive);
+    for (int q = 0; q < QUEUES; q++) begin
+      drive.cmpl_rob_index[q] = 7'($random(idle_seed));
+      drive.cmpl_exception[q] = 1'($random(idle_seed));
+      drive.cmpl_record[q] = {$random(idle_seed), $random(idle_seed)};
+    end
+    for (int p = 0; p < LOAD_PORTS; p++)
+      drive.ldret_tag[p] = 8'($random(idle_seed));
+  endfunction
+
   function automatic slot_t junk_slot();
     slot_t slot;
     slot.queue = $urandom_range(7);
@@ -902,6 +918,7 @@ module tb;
     if (in_reset || (active == 0 && credit_reset !== 1'b0)) begin
       reset_cycles++;
       drive = '0;
+      idle_fields(drive);
       if (garbage_in_reset && !rst_n && reset_cycles > 2) begin
         // Every core input toggles while the reset lasts and must be ignored
         for (int k = 0; k < SLOTS; k++)
@@ -933,6 +950,7 @@ module tb;
       end
     end else if (!active) begin
       drive = '0;
+      idle_fields(drive);
       return;
     end else begin
       // EDGE OF THE SAMPLED INPUTS
@@ -1177,6 +1195,25 @@ module tb;
     apb_penable = 0;
     apb_pwrite = 0;
   endtask
+
+  // Edges of the last access: the first of its access phase and the one that completes it
+  realtime access_first_edge;
+  realtime access_last_edge;
+  bit access_phase = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      if (!access_phase)
+        access_first_edge = $realtime;
+      access_phase = 1;
+      if (apb_pready === 1'b1) begin
+        access_last_edge = $realtime;
+        access_phase = 0;
+      end
+    end else begin
+      access_phase = 0;
+    end
+  end
 
   task automatic apb_read(bit [11:0] address, output bit [31:0] data);
     apb_access(0, address, $urandom());
@@ -2257,6 +2294,48 @@ module tb;
     end
     reset_during_flush_write();
     exception_sweep();
+    reset_during_broadcasts();
+  endtask
+
+  // Core resets while every queue selects an operation with a broadcast in
+  // every cycle, so that the reset finds the pending stages full. Latency 2
+  // fills the second stage from select and latency 3 both stages, and the two
+  // rounds give each queue both.
+  task automatic reset_during_broadcasts();
+    for (int round = 0; round < 2; round++) begin
+      request_t load;
+      int unsigned load_id;
+      load = plain(0, 0, 0);
+      load.hold = 1;
+      load.label = 4;
+      push_single(load);
+      for (int i = 0; i < QUEUES * BROADCAST_STREAM; i += SLOTS) begin
+        group_t group;
+        for (int k = 0; k < SLOTS; k++) begin
+          int queue;
+          queue = (i + k) % QUEUES;
+          group.valid[k] = 1;
+          group.slot[k] = plain(queue, 2 + (queue + round) % 2, 1 + (i + k) % (ARCH_REGS - 1));
+          group.slot[k].src_arch[0] = 0;
+        end
+        directed.push_back(group);
+      end
+      wait_directed();
+      wait_cycles(8);
+      load_id = labelled[4];
+      ops[load_id].hold = 0;
+      while (ops[load_id].ldret_cycle < 0)
+        @(cycle_done);
+      wait_cycles(4 + 2 * round);
+      if (model.issue_valid != '1)
+        fail($sformatf("reset during broadcasts, round %0d: issue_valid %b before the reset", round,
+                       model.issue_valid));
+      core_reset(16, 0);
+    end
+    generate_traffic = 1;
+    wait_cycles(100);
+    drain("after resets during broadcasts");
+    check_status("status after resets during broadcasts");
   endtask
 
   task automatic run_apb_reset();
@@ -2365,6 +2444,7 @@ module tb;
 
     // Records of every queue
     record_sweep();
+    record_read_beside_completion();
 
     // Completion to an unallocated entry
     for (int i = 0; i < 8; i++)
@@ -2423,6 +2503,109 @@ module tb;
       if (seen_one != '1 || seen_zero != '1)
         fail($sformatf("record sweep: queue %0d has too few completed records", queue));
     end
+  endtask
+
+  // A completion to the selected record, released at offsets of 0 to 87.5 ns
+  // from a point 10 ns before the setup phase of a record read. The read
+  // returns the new record for a completion sampled before the first edge of
+  // its access phase, the old one for a completion sampled after the edge that
+  // completes it, and either in between.
+  task automatic record_read_beside_completion();
+    int early;
+    int between;
+    int late;
+    int trial;
+    early = 0;
+    between = 0;
+    late = 0;
+    trial = 0;
+    while (trial < RECORD_TRIALS) begin
+      int queue;
+      int index;
+      int unsigned id;
+      request_t request;
+      bit [63:0] old_record;
+      bit [63:0] new_record;
+      bit [31:0] old_half;
+      bit [31:0] new_half;
+      bit [11:0] address;
+      realtime completion_edge;
+      string where;
+
+      // A queue whose record at the next ROB index is known
+      index = model.tail;
+      queue = -1;
+      for (int q = 0; q < QUEUES; q++)
+        if (queue < 0 && model.record_known[(trial + q) % QUEUES][index])
+          queue = (trial + q) % QUEUES;
+      if (queue < 0) begin
+        push_single(plain(trial % QUEUES, 1, 1));
+        wait_directed();
+        drain("record read beside a completion");
+        continue;
+      end
+      old_record = model.record[queue][index];
+
+      request = plain(queue, 1, 1 + trial % (ARCH_REGS - 1));
+      request.hold = 1;
+      request.label = 5;
+      push_single(request);
+      wait_directed();
+      id = labelled[5];
+      while (ops[id].issue_cycle < 0)
+        @(cycle_done);
+      if (op_rob_index[id] != index)
+        fail($sformatf("record read beside a completion: operation %0d took ROB index %0d, not %0d", id,
+                       op_rob_index[id], index));
+      if (ops[id].record == old_record)
+        ops[id].record = ~old_record;
+      new_record = ops[id].record;
+      apb_write(RECORD_SEL, {21'b0, queue[2:0], 1'b0, index[6:0]});
+
+      address = trial % 2 ? RECORD_HIGH : RECORD_LOW;
+      fork
+        begin
+          @(negedge apb_clk);
+          apb_access(0, address, $urandom());
+        end
+        begin
+          @(negedge apb_clk);
+          #(2.5 * trial);
+          ops[id].hold = 0;
+          while (ops[id].cmpl_cycle < 0)
+            @(cycle_done);
+          @(posedge clk);
+          completion_edge = $realtime;
+        end
+      join
+
+      old_half = address == RECORD_HIGH ? old_record[63:32] : old_record[31:0];
+      new_half = address == RECORD_HIGH ? new_record[63:32] : new_record[31:0];
+      where = $sformatf("record read of queue %0d entry %0d at %0.3f to %0.3f ns, completion sampled at %0.3f ns",
+                        queue, index, access_first_edge, access_last_edge, completion_edge);
+      if (apb_error !== 1'b0)
+        fail($sformatf("%s: PSLVERR", where));
+      if (completion_edge < access_first_edge) begin
+        early++;
+        if (apb_rdata !== new_half)
+          fail($sformatf("%s: read %h, expected the new record's %h", where, apb_rdata, new_half));
+      end else if (completion_edge > access_last_edge) begin
+        late++;
+        if (apb_rdata !== old_half)
+          fail($sformatf("%s: read %h, expected the old record's %h", where, apb_rdata, old_half));
+      end else begin
+        between++;
+        if (apb_rdata !== new_half && apb_rdata !== old_half)
+          fail($sformatf("%s: read %h, neither the old record's %h nor the new one's %h", where, apb_rdata,
+                         old_half, new_half));
+      end
+      drain("record read beside a completion");
+      trial++;
+    end
+    $display("record reads beside a completion: %0d sampled before the access phase, %0d within the access, %0d after it",
+             early, between, late);
+    if (early == 0 || between == 0 || late == 0)
+      fail("record reads beside a completion: no completion sampled before, within or after an access");
   endtask
 
   // VECTORS
