@@ -64,6 +64,7 @@ step script_tests make test-scripts
 step python_tests python3 -m pytest -q tests
 step reset_x make test-reset-x
 step bench_self_test make test-bench
+step bench_sim make bench-sim
 
 # BENCH AND LAYOUT IN PARALLEL
 # The two bench runs compile the whole design each, so they run beside the flow.
