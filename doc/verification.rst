@@ -24,7 +24,57 @@ Checking
 * The execution driver asserts that a load's return comes no later than its
   completion, and that nothing issued before a core reset completes after it.
 * ``STATUS``, ``EXCEPTION`` and the records are read over APB while the window
-  is idle and compared with the model.
+  is idle and compared with the model. ``registers`` also reads a record while
+  a completion to it arrives (below).
+* While a valid bit of ``cmpl_`` or ``ldret_`` is low, the bench drives new
+  values on that port's data fields in every cycle, resets included, so that a
+  register that fails to hold is seen by the assertions below.
+* Assertions in the RTL check the rules that no top port shows (below).
+
+Assertions in the RTL
+---------------------
+
+A clock-gated register that loads in a cycle without its valid bit, or a stage
+that a reset fails to clear, changes nothing at the top's ports in any use
+that the specification allows. We check these rules with concurrent
+assertions in the module that owns the register, on its own signals. The
+partition's two port rules are checked a second time in
+``instruction_window``, on the ports of each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Module
+     - Rule
+     - Stated in
+   * - ``window_spine``
+     - Each load-return tag register holds its tag at an edge that samples its
+       ``ldret_valid`` bit low outside reset.
+     - ``doc/spec.rst``, Tag spine
+   * - ``queue_broadcast``
+     - Both pending stages and the broadcast register are empty after an edge
+       with the reset asserted.
+     - ``doc/spec.rst``, Broadcast register and latency rule
+   * - ``queue_completion``
+     - ``done_rob_index`` and ``done_exception`` hold at an edge that samples
+       ``cmpl_valid`` low outside reset. ``record_data`` holds at every edge
+       but the one after an edge that samples ``record_read`` high.
+     - ``doc/interface.rst``, Partition ports
+   * - ``instruction_window``
+     - The same rules on each partition's ``done_`` and ``record_data`` ports,
+       with the partition's reset taken from ``partition_reset_n``.
+     - ``doc/interface.rst``, Partition ports
+
+In Verilator 5.046 a ``$stable`` assertion inside a generate loop failed on a
+register that held, and passed once written out for each port. Each port and
+each partition therefore has a statement of its own.
+
+The sign-off command's mutants check simulates a mutated design as Yosys reads
+it, with the assertions removed. At the partition level only the top's RTL
+keeps its assertions, so the copy of the partition's rules in
+``instruction_window`` is the one that takes part there. At the top level no
+assertion takes part.
 
 Figures
 -------
@@ -88,9 +138,14 @@ follows.
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are for the
-compiled Verilator model, one run after another on one core, about 8 s for
-all twelve.
+Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are the CPU
+time of the compiled Verilator model (``-O1``, as the sign-off command builds
+it), one run after another on a shared machine, 13.5 s for all twelve at
+commit ``30ee119``. The same runs took about 8 s in all on a quieter machine
+before the record trials and the broadcast resets were added.
+``make bench-sim`` runs all twelve in the four-state simulator, in CI too. It
+failed all twelve on the copy with the reset term of queue 1's second
+broadcast stage removed (below), where the stage starts unknown.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +161,7 @@ all twelve.
        while rename goes on. Prints the throughput figures and gives the
        activity for power.
      - Issue rate from a full ROB
-     - 0.2 s
+     - 0.3 s
    * - ``latency``
      - Streams of one ready operation a cycle into one queue, with latencies
        3, 3, 1, 2, 2, 2 and the like and with random latencies, so that
@@ -114,14 +169,14 @@ all twelve.
        every entry (below). Then latencies 0 to 3 with load returns 1 to 16
        cycles late and few registers, so most sources wait on a producer.
      - Mixed latencies, broadcast slot starvation
-     - 0.9 s
+     - 1.5 s
    * - ``wakeup``
      - A consumer sampled 0 to 8 cycles after producers of every latency, in
        the same and another queue, a load return on the edge that sets its
        tag busy again, same-group dependences on free tags, and random
        traffic on four registers.
      - Mixed latencies
-     - 0.3 s
+     - 0.6 s
    * - ``reuse``
      - Each queue filled with a latency-1 chain of 32 entries behind one load,
        then refilled at one entry a cycle as entries issue. Full queues
@@ -134,7 +189,7 @@ all twelve.
      - Groups with two to four slots for one queue and queue numbers 6 and 7,
        ``dispatch_error``, credit totals and draining, then a flush.
      - Dispatch conflict
-     - 0.4 s
+     - 0.5 s
    * - ``flush``
      - An exception at the ROB head, a flush over a ROB of outstanding
        loads, waiting entries and entries that completed with an exception,
@@ -144,7 +199,7 @@ all twelve.
        ``COMMAND`` write, so that one of them is selected in the last cycle
        before the hold, and with its load return 30 to 60 cycles later.
      - Flush with loads outstanding, flush with an operation on its way out
-     - 1.1 s
+     - 2.1 s
    * - ``core_reset``
      - Core resets in mid-traffic, APB accesses to core registers during them,
        core inputs toggling through a reset, and completions, load returns
@@ -154,31 +209,35 @@ all twelve.
        operations that must issue and retire and by a ``STATUS`` read. Then
        an exception at each of the 128 ROB indices, each reached from a core
        reset of 16 cycles by operations that retire, with ``EXCEPTION`` read
-       at every eighth index.
+       at every eighth index. Then two core resets while every queue selects
+       a latency-2 or latency-3 operation in every cycle, so that the reset
+       finds the pending broadcast stages full. Each queue has latency 2 in
+       one round and latency 3 in the other.
      - Core reset alone with credits, core reset during an APB request
-     - 2.3 s
+     - 3.8 s
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each, which must complete with
        one wait state.
      - APB reset alone
-     - 0.2 s
+     - 0.3 s
    * - ``registers``
      - Every register, unmapped addresses, writes to read-only registers,
-       ``hold_issue`` idle and in traffic, records of every queue, and a
+       ``hold_issue`` idle and in traffic, records of every queue, a record
+       read beside a completion to the selected record (below), and a
        completion to an unallocated ROB entry.
      -
-     - 0.9 s
+     - 2.2 s
    * - ``vectors``
      - Replays the reference model's vectors (``tb/vectors``) and compares
        every issue and retirement output in every cycle.
      -
-     - 0.2 s
+     - 0.4 s
    * - ``random``, seeds 1 and 2
      - Random traffic in phases of 250 cycles with changing rates, latencies,
        dependences and queue focus.
      -
-     - 0.5 and 0.3 s
+     - 0.5 and 0.5 s
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +315,26 @@ below 128 entries. The bench checks in its model that the key sits at the
 chosen entry and that the issue offsets are those in the table, and the model
 checks every issue cycle as in every run.
 
+Record read beside a completion
+-------------------------------
+
+The interface gives the record that an APB read of ``RECORD_LOW`` or
+``RECORD_HIGH`` returns when a completion to the selected entry arrives near
+it. A completion sampled on ``cmpl_`` before the first ``apb_clk`` edge of the
+access phase must be seen, one sampled after the edge that completes the
+access must not, and either record is correct for one sampled between them.
+
+``registers`` runs 36 trials. Each takes the next ROB index in a queue whose
+record at that index the model knows, sends an operation that takes it, holds
+its completion and selects the entry with ``RECORD_SEL``. It then starts a
+record read at the next ``apb_clk`` falling edge and releases the completion
+2.5 ns later in every trial (0 to 87.5 ns after that edge), with a new record
+that differs from the old one. The bench takes the edges of the access from
+the APB bus and the completion's sample edge from ``clk``, and checks the
+returned word against the old and new record as the rule says. Even trials
+read the low word and odd trials the high word. The run fails unless some
+completion falls before, some within and some after the access.
+
 Results on the RTL
 ------------------
 
@@ -265,6 +344,13 @@ passes for both ``instruction_window`` and ``scheduler_queue``. The first RTL
 failed ``apb_reset``, where an access whose setup phase fell in the first
 ``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
 starts an access on ``apb_psel`` alone.
+
+``make bench-sim`` passes all twelve runs at commit ``30ee119``, and so does
+the sign-off command's ``bench`` check at both levels (runs ``so-sq`` and
+``so-iw`` below). In the record trials, 10 completions are sampled before the
+access phase, 16 within the access and 10 after it, in both simulators, and
+every read returns the record that the rule requires. Both resets of the
+broadcast sweep come while all six ports issue.
 
 In the flush sweep the load issues in the 13 rounds with offsets 0 to 12, so
 offset 12 is the last select cycle, and the flush waits for its completion in
@@ -352,22 +438,98 @@ afresh.
      - Cycle 211: ``first access after the APB reset: 0 wait states,
        expected 1``, in all three rounds
 
-The sign-off command's mutants check, run on this bench in Verilator, catches
-the mutants below.
+Each assertion was seen to fail on a copy of the RTL with a survivor's change
+put in by hand at its instance (a renamed copy of the partition and of the
+changed module, used for that instance alone). Verilator stops the run at the
+first failure, and the four-state simulator goes on and exits with an error.
+Copies marked
+"without the partition's own assertions" lack the assertions of
+``queue_completion``, as the mutants check sees a mutated partition, so that
+the copy in ``instruction_window`` fails alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 12 54
+
+   * - Change in the copy
+     - Run
+     - Failing assertion and time
+   * - Return-tag gate of load return port 0 open in every cycle
+     - ``workload``
+     - ``window_spine``, port 0, at 54 ns, the first cycles after the reset,
+       in both simulators
+   * - Record read request of queue 0 inverted outside reset
+     - ``registers``
+     - ``queue_completion`` (``record_data`` held) of queue 0 at 2,228 ns in
+       Verilator. The four-state simulator fails it and queue 0's
+       ``record_data`` assertion in ``instruction_window``, both from
+       2,590 ns.
+   * - The same, without the partition's own assertions
+     - ``registers``
+     - ``instruction_window``, queue 0's ``record_data``, at 2,228 ns in
+       Verilator and 2,590 ns in the four-state simulator
+   * - Reset term of queue 1's second broadcast stage removed
+     - ``core_reset``
+     - ``queue_broadcast`` of queue 1 at 33.90 us in Verilator, the first
+       reset of the broadcast rounds, and in both rounds in the four-state
+       simulator. The four-state simulator also fails at 5.3 ns, because the
+       stage starts unknown and the first reset no longer clears it.
+   * - Completion gate of queue 0 open outside reset and shut in reset
+     - ``workload``
+     - ``queue_completion`` (done fields held) of queue 0 and its copy in
+       ``instruction_window``, at 54 ns in both simulators
+   * - The same, without the partition's own assertions
+     - ``workload``
+     - ``instruction_window``, queue 0's done fields, at 54 ns in both
+       simulators
+   * - Both return-tag gates open, and in every queue the completion gate
+       open and the record read request inverted, without the partition's own
+       assertions
+     - ``registers``
+     - In the four-state simulator, each of the 14 statements in
+       ``window_spine`` and ``instruction_window``
+
+A deliberately false assertion in ``window_spine`` of a copy of the project
+fails all twelve runs of the sign-off command's ``bench`` check (``signoff run
+signoff/instruction_window.toml --only bench``, ``0 of 12 items passed``), so
+the command's Verilator build runs the RTL's assertions.
+
+The sign-off command's mutants check, run on this bench in Verilator, catches
+the mutants below. The runs ``so-sq`` and ``so-iw`` are of commit ``30ee119``
+with ``--only bench,mutants,coverage``. Before the assertions, the partition's
+figures come from the same check on commit ``c7b559f`` (run ``so-sq-base``)
+and the top's from the earlier record in this note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
    * - Level
-     - All modules
-     - Control logic
+     - Draw
+     - Before the assertions
+     - Run ``so-sq`` or ``so-iw``
    * - ``instruction_window``
+     - All modules
      - 29 of 30
+     - 29 of 30
+   * - ``instruction_window``
+     - Control logic
+     - 18 of 20
      - 18 of 20
    * - ``scheduler_queue``
+     - All modules
      - 30 of 30
+     - 30 of 30
+   * - ``scheduler_queue``
+     - Control logic
      - 19 of 20
+     - 20 of 20
+
+Coverage in the same runs is 100% of lines and branches for
+``scheduler_queue`` (164 and 42) and 99.3% of lines and 97.8% of branches for
+``instruction_window`` (602 of 606 and 174 of 178), as before. At the top,
+mutant 20 (the credit sum of queue 2 stuck below 4) hangs ``flush``, which
+counts as caught.
 
 .. list-table::
    :header-rows: 1
@@ -398,46 +560,56 @@ window, so ``issue_per_cycle`` is 6.000.
 Surviving mutants
 -----------------
 
-Four mutants survive. None of them changes anything that the specification
-fixes at the top's ports, in any use that it allows, so none has a test. Each copy of the RTL with the
-change also passes the run named below in the four-state simulator.
+The four mutants that survived the runs before the assertions change nothing
+that the specification fixes at the top's ports, in any use that it allows.
+Each now has a test, an assertion on the rule it breaks, and each copy of the
+RTL with its change fails that assertion in both simulators (above). The
+mutants check removes the assertions from the design it mutates, so it can
+count only an assertion that sits outside the mutated design. That is the case
+for the partition's mutant alone, which is now caught. The top's three still
+survive in runs ``so-iw``, as mutants 19, 94 and 101.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 40 34
 
    * - Change
-     - Why no port shows it
+     - New test
+     - Mutants check
    * - ``instruction_window``: the tag register of load return port 0 is
        clocked in every cycle, not only with ``ldret_valid``
-     - The register is read only where ``return_valid`` is high, and that bit
-       is set exactly at the edges at which ``ldret_valid`` was high, when the
-       gated register loads as well. Every reader of the spine, in the busy
-       table, the dispatch stages and the queues, masks the tag with its
-       valid bit. Passes ``core_reset``.
+     - ``window_spine`` asserts that each tag register holds at an edge
+       without ``ldret_valid``, outside reset. The bench drives a new tag on
+       both ports in every cycle without a return.
+     - Survives (19). The register is read only where ``return_valid`` is
+       high, which it is exactly after the edges at which the gated register
+       loads too, and every reader masks the tag with its valid bit.
    * - ``instruction_window``: the record read request of queue 0 is
        inverted outside reset, so the record memory is read in every cycle but
        the one after a request
-     - The read index stays at ``RECORD_SEL`` throughout an access, so the
-       APB read returns the same record, sampled one core edge earlier. It
-       differs only when a completion to the selected record is written on
-       exactly that edge. The specification does not give the edge at which
-       an APB record read samples the memory, so either record is correct
-       then. Passes ``registers`` and ``flush``.
+     - ``queue_completion`` and ``instruction_window`` assert that
+       ``record_data`` holds at every edge that does not follow a request.
+       ``registers`` completes the selected record beside 36 record reads and
+       checks the returned record against the rule of the interface.
+     - Survives (94). The APB read returns the memory sampled one core edge
+       earlier, still after the first edge of the access phase and before
+       the completing edge, where either record is correct. The record trials
+       pass with the change.
    * - ``instruction_window``: the reset term of queue 1's second broadcast
        stage is removed
-     - The stage can only be filled in the first cycle of a reset, from a
-       winner selected in that cycle or from the third stage. Both are empty
-       from the second reset cycle, so the stage is empty after the second
-       edge of the reset. The broadcast register and every entry keep their
-       reset terms, and a core reset lasts at least 16 cycles. Passes
-       ``core_reset``.
+     - ``queue_broadcast`` asserts that both pending stages and the broadcast
+       register are empty after every reset edge. ``core_reset`` resets the
+       window twice while every queue's stages are full.
+     - Survives (101). The stage is filled only at the first reset edge and
+       is empty again from the second. The broadcast register keeps its reset
+       term, so the tag never reaches the spine, and a core reset lasts at
+       least 16 cycles.
    * - ``scheduler_queue``: the completion register's clock gate is open in
        every cycle outside reset and shut in reset
-     - ``done_rob_index``, ``done_exception`` and the record are read only
-       where ``done_valid`` is high, which is set exactly at the edges at
-       which ``cmpl_valid`` was high, when both gates open. A reset no
-       longer clears the fields, but ``done_valid`` is held low until they
-       load again. At the partition's own ports the fields would not hold
-       their last value while ``done_valid`` is low, but the top's ports do
-       not show them. Passes ``core_reset`` and ``registers``.
+     - ``queue_completion`` asserts that ``done_rob_index`` and
+       ``done_exception`` hold at an edge without ``cmpl_valid``, outside
+       reset, and ``instruction_window`` asserts the same on each partition's
+       ports. The bench drives new data on ``cmpl_`` in every cycle without a
+       completion.
+     - Caught by ``workload`` (105), through the assertion in
+       ``instruction_window``.
