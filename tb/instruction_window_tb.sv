@@ -2632,7 +2632,11 @@ module tb;
   function automatic void vector_cycle();
     logic [STIM_BITS-1:0] line;
     logic [EXPECT_BITS-1:0] seen;
-    drive = '0;
+    edge_inputs_t idle;
+    // Ports without a transfer get changing data, which no expected line may depend on
+    idle = '0;
+    idle_fields(idle);
+    drive = idle;
     if (!vector_started) begin
       if (rst_n !== 1'b1 || credit_reset !== 1'b0)
         return;
@@ -2669,6 +2673,16 @@ module tb;
     end
     drive.ldret_tag[0] = ldret_fields_tag[7:0];
     drive.ldret_tag[1] = ldret_fields_tag[15:8];
+
+    for (int q = 0; q < QUEUES; q++)
+      if (!drive.cmpl_valid[q]) begin
+        drive.cmpl_rob_index[q] = idle.cmpl_rob_index[q];
+        drive.cmpl_exception[q] = idle.cmpl_exception[q];
+        drive.cmpl_record[q] = idle.cmpl_record[q];
+      end
+    for (int p = 0; p < LOAD_PORTS; p++)
+      if (!drive.ldret_valid[p])
+        drive.ldret_tag[p] = idle.ldret_tag[p];
     vector_index++;
   endfunction
 
