@@ -27,8 +27,9 @@ Checking
   is idle and compared with the model. ``registers`` also reads a record while
   a completion to it arrives (below).
 * While a valid bit of ``cmpl_`` or ``ldret_`` is low, the bench drives new
-  values on that port's data fields in every cycle, resets included, so that a
-  register that fails to hold is seen by the assertions below.
+  values on that port's data fields in every cycle, in resets and in the
+  vector replay too, so that a register that fails to hold is seen by the
+  assertions below.
 * Assertions in the RTL check the rules that no top port shows (below).
 
 Assertions in the RTL
@@ -140,8 +141,8 @@ Runs
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are the CPU
 time of the compiled Verilator model (``-O1``, as the sign-off command builds
-it), one run after another on a shared machine, 13.5 s for all twelve at
-commit ``30ee119``. The same runs took about 8 s in all on a quieter machine
+it), one run after another on a shared machine, 10.9 s for all twelve at
+commit ``790f9ca``. The same runs took about 8 s in all on a quieter machine
 before the record trials and the broadcast resets were added.
 ``make bench-sim`` runs all twelve in the four-state simulator, in CI too. It
 failed all twelve on the copy with the reset term of queue 1's second
@@ -161,7 +162,7 @@ broadcast stage removed (below), where the stage starts unknown.
        while rename goes on. Prints the throughput figures and gives the
        activity for power.
      - Issue rate from a full ROB
-     - 0.3 s
+     - 0.2 s
    * - ``latency``
      - Streams of one ready operation a cycle into one queue, with latencies
        3, 3, 1, 2, 2, 2 and the like and with random latencies, so that
@@ -169,7 +170,7 @@ broadcast stage removed (below), where the stage starts unknown.
        every entry (below). Then latencies 0 to 3 with load returns 1 to 16
        cycles late and few registers, so most sources wait on a producer.
      - Mixed latencies, broadcast slot starvation
-     - 1.5 s
+     - 1.2 s
    * - ``wakeup``
      - A consumer sampled 0 to 8 cycles after producers of every latency, in
        the same and another queue, a load return on the edge that sets its
@@ -184,12 +185,12 @@ broadcast stage removed (below), where the stage starts unknown.
        both load return ports and on the queues' broadcasts, and while an
        idle queue's broadcast register still holds a waited tag.
      -
-     - 0.9 s
+     - 0.5 s
    * - ``conflict``
      - Groups with two to four slots for one queue and queue numbers 6 and 7,
        ``dispatch_error``, credit totals and draining, then a flush.
      - Dispatch conflict
-     - 0.5 s
+     - 0.4 s
    * - ``flush``
      - An exception at the ROB head, a flush over a ROB of outstanding
        loads, waiting entries and entries that completed with an exception,
@@ -199,7 +200,7 @@ broadcast stage removed (below), where the stage starts unknown.
        ``COMMAND`` write, so that one of them is selected in the last cycle
        before the hold, and with its load return 30 to 60 cycles later.
      - Flush with loads outstanding, flush with an operation on its way out
-     - 2.1 s
+     - 1.4 s
    * - ``core_reset``
      - Core resets in mid-traffic, APB accesses to core registers during them,
        core inputs toggling through a reset, and completions, load returns
@@ -214,7 +215,7 @@ broadcast stage removed (below), where the stage starts unknown.
        finds the pending broadcast stages full. Each queue has latency 2 in
        one round and latency 3 in the other.
      - Core reset alone with credits, core reset during an APB request
-     - 3.8 s
+     - 2.8 s
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each, which must complete with
@@ -227,17 +228,17 @@ broadcast stage removed (below), where the stage starts unknown.
        read beside a completion to the selected record (below), and a
        completion to an unallocated ROB entry.
      -
-     - 2.2 s
+     - 2.5 s
    * - ``vectors``
      - Replays the reference model's vectors (``tb/vectors``) and compares
        every issue and retirement output in every cycle.
      -
-     - 0.4 s
+     - 0.3 s
    * - ``random``, seeds 1 and 2
      - Random traffic in phases of 250 cycles with changing rates, latencies,
        dependences and queue focus.
      -
-     - 0.5 and 0.5 s
+     - 0.3 and 0.4 s
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +346,7 @@ failed ``apb_reset``, where an access whose setup phase fell in the first
 ``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
 starts an access on ``apb_psel`` alone.
 
-``make bench-sim`` passes all twelve runs at commit ``30ee119``, and so does
+``make bench-sim`` passes all twelve runs at commit ``790f9ca``, and so does
 the sign-off command's ``bench`` check at both levels (runs ``so-sq`` and
 ``so-iw`` below). In the record trials, 10 completions are sampled before the
 access phase, 16 within the access and 10 after it, in both simulators, and
@@ -438,14 +439,14 @@ afresh.
      - Cycle 211: ``first access after the APB reset: 0 wait states,
        expected 1``, in all three rounds
 
-Each assertion was seen to fail on a copy of the RTL with a survivor's change
-put in by hand at its instance (a renamed copy of the partition and of the
-changed module, used for that instance alone). Verilator stops the run at the
-first failure, and the four-state simulator goes on and exits with an error.
-Copies marked
-"without the partition's own assertions" lack the assertions of
-``queue_completion``, as the mutants check sees a mutated partition, so that
-the copy in ``instruction_window`` fails alone.
+Each assertion was seen to fail, with the bench of commit ``30ee119``, on a
+copy of the RTL with a survivor's change put in by hand at its instance (a
+renamed copy of the partition and of the changed module, used for that
+instance alone). Verilator stops the run at the first failure, and the four-
+state simulator goes on and exits with an error. Copies marked "without the
+partition's own assertions" lack the assertions of ``queue_completion``, as
+the mutants check sees a mutated partition, so that the copy in
+``instruction_window`` fails alone.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +496,7 @@ signoff/instruction_window.toml --only bench``, ``0 of 12 items passed``), so
 the command's Verilator build runs the RTL's assertions.
 
 The sign-off command's mutants check, run on this bench in Verilator, catches
-the mutants below. The runs ``so-sq`` and ``so-iw`` are of commit ``30ee119``
+the mutants below. The runs ``so-sq`` and ``so-iw`` are of commit ``790f9ca``
 with ``--only bench,mutants,coverage``. Before the assertions, the partition's
 figures come from the same check on commit ``c7b559f`` (run ``so-sq-base``)
 and the top's from the earlier record in this note.
@@ -611,5 +612,6 @@ survive in runs ``so-iw``, as mutants 19, 94 and 101.
        reset, and ``instruction_window`` asserts the same on each partition's
        ports. The bench drives new data on ``cmpl_`` in every cycle without a
        completion.
-     - Caught by ``workload`` (105), through the assertion in
-       ``instruction_window``.
+     - Caught (105), through the assertion in ``instruction_window``. Run
+       ``so-sq`` names ``apb_reset`` as the failing run, and every run fails
+       on the copy without the partition's own assertions.
