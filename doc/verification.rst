@@ -442,10 +442,10 @@ afresh.
 Each assertion was seen to fail, with the bench of commit ``30ee119``, on a
 copy of the RTL with a survivor's change put in by hand at its instance (a
 renamed copy of the partition and of the changed module, used for that
-instance alone). Verilator stops the run at the first failure, and the four-
-state simulator goes on and exits with an error. Copies marked "without the
-partition's own assertions" lack the assertions of ``queue_completion``, as
-the mutants check sees a mutated partition, so that the copy in
+instance alone). Verilator stops the run at the first failure, and the
+four-state simulator goes on and exits with an error. Copies marked "without
+the partition's own assertions" lack the assertions of ``queue_completion``,
+as the mutants check sees a mutated partition, so that the copy in
 ``instruction_window`` fails alone.
 
 .. list-table::
