@@ -568,7 +568,7 @@ RTL with its change fails that assertion in both simulators (above). The
 mutants check removes the assertions from the design it mutates, so it can
 count only an assertion that sits outside the mutated design. That is the case
 for the partition's mutant alone, which is now caught. The top's three still
-survive in runs ``so-iw``, as mutants 19, 94 and 101.
+survive in run ``so-iw``, as mutants 19, 94 and 101.
 
 .. list-table::
    :header-rows: 1
