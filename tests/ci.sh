@@ -31,34 +31,6 @@ signoff_only() {
     signoff run "$config" -j 4 --out "$out" "$@" || return 1
 }
 
-# listed_miss KEY PROBLEM COMMAND...: a check that stands in signoff/pending under KEY may fail, but only on
-# its listed problem. Every other problem fails the step, and so does a pass while KEY is still listed.
-listed_miss() {
-    local key=$1 problem=$2
-    shift 2
-    local output status=0 listed=0 problems others
-    output=$("$@" 2>&1) || status=$?
-    printf '%s\n' "$output"
-    grep -q "^$key " signoff/pending && listed=1
-    if [ "$status" -eq 0 ]; then
-        if [ "$listed" -eq 1 ]; then
-            echo "listed miss $key: the check now passes, so take it out of signoff/pending"
-            return 1
-        fi
-        return 0
-    fi
-    if [ "$listed" -eq 0 ]; then
-        return 1
-    fi
-    problems=$(printf '%s\n' "$output" | grep -E '^[a-z_]+: ' | grep -v -E '^[a-z_]+: (PASS|FAIL) ' | grep -v '^make')
-    others=$(printf '%s\n' "$problems" | grep -v -E "$problem")
-    if [ -z "$problems" ] || [ -n "$others" ]; then
-        echo "listed miss $key: the check fails on more than its listed problem"
-        return 1
-    fi
-    echo "listed miss $key: fails as listed in signoff/pending"
-}
-
 # SCRIPT TESTS
 step script_tests make test-scripts
 step python_tests python3 -m pytest -q tests
@@ -77,8 +49,7 @@ step bench_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/si
 step place make place-scheduler_queue synth-instruction_window
 step check_cells make check-cells-scheduler_queue check-cells-instruction_window
 step check_placed make check-placed-scheduler_queue test-check-placed test-route-checks
-step check_floorplan listed_miss scheduler_queue_placed_utilization '^check_floorplan: utilization: ' \
-    make check-floorplan-scheduler_queue
+step check_floorplan make check-floorplan-scheduler_queue
 step scan_shift make scan-shift-scheduler_queue test-scan-shift test-scan-reserved
 step equivalence make equivalence-placed-scheduler_queue
 step early_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue.early \
