@@ -126,6 +126,8 @@ signoff:
 	$(call signoff_step,layout-$(PARTITION),$(MAKE) final-$(PARTITION))
 	$(call signoff_step,views-$(PARTITION),$(MAKE) views-$(PARTITION))
 	$(call signoff_step,layout-$(TOP_LEVEL),$(MAKE) final-$(TOP_LEVEL))
+	$(call signoff_step,views,$(MAKE) views)
+	$(call signoff_step,check-views,$(MAKE) check-views)
 	$(call signoff_step,signoff-$(PARTITION),$(call signoff_whole,$(PARTITION)))
 	$(call signoff_step,signoff-$(TOP_LEVEL),$(call signoff_whole,$(TOP_LEVEL)))
 	$(call signoff_step,flat-timing,$(MAKE) check-flat-timing)
