@@ -526,9 +526,32 @@ At 48% utilization this needs about 7,800 um2. The width is set by six
 partitions and five channels in one row along a 408 um edge, about 58 um, so
 the first outline is about 58 x 134 um (7,770 um2, 48.2%). The flops are the
 entry state (1,472), the age matrix (496) and the input, issue, completion and
-broadcast registers. The floorplan script redraws the outline at 48% from the
-cell area of the synthesized netlist. The first synthesis (2,674 um2 of cells)
-gave 50.976 x 116.640 um. The outline is fixed at RTL freeze.
+broadcast registers.
+
+The outline is frozen at RTL freeze and drawn from the netlist itself. It is
+sized so that the placed partition, with the scan flops and the placement
+repair in and before the clock tree, uses 48% of its core. Synthesis gives
+the cells and macros, the scan swap turns every flop into a scan flop, and
+the repair before the clock tree adds buffers and upsizes cells by a share
+that we measure on the placed partition.
+
+=================================================  ===========
+Step                                               Area (um2)
+=================================================  ===========
+Synthesized cells and macros                       2,773.0
+After the scan swap                                2,959.5
+After placement repair (measured growth 4.5%)      3,092.7
+Core at 48%                                        6,443
+=================================================  ===========
+
+At the planned aspect of 134 to 58 the core is 52.8 um wide. With the core
+margins of 0.54 um the die width rounds up to 54.000 um on the 0.432 um width
+pitch, and the height to 123.120 um on the 2.16 um placement pitch
+(6,648.5 um2). The placed partition then uses 48.0% of its core of 52.92 x
+122.04 um. An earlier outline of 50.976 x 116.640 um, drawn from the
+synthesized cells alone, placed at 53.7%, because it left out the scan flops
+(6.7%) and the repair (4.5%). The floorplan script prints the outline that the
+present netlist would need, so that a growth of the logic shows.
 
 Top band
 ~~~~~~~~
@@ -584,9 +607,9 @@ The layout changed three of these sizes. With the first band of 23.76 um and
 a strip of 6.48 um, global routing found too few horizontal tracks across the
 die's middle (1,327 tracks for 1,384 nets in one trial), and the first routed
 top took its critical inputs round the strip. The band is now 28.08 um, the
-strip 8.64 um and the channels 11.66 um. With the partitions of 50.98 x
-116.64 um and side margins of 3.46 um, the die is 371.09 x 153.36 um
-(56,910 um2, 2.42 to 1), recorded in ``runs/instruction_window-backend-3.rst``.
+strip 8.64 um and the channels 11.66 um (``runs/instruction_window-backend-3.rst``).
+With the partitions of 54.000 x 123.120 um and side margins of 3.456 um, the
+die is 389.232 x 159.840 um (62,215 um2, 2.44 to 1).
 
 Floorplan
 ---------
@@ -601,8 +624,23 @@ and run north on M7 to the band. The integration notes give the pin order.
 The band along the north holds the top's own logic. Dispatch, D1 and the busy
 table sit at the centre, the ROB banks either side of them, and the spine runs
 the full width. The APB block and the clock and reset entry sit at the centre
-of the north edge. The south strip holds the port buffers, the D0 registers
-and nothing else.
+of the north edge. The south strip holds the port buffers and part of the D0
+registers.
+
+The D0 registers stand where the paths of both stages allow. A crossing from
+the south pins to the band, over the partitions' height, takes about 400 ps
+of wire and buffers at SS. The decoded source tags, the source tags, the
+queue number and the destination valid bit feed the busy table and the D1
+logic in the band, whose paths had 145 to 310 ps of slack there, so they
+stand in the band and take the crossing in their input paths, which had 44
+to 213 ps. The payload, latency and source valid registers stand in the strip
+next to their pins, since their D1 paths have room for the crossing (240 ps
+or more). The destination and previous tags have room in either stage. The
+``ldret_`` registers stand in the band, because they start the spine's loop.
+The placement stage moves a register that the placer left outside its area
+into the area's nearest row before the repair, and fails if one stands
+outside after it. Fences for these registers pushed the busy table and the D1
+logic away from them (``runs/instruction_window-backend-7.rst``).
 
 Inside a partition, the dispatch bundle, the spine tags and ``bcast_`` cross
 the north edge. The entry array runs north to south with the tag buses
