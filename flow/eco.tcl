@@ -18,7 +18,7 @@ report_corners $::env(BUILD_DIR)/reports/eco_start_timing.rpt $corners eco_start
 
 # REPAIR
 remove_fillers
-repair_routed $eco_rounds $eco_setup_margin($level) $eco_hold_margin $platform_dir/$extraction_rules $route_end_iteration
+repair_routed $eco_rounds $eco_setup_margin($level) $eco_hold_margin($level) $platform_dir/$extraction_rules $route_end_iteration
 
 # FILL
 filler_placement $fill_cells

@@ -50,8 +50,11 @@ set eco_rounds 3
 # fixed, so its repair aims well above zero.
 set eco_setup_margin(scheduler_queue) 5
 set eco_setup_margin(instruction_window) 30
-# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
-set eco_hold_margin 10
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone. The top's worst hold
+# paths are scan shifts between ROB registers, which sign-off read 0.2 ps under the flow at a margin of
+# 10 ps, so the top's repair pads them further.
+set eco_hold_margin(scheduler_queue) 10
+set eco_hold_margin(instruction_window) 20
 
 # PORT BUFFERS
 # Clock ports get the tree's root buffer instead.
