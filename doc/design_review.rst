@@ -20,8 +20,11 @@ three, of which only the last changed the hardware.
        macros need about 3,750 um2, which is 69%.
      - Serious
      - Outline of about 58 x 134 um from an area tally, die of about
-       408 x 165 um, both redrawn from the first synthesis.
-     - Utilization in the floorplan check in CI, ``signoff`` placement.
+       408 x 165 um. At RTL freeze the outline was drawn again from the
+       scan-inserted netlist and the measured placement repair, 54.000 x
+       123.120 um, so the placed partition uses 48% of its core.
+     - Utilization in the floorplan check in CI, ``signoff`` placement
+       (``scheduler_queue-backend-5``).
    * - A top band of 11 um offers about 500 usable east-west tracks, but the
        cut west of the centre carries about 670 wires (three dispatch
        bundles, the spine, ``done_`` and the record bus).

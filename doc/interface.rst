@@ -368,16 +368,16 @@ Load return of a tag not busy       Clears nothing that is set and wakes every
                                     matching source.
 Load return after its completion    Not allowed (see `Ordering rules for the
                                     environment`_).
-Completion and APB record read of   The read samples the record memory at one
-one ROB entry                       core edge inside the access, which the
-                                    ports do not show. It returns the record
-                                    of every completion to the entry sampled
-                                    on ``cmpl_`` before the first APB edge of
+Completion and APB record read      The read of one ROB entry's record
+                                    samples the record memory at one core
+                                    edge inside the access, which the ports
+                                    do not show. It returns the record of
+                                    every completion to the entry sampled on
+                                    ``cmpl_`` before the first APB edge of
                                     the access phase, and of none sampled
                                     after the edge that completes the
-                                    access. For
-                                    a completion sampled between them either
-                                    record is correct.
+                                    access. For a completion sampled between
+                                    them either record is correct.
 Completion to an unallocated entry  Dropped. The ROB is unchanged and
                                     ``STATUS.completion_error`` is set. The
                                     record memory may be written.
