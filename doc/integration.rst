@@ -8,10 +8,8 @@ edge. These notes give what chip integration needs to place, feed, clock and
 test the block from its views alone. Port behaviour and timing in cycles are
 in the interface specification.
 
-Figures come from run ``instruction_window-views-1`` (the layout scripts of
-commit ``c7b559f``, views written at commit ``96b871f``) unless a row names
-another run. The design is being closed again at this outline, so every
-figure is to be read again from the final run.
+Figures come from the release run ``release-1.0`` (commit ``40b0012``)
+unless a row names another run.
 
 Outline and layers
 ------------------
@@ -139,10 +137,9 @@ own M9 straps, which are its supply pins in the abstract.
   that budget.
 
 Power and IR drop are estimates, because the payload and record memories have
-one typical Liberty view for all corners. At the old outline, run
-``make-signoff-2`` (commit ``3aad8a4``) read 196.1 mW at TT for the workload
-and an IR drop of both levels of 1.82% on ``VDD`` and 2.24% on ``VSS``. They
-have not been measured at this outline.
+one typical Liberty view for all corners. The release run read 197.0 mW at TT
+for the workload, 30.6 mW of it in each partition, and an IR drop of both
+levels of 1.80% on ``VDD`` and 2.33% on ``VSS``.
 
 Clocks
 ------
@@ -164,14 +161,14 @@ at the pin. With 40 ps of slew at the pin they grow by about 11 ps at SS and
 ===========  =================  ==============  =================  ==============
 Clock pin    SS insertion (ps)  SS spread (ps)  FF insertion (ps)  FF spread (ps)
 ===========  =================  ==============  =================  ==============
-``clk``      275.0 to 337.7     62.7            161.8 to 204.9     43.1
-``apb_clk``  49.7 to 60.1       10.4            29.3 to 35.5       6.2
+``clk``      272.9 to 323.6     50.7            160.5 to 196.8     36.4
+``apb_clk``  49.3 to 54.7       5.4             29.0 to 32.5       3.4
 ===========  =================  ==============  =================  ==============
 
 The partitions' registers are clocked through their own views, whose insertion
 the timing arcs of the top's view already hold. With them, the flow's clock
-report of the same run, on its quick extraction, reads 299.0 to 396.2 ps at SS
-and 173.4 to 239.5 ps at FF for ``clk``.
+report of the same run, on its quick extraction, reads 282.4 to 368.2 ps at SS
+and 167.0 to 222.8 ps at FF for ``clk``.
 
 Resets
 ------
@@ -270,9 +267,10 @@ View                                   Contents and use
                                        checks inside the block.
 =====================================  =========================================================
 
-Run ``instruction_window-views-1`` found both abstracts equal to the routed
-pins and every judged port of both Liberty views within 2 ps of the routed
-levels at SS and FF. The partition's view lacks the record memory's extra 5%
+In the release run ``make check-views`` found both abstracts equal to the
+routed pins and every judged port of both Liberty views within 2.3 ps of the
+routed levels at SS and FF, against a tolerance of 5 ps
+(``runs/instruction_window-views-1.rst`` describes the check). The partition's view lacks the record memory's extra 5%
 of derate on ``record_data``, about 11 ps, which ends inside the top. Every
 figure that runs through the payload or record memories rests on their
 typical-only view and is an estimate.

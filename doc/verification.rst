@@ -499,7 +499,9 @@ The sign-off command's mutants check, run on this bench in Verilator, catches
 the mutants below. The runs ``so-sq`` and ``so-iw`` are of commit ``790f9ca``
 with ``--only bench,mutants,coverage``. Before the assertions, the partition's
 figures come from the same check on commit ``c7b559f`` (run ``so-sq-base``)
-and the top's from the earlier record in this note.
+and the top's from the earlier record in this note. The whole runs of the
+release (``runs/release-1.0.rst``, commit ``40b0012``) drew the same mutants
+and gave the same figures.
 
 .. list-table::
    :header-rows: 1
