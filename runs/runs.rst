@@ -22,6 +22,10 @@ Run                                Level               Stage reached   WNS      
 ``scheduler_queue-backend-4``      scheduler_queue     sign-off        +38.3 ps   0.0 ns     +11.6 FF   0          0     2884 um2
 ``instruction_window-backend-6``   instruction_window  sign-off        +21.5 ps   0.0 ns     +17.4 FF   0          0     5262 um2
 ``instruction_window-views-1``     instruction_window  views           +34.3 ps   0.0 ns     +15.8 FF   0          0     n/a
+``scheduler_queue-backend-5``      scheduler_queue     sign-off        +38.7 ps   0.0 ns     +12.5 FF   0          0     2910 um2
+``instruction_window-backend-7``   instruction_window  routed          +32.9 ps   0.0 ns     +15.0 FF   0          0     n/a
+``release-1.0``                    scheduler_queue     sign-off        +38.7 ps   0.0 ns     +12.5 FF   0          0     2910 um2
+``release-1.0``                    instruction_window  sign-off        +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
 
 Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
@@ -30,3 +34,10 @@ two whole runs of ``make signoff`` at commit ``3aad8a4``, recorded together in
 ``slack`` and ``electrical`` checks alone. Run ``instruction_window-views-1``
 checked the views against the routed levels, with the flow's own slacks, on
 the layout scripts of ``c7b559f``.
+
+Run ``scheduler_queue-backend-5`` drew the partition's outline again, and its
+sign-off figures are those of the release run on the same layout. Run
+``instruction_window-backend-7`` decided where the D0 registers stand, with
+the flow's own slacks on the router's extraction. The two ``release-1.0`` rows
+are the whole runs of ``make signoff`` at commit ``40b0012``, followed by the
+release runs, recorded in ``release-1.0.rst``.
