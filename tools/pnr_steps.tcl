@@ -36,3 +36,15 @@ proc check_route_markers {report_file} {
 proc mend_route_markers {} {
   return [finish_route]
 }
+
+# EDITS ON A ROUTED LAYOUT
+# The first call opens the session before the netlist changes, and the second places the changed cells,
+# clearing fillers only where they need room, and routes and extracts the changed nets.
+proc begin_edit_session {} {
+  follow_edits
+}
+
+proc route_edits {route_end_iteration extraction_rules} {
+  return [follow_edits -detailed -route_args [list -droute_end_iter $route_end_iteration] \
+    -extract_args [list -ext_model_file $extraction_rules]]
+}
