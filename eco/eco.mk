@@ -1,0 +1,96 @@
+# FUNCTIONAL ECO OF THE TOP
+# Release 1.0 stays buildable as it was: the ECO patches a copy of the sources under build/, synthesizes
+# that copy, and changes the routed 1.0 top to match it.
+ECO_BUILD := $(BUILD)/instruction_window_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL_PATCHES := eco/rtl.patch
+ECO_BENCH_PATCHES := $(wildcard eco/bench.patch)
+ECO_SOURCES := $(shell cat rtl/instruction_window.f) tb/window_model_pkg.sv tb/instruction_window_tb.sv
+ECO_FILELIST := $(ECO_SRC)/instruction_window.f
+
+# PATCHED SOURCES
+$(ECO_BUILD)/src.stamp: content-force
+	$(call content_stamp,$@,$(ECO_SOURCES) rtl/instruction_window.f $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) eco/eco.mk,)
+
+$(ECO_SRC)/done: $(ECO_BUILD)/src.stamp
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/instruction_window.f > $(ECO_FILELIST)
+	@touch $@
+	@echo "eco: sources patched in $(ECO_SRC)"
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the released top, so that registers keep their names.
+$(ECO_BUILD)/synth.stamp: content-force $(ECO_SRC)/done
+	$(call content_stamp,$@,$(shell cat rtl/instruction_window.f | sed 's#^rtl/#$(ECO_SRC)/rtl/#') \
+	  $(call synth_sdc,instruction_window) cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) \
+	  $(SYNTH) $(BLACKBOXES_instruction_window) $(CELL_LIBS) $(MACRO_LIBS) $(SYNTH_VERSION))
+
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.stamp
+	@mkdir -p $(ECO_BUILD)/synth
+	@echo "synthesis: instruction_window with the ECO"
+	@$(SYNTH) top=instruction_window file_list=$(ECO_FILELIST) sdc=$(call synth_sdc,instruction_window) \
+	  dont_use=cellset/dont_use.txt kit=$(KIT) out=$(ECO_BUILD)/synth threads=$(TOOL_THREADS) \
+	  "flavours=$(SYNTH_FLAVOURS)" "blackboxes=$(BLACKBOXES_instruction_window)" "macro_libs=$(MACRO_LIBS)" \
+	  "macro_lefs=$(MACRO_LEFS)" \
+	  > $(ECO_BUILD)/synth.log 2>&1 || { tail -n 30 $(ECO_BUILD)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_BUILD)/synth.log
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/done
+eco-synth: $(ECO_BUILD)/synth/synth.v
+
+# ECO ON THE ROUTED TOP
+# run_eco STAGE,INPUT_DB,SCRIPT
+define run_eco
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "layout: instruction_window ECO $(1)"
+	@start=$$(date +%s); \
+	env LEVEL=instruction_window FLOW_DIR=flow ECO_DIR=eco PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(ECO_BUILD) \
+	  NETLIST=$(ECO_BUILD)/synth/synth.v SDC=$(SDC_instruction_window) RTL_FILELIST=$(ECO_FILELIST) \
+	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_instruction_window)" \
+	  MACRO_LIBS="$(MACRO_LIBS_instruction_window)" INPUT_DB=$(2) OUTPUT_DB=$(ECO_BUILD)/$(1).odb \
+	  OUTPUT_DEF=$(ECO_BUILD)/$(1).def PNR_STEPS=$(PNR_STEPS) \
+	  $(PNR_EXE) -no_init -exit $(3) > $(ECO_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(ECO_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "layout: instruction_window ECO $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(ECO_BUILD)/edit.stamp: flow-force $(FLOW_BUILD)/instruction_window/final.odb
+	$(call write_stamp,$@,$(FLOW_BUILD)/instruction_window/final.odb $(SDC_instruction_window) \
+	  $(MACRO_LIBS_instruction_window) $(BACKEND_COMMON) eco/eco.tcl eco/netlist_edits.tcl flow/route_checks.tcl \
+	  $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
+
+$(ECO_BUILD)/edit.odb: $(ECO_BUILD)/edit.stamp
+	$(call run_eco,edit,$(FLOW_BUILD)/instruction_window/final.odb,eco/eco.tcl)
+
+.PHONY: eco-edit
+eco-edit: $(ECO_BUILD)/edit.odb
+
+$(ECO_BUILD)/final.stamp: flow-force $(ECO_BUILD)/edit.odb
+	$(call write_stamp,$@,$(ECO_BUILD)/edit.odb $(SDC_instruction_window) $(MACRO_LIBS_instruction_window) \
+	  $(BACKEND_COMMON) flow/final.tcl $(PNR_STEPS) $(wildcard flow/instruction_window/backend/final.tcl \
+	  flow/instruction_window/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	$(call run_eco,final,$(ECO_BUILD)/edit.odb,flow/final.tcl)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py flow/instruction_window/merge_blocks.py \
+  $(GDS_BLOCKS_instruction_window)
+	@echo "layout: instruction_window ECO gds"
+	@$(GDS_PYTHON) scripts/merge_gds.py --def $(ECO_BUILD)/final.def --top instruction_window --tech $(GDS_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(MACRO_LEFS_instruction_window)),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY_instruction_window)' \
+	  -o $(ECO_BUILD)/final.partial.gds > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@$(GDS_PYTHON) flow/instruction_window/merge_blocks.py --gds $(ECO_BUILD)/final.partial.gds \
+	  $(foreach gds,$(GDS_BLOCKS_instruction_window),--block $(gds)) -o $(ECO_BUILD)/final.partial.gds \
+	  >> $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@mv $(ECO_BUILD)/final.partial.gds $@
+
+.PHONY: eco-final
+eco-final: $(ECO_BUILD)/final.gds
