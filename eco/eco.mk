@@ -94,3 +94,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py flow/instruc
 
 .PHONY: eco-final
 eco-final: $(ECO_BUILD)/final.gds
+
+# PICTURE OF THE CHANGED AREA
+ECO_PICTURE_CELLS := _23434_ _24630_
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.odb
+	@env QT_QPA_PLATFORM=offscreen DEF=$(ECO_BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS_instruction_window)" ECO_CELLS="$(ECO_PICTURE_CELLS)" \
+	  IMAGE=$(abspath $(ECO_BUILD)/eco_area.png) \
+	  openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/logs/eco_picture.log; exit 1; }
