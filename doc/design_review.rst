@@ -112,8 +112,11 @@ three, of which only the last changed the hardware.
        Valid flops keep random power-up values, and ``issue_`` goes valid
        with no dispatch in gate simulation from a random start.
      - Serious
-     - Every ``clock_gate`` forced open while its domain is in reset, and
-       ``rst_n`` held for at least 16 core cycles.
+     - Every ``clock_gate`` of a register with a reset forced open while its
+       domain is in reset, and ``rst_n`` held for at least 16 core cycles.
+       The core registers' read data has no reset since release 1.1, and its
+       gate stays shut in reset, so that a read that the APB block takes
+       after a core reset returns the value captured before it.
      - ``signoff`` gatesim from random starts, and the four-state simulation
        after reset.
    * - The issue-rate window of at least 48 cycles cannot show six issues a

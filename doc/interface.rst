@@ -400,13 +400,16 @@ APB access during a core reset      An access to a core register while
                                     ``APB_STATUS.core_in_reset`` is 1 completes
                                     at once with PSLVERR high. A read returns
                                     0. A write has no effect.
-Core reset during an APB access     An access to a core register completes. It
-                                    ends with PSLVERR high and a read returns
-                                    0, unless the core's acknowledge reached
-                                    the APB block first. Then it ends without
-                                    error and a read returns an undefined
-                                    value. The reset clears the core registers
-                                    whether or not a write reached them.
+Core reset during an APB access     An access to a core register completes
+                                    either with PSLVERR low and, for a read,
+                                    the register's value as it stood before
+                                    the reset, or with PSLVERR high and a read
+                                    value of 0. It ends without error only if
+                                    the core's acknowledge reached the APB
+                                    block first. The reset clears the core
+                                    registers whether or not a write reached
+                                    them. Release 1.0 could return 0 without
+                                    error here.
 APB access during an APB reset      Not accepted (``apb_pready`` is low).
 ``STATUS`` clear and a new error    The error wins, and its bit stays set.
 ``RECORD_SEL`` write during a read  Not possible, because the core registers
@@ -477,8 +480,12 @@ the clock). The top and all six partitions leave reset on the same edge, and
 * APB accesses to core registers complete with PSLVERR.
 
 The APB domain is not disturbed. ``rst_n`` must be held low for at least 16
-core cycles, because every clock gate is forced open during reset and the
-synchronous reset needs those cycles to reach every register.
+core cycles, because every clock gate of a register with a reset is forced
+open during reset and the synchronous reset needs those cycles to reach every
+register. The core registers' read data is a data-only register without a
+reset, and its gate stays shut in reset. It holds the last value taken for
+the APB block, which may still sample it after the reset has cleared the
+acknowledge.
 
 In the first cycle with ``credit_reset`` low every port accepts transfers.
 

@@ -476,10 +476,13 @@ running, and core register accesses meanwhile end with PSLVERR.
 
 ``rst_n`` is held for at least 16 core cycles. The reset reaches the last
 register within a few edges (two synchronizer stages and two register stages
-on the way to the partitions), and every ``clock_gate`` is forced open while
-its domain is in reset, so that a register behind a shut gate still sees its
-synchronous reset. The execution side must not deliver a completion or load
-return after the reset for an operation issued before it.
+on the way to the partitions), and every ``clock_gate`` of a register with a
+reset is forced open while its domain is in reset, so that a register behind a
+shut gate still sees its synchronous reset. The core registers' read data is
+the one data-only register behind a gate. It has no reset and its gate stays
+shut in reset, because the APB block may still take it after a reset has
+cleared the acknowledge (release 1.1). The execution side must not deliver a
+completion or load return after the reset for an operation issued before it.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
