@@ -4,8 +4,9 @@ Design review
 Each fault below was found by working a concrete case through the first
 version of this design before design work, and the design was changed before
 any RTL was written. Row 14 was found later, from the reference model and
-the bench. A second review of the plan worked row 14 again and found the last
-three, of which only the last changed the hardware.
+the bench. A second review of the plan worked row 14 again and found the next
+three, of which only the third changed the hardware. The last row was read
+from the RTL of release 1.0 and is fixed by the ECO of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,15 @@ three, of which only the last changed the hardware.
        loop gains no gate.
      - ``+test=latency`` (streams into one queue), the eight-cycle bound
        asserted in every run, ``tests/test_window_model.py``.
+   * - A core reset during an APB read of a core register. The reset clears
+       the read data on the edge that clears the acknowledge, and the APB
+       block, whose synchronizer has already taken the acknowledge, ends the
+       read with OKAY and 0. The data can also change under the ``apb_clk``
+       edge that samples it.
+     - Serious
+     - The read data has no reset and its clock gate is not forced open in
+       reset, so it loads only on a capture. An assertion holds it still
+       while the APB block may take it.
+     - ``+test=core_reset`` of the ECO's bench (103 resets swept across
+       reads of ``CONTROL``, ``RECORD_SEL`` and ``RECORD_LOW``), and the
+       ECO's sign-off configuration, whose fault plants the 1.0 RTL.

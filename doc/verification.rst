@@ -66,6 +66,11 @@ partition's two port rules are checked a second time in
      - The same rules on each partition's ``done_`` and ``record_data`` ports,
        with the partition's reset taken from ``partition_reset_n``.
      - ``doc/interface.rst``, Partition ports
+   * - ``window_apb`` (release 1.1)
+     - The core's read data holds at the ``apb_clk`` edge that takes it, and at
+       the two edges before, since the acknowledge's first synchronizer stage
+       took the acknowledge.
+     - ``doc/interface.rst``, Core reset during an APB access
 
 In Verilator 5.046 a ``$stable`` assertion inside a generate loop failed on a
 register that held, and passed once written out for each port. Each port and
@@ -335,6 +340,72 @@ the APB bus and the completion's sample edge from ``clk``, and checks the
 returned word against the old and new record as the rule says. Even trials
 read the low word and odd trials the high word. The run fails unless some
 completion falls before, some within and some after the access.
+
+Core reset during a core-register read
+--------------------------------------
+
+Release 1.1 changes the core registers so that a read that a core reset meets
+ends with OKAY and the register's value from before the reset, or with PSLVERR
+and 0. Release 1.0 could end it with OKAY and 0, because the reset cleared the
+read data on the edge that cleared the acknowledge, and the APB block still
+took the data when its synchronizer had already seen the acknowledge. The
+bench of release 1.1 is the released bench with ``eco/bench.patch``, and the
+RTL is the released RTL with ``eco/rtl.patch``. ``make eco-src`` applies both
+to a copy under ``build/instruction_window_eco/src/``.
+
+The patch adds a sweep to ``core_reset``, after the resets in mid-traffic.
+It reads ``CONTROL`` (after writing ``hold_issue``), ``RECORD_SEL`` (after
+writing a new non-zero select in each round) and ``RECORD_LOW`` of a record
+set up at queue 0, ROB index 0, in turn. ``COMMAND`` is left out since it
+reads 0. Each round starts a core reset of 16 cycles a third of a core clock
+period later than the round before, from 15 ns after the setup phase (the
+``apb_clk`` edge that raises the request) to the edge that ends a read
+without a reset, 103 rounds in all. Each register thus gets a reset start in
+every core clock period of the span, and the span covers every ``apb_clk``
+edge at which the acknowledge can be seen. A read must end with OKAY and the
+value written or recorded before the reset, or with PSLVERR and 0. The run
+fails unless every register sees both outcomes.
+
+The ECO's bench was run on both RTLs in the four-state simulator and in
+Verilator (the sign-off command's ``bench`` check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - RTL
+     - Run
+     - Result
+   * - Release 1.0
+     - ``core_reset``
+     - Fails. Four-state simulator, exit 1 after 1.4 s: ``RECORD_LOW read
+       with a core reset 21.664 ns after its setup phase: OKAY with
+       00000000, expected OKAY with 3f535fb4 or PSLVERR with 0``. Verilator,
+       15 of 16 bench items: ``CONTROL read with a core reset 22.056 ns after
+       its setup phase: OKAY with 00000000, expected OKAY with 00000001 or
+       PSLVERR with 0``.
+   * - Release 1.0
+     - the other 11
+     - Pass in both simulators.
+   * - Release 1.1
+     - all 12
+     - Pass in both simulators. ``core_reset`` takes 5.3 s in Verilator
+       (4.3 s without the sweep). No assertion fires.
+
+With the error limit lifted in a scratch copy, the 1.0 RTL returns OKAY with
+0 for reset starts from 21.7 to 41.7 ns, about two ``apb_clk`` periods (51 of
+103 reads in the four-state simulator, 50 in Verilator). On the 1.1 RTL each
+register ends 28 or 29 reads with OKAY and its value and 5 to 7 with PSLVERR.
+The assertion of ``window_apb`` fires on the 1.0 RTL with only the assertion
+added, in both simulators (at 5635 ns and 5805 ns), and never with the
+released bench. The check that both outcomes were seen fails, as it must, with
+the span cut to 20 ns. The ECO's sign-off configuration plants the 1.0 RTL
+(``tests/cases/eco/rtl_patch_undone.patch``) as a fault that its ``bench``
+check must catch.
+
+The sweep does not read ``STATUS``, ``EXCEPTION`` or ``RECORD_HIGH``, whose
+values after a reset without traffic are 0, and it holds the reset for 16
+cycles only.
 
 Results on the RTL
 ------------------
