@@ -18,18 +18,21 @@ GDS_BLOCKS_instruction_window := $(FLOW_BUILD)/scheduler_queue/final.gds
 GDS_ALLOW_EMPTY_instruction_window := $(GDS_ALLOW_EMPTY)|scheduler_queue
 
 # run_backend LEVEL,STAGE,INPUT_DB,SCRIPT,CORNER
-define run_backend
+run_backend = $(call run_backend_in,$(1),$(1),$(2),$(3),$(4),$(5))
+
+# run_backend_in FOLDER,LEVEL,STAGE,INPUT_DB,SCRIPT,CORNER: a stage of LEVEL whose files stand in build/FOLDER
+define run_backend_in
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
-	@echo "layout: $(1) $(2)"
+	@echo "layout: $(1) $(3)"
 	@start=$$(date +%s); \
-	env LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD)/$(1) \
-	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RTL_FILELIST=$(RTL_FILELIST_$(1)) \
-	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
-	  INPUT_DB=$(3) OUTPUT_DB=$(FLOW_BUILD)/$(1)/$(2).odb OUTPUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def CORNER=$(5) \
+	env LEVEL=$(2) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(2)) RTL_FILELIST=$(RTL_FILELIST_$(1)) \
+	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_$(2))" MACRO_LIBS="$(MACRO_LIBS_$(2))" \
+	  INPUT_DB=$(4) OUTPUT_DB=$(FLOW_BUILD)/$(1)/$(3).odb OUTPUT_DEF=$(FLOW_BUILD)/$(1)/$(3).def CORNER=$(6) \
 	  PNR_STEPS=$(PNR_STEPS) \
-	  $(PNR_EXE) -no_init -exit $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }; \
-	echo "layout: $(1) $(2) took $$(( $$(date +%s) - start )) s"
+	  $(PNR_EXE) -no_init -exit $(5) > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }; \
+	echo "layout: $(1) $(3) took $$(( $$(date +%s) - start )) s"
 endef
 
 define backend_rules

@@ -17,75 +17,81 @@ VIEW_BLOCK_NETLISTS_scheduler_queue :=
 VIEW_BLOCK_NETLISTS_instruction_window := $(FLOW_BUILD)/scheduler_queue/final.v
 
 # THE TOP'S ABSTRACT AND LIBERTY
-TOP_FLOW_VIEWS := $(FLOW_BUILD)/instruction_window/instruction_window.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/instruction_window/instruction_window_$(corner).lib)
+# top_view_rules FOLDER: the top laid out in build/FOLDER, the released top or its ECO
+define top_view_rules
+TOP_FLOW_VIEWS_$(1) := $(FLOW_BUILD)/$(1)/instruction_window.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/instruction_window_$(corner).lib)
 
-$(FLOW_BUILD)/instruction_window/views.stamp: flow-force $(FLOW_BUILD)/instruction_window/final.odb \
-  $(FLOW_BUILD)/instruction_window/spef.done $(FLOW_BUILD)/scheduler_queue/views.done
-	$(call write_stamp,$@,$(FLOW_BUILD)/instruction_window/final.odb \
-	  $(wildcard $(FLOW_BUILD)/instruction_window/instruction_window_*.spef) $(SDC_instruction_window) \
+$(FLOW_BUILD)/$(1)/views.stamp: flow-force $(FLOW_BUILD)/$(1)/final.odb \
+  $(FLOW_BUILD)/$(1)/spef.done $(FLOW_BUILD)/scheduler_queue/views.done
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/final.odb \
+	  $$(wildcard $(FLOW_BUILD)/$(1)/instruction_window_*.spef) $(SDC_instruction_window) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call VIEW_BLOCK_LIBS_instruction_window,$(corner))) $(BACKEND_COMMON) \
 	  flow/abstract.tcl flow/abstract_supply.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR) $(VIEW_CORNERS))
 
-$(FLOW_BUILD)/instruction_window/views.done: $(FLOW_BUILD)/instruction_window/views.stamp
-	$(call run_backend,instruction_window,abstract,$(FLOW_BUILD)/instruction_window/final.odb,flow/abstract.tcl)
-	$(call run_backend,instruction_window,abstract_supply,,flow/abstract_supply.tcl)
-	$(call run_backend,instruction_window,views_slow,$(FLOW_BUILD)/instruction_window/final.odb,flow/views.tcl,slow)
-	$(call run_backend,instruction_window,views_fast,$(FLOW_BUILD)/instruction_window/final.odb,flow/views.tcl,fast)
-	@ls $(TOP_FLOW_VIEWS) > /dev/null
-	@touch $@
+$(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.stamp
+	$$(call run_backend_in,$(1),instruction_window,abstract,$(FLOW_BUILD)/$(1)/final.odb,flow/abstract.tcl)
+	$$(call run_backend_in,$(1),instruction_window,abstract_supply,,flow/abstract_supply.tcl)
+	$$(call run_backend_in,$(1),instruction_window,views_slow,$(FLOW_BUILD)/$(1)/final.odb,flow/views.tcl,slow)
+	$$(call run_backend_in,$(1),instruction_window,views_fast,$(FLOW_BUILD)/$(1)/final.odb,flow/views.tcl,fast)
+	@ls $$(TOP_FLOW_VIEWS_$(1)) > /dev/null
+	@touch $$@
 
-$(TOP_FLOW_VIEWS): $(FLOW_BUILD)/instruction_window/views.done
+$$(TOP_FLOW_VIEWS_$(1)): $(FLOW_BUILD)/$(1)/views.done
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_BUILD)/$(1)/views.done
+endef
+$(eval $(call top_view_rules,instruction_window))
+
 $(PARTITION_VIEWS): $(FLOW_BUILD)/scheduler_queue/views.done
 
-.PHONY: views-instruction_window
-views-instruction_window: $(FLOW_BUILD)/instruction_window/views.done
-
+# view_rules FOLDER,LEVEL: the views of LEVEL laid out in build/FOLDER, gathered in build/views/FOLDER
 define view_rules
 # PARASITICS
 $(FLOW_BUILD)/$(1)/spef.done: $(FLOW_BUILD)/$(1)/final.odb flow/spef.tcl flow/settings.tcl flow/settings_backend.tcl
-	$$(call run_backend,$(1),spef,$(FLOW_BUILD)/$(1)/final.odb,flow/spef.tcl)
+	$$(call run_backend_in,$(1),$(2),spef,$(FLOW_BUILD)/$(1)/final.odb,flow/spef.tcl)
 	@touch $$@
 
-$(foreach corner,$(VIEW_RC_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_$(corner).spef): $(FLOW_BUILD)/$(1)/spef.done
+$(foreach corner,$(VIEW_RC_CORNERS),$(FLOW_BUILD)/$(1)/$(2)_$(corner).spef): $(FLOW_BUILD)/$(1)/spef.done
 
 # CONSTRAINTS OF EACH MODE
-$(VIEWS_BUILD)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc flow/views_sdc.tcl $(FLOW_BUILD)/$(1)/final.v \
-  $(FLOW_BUILD)/$(1)/$(1)_slow.spef $(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(1),slow)
+$(VIEWS_BUILD)/$(1)/$(2).%.sdc: constraints/$(2).%.sdc flow/views_sdc.tcl $(FLOW_BUILD)/$(1)/final.v \
+  $(FLOW_BUILD)/$(1)/$(2)_slow.spef $(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(2),slow)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/$(1)/logs
 	@echo "views: $(1) $$* constraints"
-	@env THREADS=$(TOOL_THREADS) TOP=$(1) NETLIST=$(FLOW_BUILD)/$(1)/final.v SPEF=$(FLOW_BUILD)/$(1)/$(1)_slow.spef \
-	  "LIBERTY_FILES=$(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(1),slow)" MODE_SDC=$$< OUT_SDC=$$@ \
+	@env THREADS=$(TOOL_THREADS) TOP=$(2) NETLIST=$(FLOW_BUILD)/$(1)/final.v SPEF=$(FLOW_BUILD)/$(1)/$(2)_slow.spef \
+	  "LIBERTY_FILES=$(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(2),slow)" MODE_SDC=$$< OUT_SDC=$$@ \
 	  $(PNR) flow/views_sdc.tcl > $(FLOW_BUILD)/$(1)/logs/views_sdc_$$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/views_sdc_$$*.log; rm -f $$@; exit 1; }
 
 # GATHERED VIEWS
-$(VIEWS_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/final.gds
+$(VIEWS_BUILD)/$(1)/$(2).gds: $(FLOW_BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1).lef
+$(VIEWS_BUILD)/$(1)/$(2).lef: $(FLOW_BUILD)/$(1)/$(2).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib
+$(VIEWS_BUILD)/$(1)/$(2)_%.lib: $(FLOW_BUILD)/$(1)/$(2)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1)/$(1)_%.spef: $(FLOW_BUILD)/$(1)/$(1)_%.spef
+$(VIEWS_BUILD)/$(1)/$(2)_%.spef: $(FLOW_BUILD)/$(1)/$(2)_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # The netlist holds the level and the blocks that it instantiates, blocks first.
-$(VIEWS_BUILD)/$(1)/$(1).v: $(VIEW_BLOCK_NETLISTS_$(1)) $(FLOW_BUILD)/$(1)/final.v
+$(VIEWS_BUILD)/$(1)/$(2).v: $(VIEW_BLOCK_NETLISTS_$(2)) $(FLOW_BUILD)/$(1)/final.v
 	@mkdir -p $$(@D)
 	cat $$^ > $$@
 
 .PHONY: check-view-files-$(1)
-check-view-files-$(1): $(addprefix $(VIEWS_BUILD)/$(1)/,$(call view_names,$(1)))
-	$(PYTHON) scripts/check_views.py files $(VIEWS_BUILD)/$(1) $(call view_names,$(1))
+check-view-files-$(1): $(addprefix $(VIEWS_BUILD)/$(1)/,$(call view_names,$(2)))
+	$(PYTHON) scripts/check_views.py files $(VIEWS_BUILD)/$(1) $(call view_names,$(2))
 endef
-$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level),$(level))))
 
 .PHONY: views
 views: $(foreach level,$(VIEW_LEVELS),check-view-files-$(level))
@@ -98,27 +104,27 @@ VIEW_DRIVER := BUFx2_ASAP7_75t_R
 VIEW_STEM_slow := SS
 VIEW_STEM_fast := FF
 
-# view_timing_rules LEVEL,CORNER
+# view_timing_rules FOLDER,LEVEL,CORNER
 define view_timing_rules
-$(VIEW_CHECK_BUILD)/$(1)/$(2)/routed.tsv: flow/view_timing.tcl constraints/$(1).func.sdc $(FLOW_BUILD)/$(1)/final.v \
-  $(FLOW_BUILD)/$(1)/$(1)_$(2).spef $(call flat_libs,$(VIEW_STEM_$(2))) $(call VIEW_BLOCK_LIBS_$(1),$(2))
+$(VIEW_CHECK_BUILD)/$(1)/$(3)/routed.tsv: flow/view_timing.tcl constraints/$(2).func.sdc $(FLOW_BUILD)/$(1)/final.v \
+  $(FLOW_BUILD)/$(1)/$(2)_$(3).spef $(call flat_libs,$(VIEW_STEM_$(3))) $(call VIEW_BLOCK_LIBS_$(2),$(3))
 	@mkdir -p $$(@D)
-	@echo "view check: $(1) routed at $(2)"
-	@env CORNER=$(2) KIND=routed THREADS=$(TOOL_THREADS) TOP=$(1) NETLISTS=$(FLOW_BUILD)/$(1)/final.v \
-	  SPEF=$(FLOW_BUILD)/$(1)/$(1)_$(2).spef SDC=constraints/$(1).func.sdc DRIVER=$(VIEW_DRIVER) OUT=$$@ \
-	  "LIBERTY_FILES=$(call flat_libs,$(VIEW_STEM_$(2))) $(call VIEW_BLOCK_LIBS_$(1),$(2))" \
+	@echo "view check: $(1) routed at $(3)"
+	@env CORNER=$(3) KIND=routed THREADS=$(TOOL_THREADS) TOP=$(2) NETLISTS=$(FLOW_BUILD)/$(1)/final.v \
+	  SPEF=$(FLOW_BUILD)/$(1)/$(2)_$(3).spef SDC=constraints/$(2).func.sdc DRIVER=$(VIEW_DRIVER) OUT=$$@ \
+	  "LIBERTY_FILES=$(call flat_libs,$(VIEW_STEM_$(3))) $(call VIEW_BLOCK_LIBS_$(2),$(3))" \
 	  $(PNR) flow/view_timing.tcl > $$(@D)/routed.log 2>&1 || { tail -n 20 $$(@D)/routed.log; rm -f $$@; exit 1; }
 
-$(VIEW_CHECK_BUILD)/$(1)/$(2)/view.tsv: flow/view_timing.tcl constraints/$(1).func.sdc $(FLOW_BUILD)/$(1)/final.v \
-  $(VIEWS_BUILD)/$(1)/$(1)_$(2).lib $(call flat_libs,$(VIEW_STEM_$(2)))
+$(VIEW_CHECK_BUILD)/$(1)/$(3)/view.tsv: flow/view_timing.tcl constraints/$(2).func.sdc $(FLOW_BUILD)/$(1)/final.v \
+  $(VIEWS_BUILD)/$(1)/$(2)_$(3).lib $(call flat_libs,$(VIEW_STEM_$(3)))
 	@mkdir -p $$(@D)
-	@echo "view check: $(1) view at $(2)"
-	@env CORNER=$(2) KIND=view THREADS=$(TOOL_THREADS) TOP=$(1) PORTS_NETLIST=$(FLOW_BUILD)/$(1)/final.v \
-	  SDC=constraints/$(1).func.sdc DRIVER=$(VIEW_DRIVER) OUT=$$@ \
-	  "LIBERTY_FILES=$(call flat_libs,$(VIEW_STEM_$(2))) $(VIEWS_BUILD)/$(1)/$(1)_$(2).lib" \
+	@echo "view check: $(1) view at $(3)"
+	@env CORNER=$(3) KIND=view THREADS=$(TOOL_THREADS) TOP=$(2) PORTS_NETLIST=$(FLOW_BUILD)/$(1)/final.v \
+	  SDC=constraints/$(2).func.sdc DRIVER=$(VIEW_DRIVER) OUT=$$@ \
+	  "LIBERTY_FILES=$(call flat_libs,$(VIEW_STEM_$(3))) $(VIEWS_BUILD)/$(1)/$(2)_$(3).lib" \
 	  $(PNR) flow/view_timing.tcl > $$(@D)/view.log 2>&1 || { tail -n 20 $$(@D)/view.log; rm -f $$@; exit 1; }
 endef
-$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rules,$(level),$(corner)))))
+$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rules,$(level),$(level),$(corner)))))
 
 # A view's error inside this bound leaves at least half of the 10 ps of hold that the routed repair keeps
 # at each level, and is under 0.5% of the core period.
@@ -130,19 +136,20 @@ VIEW_TOLERANCE_PS := 5
 VIEW_TIMING_EXEMPT_scheduler_queue := record_data*
 VIEW_TIMING_EXEMPT_instruction_window := rst_n apb_rst_n
 
+# view_check_rules FOLDER,LEVEL
 define view_check_rules
 .PHONY: check-views-$(1)
-check-views-$(1): $(VIEWS_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/final.def \
+check-views-$(1): $(VIEWS_BUILD)/$(1)/$(2).lef $(FLOW_BUILD)/$(1)/final.def \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_BUILD)/$(1)/$(corner)/routed.tsv $(VIEW_CHECK_BUILD)/$(1)/$(corner)/view.tsv)
 	@status=0; \
-	$(PYTHON) scripts/check_views.py abstract --lef $(VIEWS_BUILD)/$(1)/$(1).lef --def $(FLOW_BUILD)/$(1)/final.def \
-	  --macro $(1) || status=1; \
+	$(PYTHON) scripts/check_views.py abstract --lef $(VIEWS_BUILD)/$(1)/$(2).lef --def $(FLOW_BUILD)/$(1)/final.def \
+	  --macro $(2) || status=1; \
 	$(PYTHON) scripts/check_views.py timing --tolerance $(VIEW_TOLERANCE_PS) \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEW_CHECK_BUILD)/$(1)/$(corner)/routed.tsv,$(VIEW_CHECK_BUILD)/$(1)/$(corner)/view.tsv) \
-	  $(foreach port,$(VIEW_TIMING_EXEMPT_$(1)),--exempt $(port)) || status=1; \
+	  $(foreach port,$(VIEW_TIMING_EXEMPT_$(2)),--exempt $(port)) || status=1; \
 	exit $$$$status
 endef
-$(foreach level,$(VIEW_LEVELS),$(eval $(call view_check_rules,$(level))))
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_check_rules,$(level),$(level))))
 
 .PHONY: check-views test-check-views
 check-views: $(foreach level,$(VIEW_LEVELS),check-views-$(level))
