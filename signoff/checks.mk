@@ -7,6 +7,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 PARTITION := scheduler_queue
 TOP_LEVEL := instruction_window
+# The checks across the levels judge the top of this folder, the released one unless it is set
+TOP_FOLDER ?= $(TOP_LEVEL)
 PARTITION_COPIES := u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5
 PARTITION_CLOCK_PINS := clk
 
@@ -31,19 +33,19 @@ flat_libs = $(foreach flavour,$(FLAT_FLAVOURS),\
 
 # FLAT TIMING
 FLAT_TOP ?= $(TOP_LEVEL)
-FLAT_NETLISTS ?= $(SIGNOFF_RUNS)/$(TOP_LEVEL)/layout/final.v $(SIGNOFF_RUNS)/$(PARTITION)/layout/final.v
+FLAT_NETLISTS ?= $(SIGNOFF_RUNS)/$(TOP_FOLDER)/layout/final.v $(SIGNOFF_RUNS)/$(PARTITION)/layout/final.v
 FLAT_SDC ?= constraints/$(TOP_LEVEL).func.sdc
-FLAT_TOP_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(TOP_LEVEL)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(TOP_FOLDER)/parasitics
 FLAT_BLOCK_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(PARTITION)/parasitics
 FLAT_INSTANCES ?= $(PARTITION_COPIES)
-FLAT_BUILD ?= $(CHECKS_BUILD)/flat
+FLAT_BUILD ?= $(CHECKS_BUILD)/$(if $(filter $(TOP_LEVEL),$(TOP_FOLDER)),flat,flat-$(TOP_FOLDER))
 
 define flat_corner_rules
 $(FLAT_BUILD)/$(1)/timing.tsv: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_TOP_SPEF_DIR)/$(FLAT_STEM_$(1)).spef \
   $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_SPEF_DIR)/$(FLAT_STEM_$(1)).spef) $(call flat_libs,$(FLAT_STEM_$(1))) \
   flow/flat_timing.tcl
 	@mkdir -p $$(dir $$@)
-	@echo "flat timing: $(1)"
+	@echo "flat timing: $(1), $(FLAT_NETLISTS) with the parasitics of $(FLAT_TOP_SPEF_DIR)"
 	@rm -f $$@
 	@env CORNER=$(1) OUT_DIR=$$(dir $$@) THREADS=$(SIGNOFF_THREADS) TOP=$(FLAT_TOP) SDC=$(FLAT_SDC) \
 	  "LIBERTY_FILES=$(call flat_libs,$(FLAT_STEM_$(1)))" "NETLISTS=$(FLAT_NETLISTS)" \
@@ -72,7 +74,7 @@ IR_TOTAL_PCT := 3.0
 .PHONY: check-ir-levels
 check-ir-levels:
 	$(CHECK_PYTHON) scripts/check_ir_levels.py --total-pct $(IR_TOTAL_PCT) \
-	  $(foreach level,$(PARTITION) $(TOP_LEVEL),--level $(level)=$(SIGNOFF_RUNS)/$(level))
+	  --level $(PARTITION)=$(SIGNOFF_RUNS)/$(PARTITION) --level $(TOP_LEVEL)=$(SIGNOFF_RUNS)/$(TOP_FOLDER)
 
 # FINAL FLOORPLAN
 FINAL_DEF_scheduler_queue ?= $(BUILD)/scheduler_queue/final.def
@@ -81,17 +83,18 @@ FINAL_NETLIST_scheduler_queue ?= $(BUILD)/scheduler_queue/final.v
 FINAL_NETLIST_instruction_window ?= $(BUILD)/instruction_window/final.v
 DIE_RATIO := 2.5
 
+# final_level_rules FOLDER,LEVEL
 define final_level_rules
 .PHONY: check-final-floorplan-$(1) check-cells-final-$(1)
 check-final-floorplan-$(1):
-	$(CHECK_PYTHON) scripts/check_final_floorplan.py --level $(1) --def $$(FINAL_DEF_$(1)) --settings flow/settings.tcl \
-	  --die-ratio $(DIE_RATIO) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef))
+	$(CHECK_PYTHON) scripts/check_final_floorplan.py --level $(2) --def $$(FINAL_DEF_$(1)) --settings flow/settings.tcl \
+	  --die-ratio $(DIE_RATIO) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(2)),--lef $(lef))
 
 check-cells-final-$(1):
-	$(PYTHON) scripts/check_cells.py $$(FINAL_NETLIST_$(1)) --top $(1) --slvt-cap $(SLVT_CAP) \
-	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(1)),--allow $(cell))
+	$(PYTHON) scripts/check_cells.py $$(FINAL_NETLIST_$(1)) --top $(2) --slvt-cap $(SLVT_CAP) \
+	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(2)),--allow $(cell))
 endef
-$(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call final_level_rules,$(level))))
+$(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call final_level_rules,$(level),$(level))))
 
 # CHECK TESTS
 .PHONY: test-signoff-checks
@@ -103,8 +106,8 @@ test-signoff-checks:
 SIGNOFF_LOGS := $(CHECKS_BUILD)/signoff_logs
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_VERIFY := VERIFY_BUILD=$(CHECKS_BUILD)/verification \
-  $(foreach level,$(PARTITION) $(TOP_LEVEL),RESET_X_NETLIST_$(level)=$(FINAL_NETLIST_$(level)) \
-    SCAN_DEF_$(level)=$(FINAL_DEF_$(level)))
+  $(foreach folder,$(PARTITION) $(TOP_LEVEL),RESET_X_NETLIST_$(folder)=$(FINAL_NETLIST_$(folder)) \
+    SCAN_DEF_$(folder)=$(FINAL_DEF_$(folder)))
 
 # signoff_step NAME,COMMAND
 define signoff_step

@@ -23,17 +23,22 @@ test-bench: $(BENCH_BUILD)/bench.f
 BENCH_LIST ?= $(BENCH_BUILD)/bench.f
 BENCH_RUN_LOGS := $(BENCH_BUILD)/runs
 
-.PHONY: bench-sim
-bench-sim: $(BENCH_LIST)
-	@mkdir -p $(BENCH_RUN_LOGS)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/instruction_window.json"))["bench"]["plusargs"]))' \
-	  > $(BENCH_RUN_LOGS)/runs.txt
+# bench_runs FILE_LIST,DESIGN,LOG_DIR,PATTERN: the runs of DESIGN's bench whose plusargs match PATTERN
+define bench_runs
+	@mkdir -p $(3)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(2)"))["bench"]["plusargs"]))' \
+	  | grep -E -- '$(4)' > $(3)/runs.txt || { echo "bench: no run of $(2) matches '$(4)'"; exit 1; }
 	@failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  status=0; $(call sim_run,$(BENCH_LIST),tb,$$args) > $(BENCH_RUN_LOGS)/$$name.log 2>&1 || status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_RUN_LOGS)/$$name.log)" = "BENCH PASS" ]; then \
+	  status=0; $(call sim_run,$(1),tb,$$args) > $(3)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3)/$$name.log)" = "BENCH PASS" ]; then \
 	    echo "bench: PASS $$name"; \
 	  else \
-	    echo "bench: FAIL $$name (exit $$status), $(BENCH_RUN_LOGS)/$$name.log"; failed=1; \
+	    echo "bench: FAIL $$name (exit $$status), $(3)/$$name.log"; failed=1; \
 	  fi; \
-	done < $(BENCH_RUN_LOGS)/runs.txt; exit $$failed
+	done < $(3)/runs.txt; exit $$failed
+endef
+
+.PHONY: bench-sim
+bench-sim: $(BENCH_LIST)
+	$(call bench_runs,$(BENCH_LIST),designs/instruction_window.json,$(BENCH_RUN_LOGS),.)

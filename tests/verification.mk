@@ -45,28 +45,31 @@ $(CELL_MODELS): $(CELL_MODEL_FILES)
 	@mv $@.new $@
 
 # RESET FROM X
-# RESET_X_NETLIST_<level> adds a run on that netlist. The top's netlist holds the partition as a black box, so
+# RESET_X_NETLIST_<folder> adds a run on that netlist. The top's netlist holds the partition as a black box, so
 # it runs with the partition's netlist when one is given and with the partition's RTL otherwise.
 RESET_X_NETLIST_scheduler_queue ?=
 RESET_X_NETLIST_instruction_window ?=
+RESET_X_FILELIST_scheduler_queue := rtl/scheduler_queue.f
+RESET_X_FILELIST_instruction_window := rtl/instruction_window.f
 RESET_X_PARTITION_FILES = $(if $(RESET_X_NETLIST_$(VERIFY_PARTITION)),$(RESET_X_NETLIST_$(VERIFY_PARTITION)),\
   $$(cat rtl/$(VERIFY_PARTITION).f))
 
+# reset_x_rules FOLDER,LEVEL: LEVEL from the RTL of RESET_X_FILELIST_<folder> and the netlist of that folder
 define reset_x_rules
 .PHONY: reset-x-$(1)
-reset-x-$(1): $(CELL_MODELS)
+reset-x-$(1): $(CELL_MODELS) $(RESET_X_FILELIST_$(1))
 	@mkdir -p $(VERIFY_BUILD)/reset_x/$(1)
-	@{ cat rtl/$(1).f && printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(1)_tb.sv; } \
+	@{ cat $(RESET_X_FILELIST_$(1)) && printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(2)_tb.sv; } \
 	  > $(VERIFY_BUILD)/reset_x/$(1)/rtl.f
-	$$(call run_sim,$(VERIFY_BUILD)/reset_x/$(1)/rtl,reset_x_$(1)_tb,,control outputs known)
+	$$(call run_sim,$(VERIFY_BUILD)/reset_x/$(1)/rtl,reset_x_$(2)_tb,,control outputs known)
 ifneq ($$(RESET_X_NETLIST_$(1)),)
 	@test -f $$(RESET_X_NETLIST_$(1)) || { echo "reset-x-$(1): no netlist $$(RESET_X_NETLIST_$(1))"; exit 1; }
-	@printf '%s\n' $$(RESET_X_NETLIST_$(1)) $(if $(filter instruction_window,$(1)),$$(RESET_X_PARTITION_FILES)) \
-	  $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(1)_tb.sv > $(VERIFY_BUILD)/reset_x/$(1)/netlist.f
-	$$(call run_sim,$(VERIFY_BUILD)/reset_x/$(1)/netlist,reset_x_$(1)_tb,,control outputs known)
+	@printf '%s\n' $$(RESET_X_NETLIST_$(1)) $(if $(filter instruction_window,$(2)),$$(RESET_X_PARTITION_FILES)) \
+	  $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(2)_tb.sv > $(VERIFY_BUILD)/reset_x/$(1)/netlist.f
+	$$(call run_sim,$(VERIFY_BUILD)/reset_x/$(1)/netlist,reset_x_$(2)_tb,,control outputs known)
 endif
 endef
-$(foreach level,$(VERIFY_LEVELS),$(eval $(call reset_x_rules,$(level))))
+$(foreach level,$(VERIFY_LEVELS),$(eval $(call reset_x_rules,$(level),$(level))))
 
 # A copy of the RTL with a reset term removed by a patch from tests/cases/reset_x must fail at both levels.
 RESET_X_BAD_CASE := tests/cases/reset_x/entry_valid_no_reset.patch
@@ -87,7 +90,7 @@ test-reset-x: $(CELL_MODELS)
 	$(call expect_failure,$(VERIFY_BUILD)/reset_x/bad_instruction_window,reset_x_instruction_window_tb,,issue_valid is x)
 
 # SCAN SHIFT
-# The stitched netlist is written from the placed DEF unless SCAN_NETLIST_<level> names one. The top's
+# The stitched netlist is written from the placed DEF unless SCAN_NETLIST_<folder> names one. The top's
 # partition chains run through the partition's stitched netlist.
 SCAN_DEF_scheduler_queue ?= $(BUILD)/scheduler_queue/place.def
 SCAN_DEF_instruction_window ?= $(BUILD)/instruction_window/place.def
@@ -103,26 +106,27 @@ SCAN_TABLE_ARGS_scheduler_queue :=
 SCAN_TABLE_ARGS_instruction_window = --partition-chains $(SCAN_CHAINS_$(VERIFY_PARTITION)) \
   --partition-netlist $(SCAN_NETLIST_$(VERIFY_PARTITION))
 
+# scan_shift_rules FOLDER,LEVEL
 define scan_shift_rules
 $(VERIFY_BUILD)/scan_shift/$(1)/stitched.v: $$(SCAN_DEF_$(1)) tests/scan_shift/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
-	@env PLATFORM_DIR=$(KIT) MACRO_LEFS="$$(MACRO_LEFS_$(1))" DEF=$$< NETLIST=$$@ \
+	@env PLATFORM_DIR=$(KIT) MACRO_LEFS="$$(MACRO_LEFS_$(2))" DEF=$$< NETLIST=$$@ \
 	  $(PNR) tests/scan_shift/write_netlist.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -n 20 $$(basename $$@).log; rm -f $$@; exit 1; }
 
-$(VERIFY_BUILD)/scan_shift/$(1)/chains.hex: $$(SCAN_NETLIST_$(1)) $$(SCAN_CHAINS_$(1)) $$(SCAN_TOP_FILES_$(1)) \
+$(VERIFY_BUILD)/scan_shift/$(1)/chains.hex: $$(SCAN_NETLIST_$(1)) $$(SCAN_CHAINS_$(1)) $$(SCAN_TOP_FILES_$(2)) \
   tests/scan_shift/chain_table.py
 	@mkdir -p $$(dir $$@)
 	$(VERIFY_PYTHON) tests/scan_shift/chain_table.py --chains $$(SCAN_CHAINS_$(1)) --netlist $$(SCAN_NETLIST_$(1)) \
-	  --ports $(SCAN_PORTS_$(1)) $$(SCAN_TABLE_ARGS_$(1)) --out $$@
+	  --ports $(SCAN_PORTS_$(2)) $$(SCAN_TABLE_ARGS_$(2)) --out $$@
 
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $(VERIFY_BUILD)/scan_shift/$(1)/chains.hex $(CELL_MODELS)
-	@printf '%s\n' $$(SCAN_NETLIST_$(1)) $$(SCAN_TOP_FILES_$(1)) $(MACRO_MODELS) $(CELL_MODELS) \
-	  tests/scan_shift/scan_shift_checker.sv tests/scan_shift/scan_shift_$(1)_tb.sv > $(VERIFY_BUILD)/scan_shift/$(1)/good.f
-	$$(call run_sim,$(VERIFY_BUILD)/scan_shift/$(1)/good,scan_shift_$(1)_tb,+chain_table=$(VERIFY_BUILD)/scan_shift/$(1)/chains.hex,all [0-9]+ chains deliver)
+	@printf '%s\n' $$(SCAN_NETLIST_$(1)) $$(SCAN_TOP_FILES_$(2)) $(MACRO_MODELS) $(CELL_MODELS) \
+	  tests/scan_shift/scan_shift_checker.sv tests/scan_shift/scan_shift_$(2)_tb.sv > $(VERIFY_BUILD)/scan_shift/$(1)/good.f
+	$$(call run_sim,$(VERIFY_BUILD)/scan_shift/$(1)/good,scan_shift_$(2)_tb,+chain_table=$(VERIFY_BUILD)/scan_shift/$(1)/chains.hex,all [0-9]+ chains deliver)
 endef
-$(foreach level,$(VERIFY_LEVELS),$(eval $(call scan_shift_rules,$(level))))
+$(foreach level,$(VERIFY_LEVELS),$(eval $(call scan_shift_rules,$(level),$(level))))
 
 # Copies of the partition's stitched netlist broken as the cases in tests/cases/scan_shift say must fail.
 SCAN_BAD_BUILD := $(VERIFY_BUILD)/scan_shift/bad
