@@ -9,19 +9,30 @@ ECO_SOURCES := $(shell cat rtl/instruction_window.f) tb/window_model_pkg.sv tb/i
 ECO_FILELIST := $(ECO_SRC)/instruction_window.f
 
 # PATCHED SOURCES
-$(ECO_BUILD)/src.stamp: content-force
-	$(call content_stamp,$@,$(ECO_SOURCES) rtl/instruction_window.f $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) eco/eco.mk,)
+# eco_sources FOLDER,PATCHES: a copy of the sources in FOLDER with PATCHES applied, its RTL file list and
+# the bench's file list
+define eco_sources
+$(1).stamp: content-force
+	$$(call content_stamp,$$@,$(ECO_SOURCES) rtl/instruction_window.f $(2) eco/eco.mk,)
 
-$(ECO_SRC)/done: $(ECO_BUILD)/src.stamp
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+$(1)/done: $(1).stamp
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp --parents $(ECO_SOURCES) $(1)/
+	@for patch in $(2); do \
+	  patch -p1 -s -d $(1) < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; \
 	done
-	@sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/instruction_window.f > $(ECO_FILELIST)
-	@touch $@
-	@echo "eco: sources patched in $(ECO_SRC)"
+	@sed 's#^rtl/#$(1)/rtl/#' rtl/instruction_window.f > $(1)/instruction_window.f
+	@touch $$@
+	@echo "eco: sources patched in $(1)"
+
+$(1)/instruction_window.f: $(1)/done
+
+$(1)/bench.f: $(1)/done $(CELL_MODELS)
+	@{ printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) && cat $(1)/instruction_window.f && \
+	  printf '%s\n' $(1)/tb/window_model_pkg.sv $(1)/tb/instruction_window_tb.sv; } > $$@
+endef
+$(eval $(call eco_sources,$(ECO_SRC),$(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)))
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the released top, so that registers keep their names.
@@ -94,3 +105,29 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py flow/instruc
 
 .PHONY: eco-final
 eco-final: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
+
+# VIEWS AND CHECKS OF THE ECO'D TOP
+# The released top's rules, run on the ECO's folder, where the design keeps its name.
+NETLIST_instruction_window_eco := $(ECO_BUILD)/synth/synth.v
+RTL_FILELIST_instruction_window_eco := $(ECO_FILELIST)
+
+$(eval $(call top_view_rules,$(ECO_TOP)))
+$(eval $(call view_rules,$(ECO_TOP),instruction_window))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rules,$(ECO_TOP),instruction_window,$(corner))))
+$(eval $(call view_check_rules,$(ECO_TOP),instruction_window))
+
+.PHONY: views-eco check-views-eco
+views-eco: check-view-files-$(ECO_TOP)
+check-views-eco: check-views-$(ECO_TOP)
+
+# The scan chains are the released top's, since the ECO moves no register.
+RESET_X_FILELIST_instruction_window_eco := $(ECO_FILELIST)
+RESET_X_NETLIST_instruction_window_eco ?=
+SCAN_DEF_instruction_window_eco ?= $(ECO_BUILD)/final.def
+SCAN_CHAINS_instruction_window_eco ?= $(SCAN_CHAINS_instruction_window)
+SCAN_NETLIST_instruction_window_eco ?= $(VERIFY_BUILD)/scan_shift/instruction_window_eco/stitched.v
+
+$(eval $(call reset_x_rules,$(ECO_TOP),instruction_window))
+$(eval $(call scan_shift_rules,$(ECO_TOP),instruction_window))
