@@ -7,6 +7,8 @@ ECO_RTL_PATCHES := eco/rtl.patch
 ECO_BENCH_PATCHES := $(wildcard eco/bench.patch)
 ECO_SOURCES := $(shell cat rtl/instruction_window.f) tb/window_model_pkg.sv tb/instruction_window_tb.sv
 ECO_FILELIST := $(ECO_SRC)/instruction_window.f
+# The released RTL with the bench patch alone, on which the ECO's bench must fail
+ECO_FAULT_SRC := $(ECO_BUILD)/fault_src
 
 # PATCHED SOURCES
 # eco_sources FOLDER,PATCHES: a copy of the sources in FOLDER with PATCHES applied, its RTL file list and
@@ -33,6 +35,7 @@ $(1)/bench.f: $(1)/done $(CELL_MODELS)
 	  printf '%s\n' $(1)/tb/window_model_pkg.sv $(1)/tb/instruction_window_tb.sv; } > $$@
 endef
 $(eval $(call eco_sources,$(ECO_SRC),$(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)))
+$(eval $(call eco_sources,$(ECO_FAULT_SRC),$(ECO_BENCH_PATCHES)))
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the released top, so that registers keep their names.
@@ -131,3 +134,17 @@ SCAN_NETLIST_instruction_window_eco ?= $(VERIFY_BUILD)/scan_shift/instruction_wi
 
 $(eval $(call reset_x_rules,$(ECO_TOP),instruction_window))
 $(eval $(call scan_shift_rules,$(ECO_TOP),instruction_window))
+
+# ECO BENCH
+# The core reset run of the ECO's bench in four states: it must pass on the patched copy, and fail on the
+# released RTL with the bench patch alone. ECO_BENCH_FAILURE is the line that the failing run must print.
+ECO_BENCH_RUN := +test=core_reset
+ECO_BENCH_FAILURE ?= ^BENCH FAIL cycle [0-9]+:
+
+.PHONY: eco-bench-sim test-eco-bench
+eco-bench-sim: $(ECO_SRC)/bench.f
+	$(call bench_runs,$(ECO_SRC)/bench.f,designs/instruction_window_eco.json,$(ECO_BUILD)/bench,^\$(ECO_BENCH_RUN)$$)
+
+test-eco-bench: $(ECO_FAULT_SRC)/bench.f
+	@test -n "$(ECO_BENCH_PATCHES)" || { echo "test-eco-bench: no eco/bench.patch, so there is no ECO bench to run"; exit 1; }
+	$(call expect_failure,$(ECO_FAULT_SRC)/bench,tb,$(ECO_BENCH_RUN),$(ECO_BENCH_FAILURE))
