@@ -148,3 +148,4 @@ eco-bench-sim: $(ECO_SRC)/bench.f
 test-eco-bench: $(ECO_FAULT_SRC)/bench.f
 	@test -n "$(ECO_BENCH_PATCHES)" || { echo "test-eco-bench: no eco/bench.patch, so there is no ECO bench to run"; exit 1; }
 	$(call expect_failure,$(ECO_FAULT_SRC)/bench,tb,$(ECO_BENCH_RUN),$(ECO_BENCH_FAILURE))
+	@grep -m 1 -E '$(ECO_BENCH_FAILURE)' $(ECO_FAULT_SRC)/bench.log
