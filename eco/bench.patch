@@ -1,6 +1,22 @@
 --- a/tb/instruction_window_tb.sv
 +++ b/tb/instruction_window_tb.sv
-@@ -2194,6 +2194,98 @@ module tb;
+@@ -614,6 +614,7 @@
+   int dut_queue_credits [QUEUES];
+   int dut_rob_credits;
+   int credit_reset_cycles = 0;
++  int release_cycles = 0;                // core edges from the end of the last core reset to credit_reset low
+   bit reset_transfers = 0;
+   bit reset_transfers_now = 0;
+   bit stray_completion = 0;
+@@ -943,6 +944,7 @@
+           fail("credit_reset still high 40 cycles after the core reset ended");
+       end
+       if (rst_n && credit_reset === 1'b0) begin
++        release_cycles = credit_reset_cycles;
+         in_reset = 0;
+         start_window();
+       end else begin
+@@ -2194,6 +2196,118 @@
      drain("core resets during COMMAND writes");
    endtask
  
@@ -96,14 +112,35 @@
 +    check_status("status after the reads in a core reset");
 +  endtask
 +
++  // Test mode takes the core reset synchronizer out of the path, so a core
++  // reset ends two core edges sooner than in functional mode.
++  task automatic reset_in_test_mode();
++    int functional;
++    core_reset(16, 0);
++    functional = release_cycles;
++    test_mode = 1;
++    core_reset(16, 0);
++    // The synchronizer's own stages are high by now, so leaving test mode changes nothing
++    repeat (4) @(posedge clk);
++    test_mode = 0;
++    if (release_cycles != functional - 2)
++      fail($sformatf("core reset in test mode ends %0d edges after rst_n rises, %0d in functional mode",
++                     release_cycles, functional));
++    $display("core reset ends %0d edges after rst_n rises in functional mode, %0d in test mode", functional,
++             release_cycles);
++    drain("after a core reset in test mode");
++    check_status("status after a core reset in test mode");
++  endtask
++
    // Exception at every ROB index. Each round starts from a core reset, so
    // that the index is reached by operations that retire, and ends with the
    // window stopped on the exception until the next reset.
-@@ -2292,6 +2384,7 @@ module tb;
+@@ -2292,6 +2406,8 @@
        drain("traffic after the core reset");
        check_status("status after the core reset");
      end
 +    reset_during_reads();
++    reset_in_test_mode();
      reset_during_flush_write();
      exception_sweep();
      reset_during_broadcasts();
