@@ -403,6 +403,16 @@ the span cut to 20 ns. The ECO's sign-off configuration plants the 1.0 RTL
 (``tests/cases/eco/rtl_patch_undone.patch``) as a fault that its ``bench``
 check must catch.
 
+After the sweep, ``core_reset`` of the ECO's bench ends one core reset in
+functional mode and one with ``test_mode`` high, and the second must end two
+core edges sooner, since test mode takes the synchronizer out of the path (6
+and 4 edges from ``rst_n`` rising to ``credit_reset`` falling). A copy of the
+1.1 RTL whose ``reset_sync`` ignores ``test_mode`` fails it in the four-state
+simulator: ``core reset in test mode ends 6 edges after rst_n rises, 6 in
+functional mode``. The released bench never drives ``test_mode`` high, so this
+branch of ``reset_sync`` was not covered in release 1.0. It replaces, in the
+coverage count, the branch of the read data's reset that the ECO removed.
+
 The sweep does not read ``STATUS``, ``EXCEPTION`` or ``RECORD_HIGH``, whose
 values after a reset without traffic are 0, and it holds the reset for 16
 cycles only.
