@@ -237,6 +237,10 @@ Delivered views
 ``make views`` writes the views of both levels under ``build/views/<level>/``
 and fails when one is missing or empty. ``make check-views`` compares each
 abstract with the routed pins and each Liberty view with the routed level.
+The views of release 1.1 are those of the top after its ECO, which ``make
+views-eco`` writes under ``build/views/instruction_window_eco/`` with the same
+file names, and ``make check-views-eco`` checks in the same way. The ECO
+changes no pin, so the abstract of release 1.1 equals that of release 1.0.
 
 =====================================  =========================================================
 View                                   Contents and use

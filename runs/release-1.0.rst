@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-The release run of commit ``40b0012``, tagged ``v1.0``. A clean clone of that
+The release run of commit ``40b0012``. A clean clone of that
 commit beside the project, with an empty ``build/``, was built from RTL to GDS
 and judged by ``make signoff SIGNOFF_RECORD=1``, which ran every step below.
 ``signoff run --release`` then ran at both levels on the same build. It is
