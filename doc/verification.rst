@@ -218,9 +218,12 @@ broadcast stage removed (below), where the stage starts unknown.
        at every eighth index. Then two core resets while every queue selects
        a latency-2 or latency-3 operation in every cycle, so that the reset
        finds the pending broadcast stages full. Each queue has latency 2 in
-       one round and latency 3 in the other.
-     - Core reset alone with credits, core reset during an APB request
-     - 2.8 s
+       one round and latency 3 in the other. The ECO's bench adds, before the
+       ``COMMAND`` resets, the read sweep and the test-mode reset of `Core
+       reset during a core-register read`_.
+     - Core reset alone with credits, core reset during an APB request, core
+       reset during a core-register read (ECO's bench)
+     - 2.8 s, ECO's bench 5.3 s in Verilator
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each, which must complete with
