@@ -9,7 +9,10 @@ test the block from its views alone. Port behaviour and timing in cycles are
 in the interface specification.
 
 Figures come from the release run ``release-1.0`` (commit ``40b0012``)
-unless a row names another run.
+unless a row names another run. The release run of release 1.1
+(``release-1.1``, commit ``e4b6e8b``) read the same slack, IR drop, power,
+port skew and view figures on the top after its ECO, whose pins, clock tree
+and supply straps the ECO leaves frozen.
 
 Outline and layers
 ------------------

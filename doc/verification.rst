@@ -585,7 +585,9 @@ with ``--only bench,mutants,coverage``. Before the assertions, the partition's
 figures come from the same check on commit ``c7b559f`` (run ``so-sq-base``)
 and the top's from the earlier record in this note. The whole runs of the
 release (``runs/release-1.0.rst``, commit ``40b0012``) drew the same mutants
-and gave the same figures.
+and gave the same figures. In the release run of release 1.1 (``runs/release-1.1.rst``,
+commit ``e4b6e8b``) the ECO's configuration, on the patched RTL and bench,
+left the same three survivors (19, 94 and 101).
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,10 @@ Run                                Level               Stage reached   WNS      
 ``instruction_window-backend-7``   instruction_window  routed          +32.9 ps   0.0 ns     +15.0 FF   0          0     n/a
 ``release-1.0``                    scheduler_queue     sign-off        +38.7 ps   0.0 ns     +12.5 FF   0          0     2910 um2
 ``release-1.0``                    instruction_window  sign-off        +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
+``instruction_window_eco-1``       instruction_window  ECO, sign-off   +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
+``release-1.1``                    scheduler_queue     sign-off        +38.7 ps   0.0 ns     +12.5 FF   0          0     2910 um2
+``release-1.1``                    instruction_window  sign-off        +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
+``release-1.1``                    instruction_window  ECO, sign-off   +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
 
 Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
@@ -41,3 +45,8 @@ sign-off figures are those of the release run on the same layout. Run
 the flow's own slacks on the router's extraction. The two ``release-1.0`` rows
 are the whole runs of ``make signoff`` at commit ``40b0012``, followed by the
 release runs, recorded in ``release-1.0.rst``.
+
+Run ``instruction_window_eco-1`` is the functional ECO of release 1.1 on the
+routed top of release 1.0, and the three ``release-1.1`` rows are the whole
+runs of ``make signoff`` at commit ``e4b6e8b`` (the partition, the top of
+release 1.0 and the ECO'd top), recorded in ``release-1.1.rst``.
