@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -85,3 +86,54 @@ def test_timing_fails_on_a_view_unlike_the_routed_level(view, extra, code, messa
     result = timing(view, *extra)
     assert result.returncode == code, result.stdout
     assert message in result.stdout
+
+
+# MEMORY DERATE IN THE LIBERTY VIEWS
+DERATE = CASES / "derate"
+DERATE_SCRIPT = ROOT / "scripts" / "derate_liberty.py"
+
+
+def derate(sdc, out):
+    return subprocess.run([sys.executable, str(DERATE_SCRIPT), "--sdc", str(DERATE / sdc), "--out", str(out),
+                           str(DERATE / "regfile.lib"), str(DERATE / "gates.lib")],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def table(text, group):
+    start = text.index(group)
+    body = text[text.index("values", start):text.index(")", text.index("values", start))]
+    return [float(value) for value in re.findall(r"-?\d+\.\d+", body)]
+
+
+def test_derate_scales_only_the_delays_of_the_memory(tmp_path):
+    result = derate("derates.sdc", tmp_path)
+    assert result.returncode == 0, result.stdout
+    original = (DERATE / "regfile.lib").read_text()
+    assert sorted(path.name for path in tmp_path.iterdir()) == \
+        ["derates.tcl", "regfile_8x4_early.lib", "regfile_8x4_late.lib"]
+    for side, factor in (("late", 1.10 / 1.05), ("early", 0.90 / 0.95)):
+        copy = (tmp_path / f"regfile_8x4_{side}.lib").read_text()
+        assert f"library (regfile_8x4_{side})" in copy
+        for group in ("cell_rise (delay_2x2)", "cell_fall (delay_2x2)"):
+            assert table(copy, group) == pytest.approx([value * factor for value in table(original, group)], abs=1e-8)
+        for group in ("rise_transition", "fall_transition", "rise_constraint", "fall_constraint"):
+            assert table(copy, group) == table(original, group)
+        assert copy.count('index_1 ("0.010, 0.200");\n          index_2 ("0.005, 0.400");') == 1
+    settings = (tmp_path / "derates.tcl").read_text()
+    assert f"set derated_liberty_late {{{tmp_path / 'regfile_8x4_late.lib'}}}" in settings
+    assert "set derated_cells {regfile_8x4/regfile_8x4}" in settings
+    assert "set global_derate_late 1.05\nset global_derate_early 0.95" in settings
+
+
+@pytest.mark.parametrize("sdc, message", [
+    ("derates_global_only.sdc", "no derate on library cells"),
+    ("derates_other_cells.sdc", "derate pattern */sram_* matches no cell of the libraries"),
+    ("derates_instance.sdc", "cannot read 'set_timing_derate -late -cell_delay 1.10 [get_cells u_memory]'"),
+    ("derates_rise.sdc", "only -early or -late with -cell_delay or -net_delay is read"),
+    ("derates_twice.sdc", "regfile_8x4/regfile_8x4 takes late derates [1.1, 1.2]"),
+])
+def test_derate_refuses_derates_that_it_cannot_carry(tmp_path, sdc, message):
+    result = derate(sdc, tmp_path)
+    assert result.returncode == 2, result.stdout
+    assert message in result.stdout
+    assert not (tmp_path / "derates.tcl").exists()

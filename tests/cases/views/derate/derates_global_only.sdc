@@ -1,0 +1,2 @@
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
