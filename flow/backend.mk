@@ -92,12 +92,19 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
 # The LEF abstract and one Liberty view per corner, each corner in a session of its own.
 PARTITION_VIEWS := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef \
   $(foreach corner,slow typical fast,$(FLOW_BUILD)/scheduler_queue/scheduler_queue_$(corner).lib)
+# The memories' Liberty copies whose delays carry their extra derate, read only for the Liberty views
+VIEW_LIBERTY_DIR := $(FLOW_BUILD)/scheduler_queue/views_liberty
 
 $(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb $(FLOW_BUILD)/scheduler_queue/spef.done
-	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(wildcard $(FLOW_BUILD)/scheduler_queue/scheduler_queue_*.spef) $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
+	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(wildcard $(FLOW_BUILD)/scheduler_queue/scheduler_queue_*.spef) $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl scripts/derate_liberty.py $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
 
+$(FLOW_BUILD)/scheduler_queue/views.done: private export DERATED_LIBERTY := $(VIEW_LIBERTY_DIR)/derates.tcl
 $(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.stamp
 	$(call run_backend,scheduler_queue,abstract,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/abstract.tcl)
+	@rm -rf $(VIEW_LIBERTY_DIR)
+	@$(FLOW_PYTHON) scripts/derate_liberty.py --sdc $(SDC_scheduler_queue) --out $(VIEW_LIBERTY_DIR) \
+	  $(MACRO_LIBS_scheduler_queue) > $(FLOW_BUILD)/scheduler_queue/logs/derate_liberty.log 2>&1 \
+	  || { cat $(FLOW_BUILD)/scheduler_queue/logs/derate_liberty.log; exit 1; }
 	$(call run_backend,scheduler_queue,views_slow,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,slow)
 	$(call run_backend,scheduler_queue,views_typical,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,typical)
 	$(call run_backend,scheduler_queue,views_fast,$(FLOW_BUILD)/scheduler_queue/final.odb,flow/views.tcl,fast)
