@@ -129,11 +129,9 @@ $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call vi
 # A view's error inside this bound leaves at least half of the 10 ps of hold that the routed repair keeps
 # at each level, and is under 0.5% of the core period.
 VIEW_TOLERANCE_PS := 5
-# Ports whose differences are printed and not judged. The timing model keeps only the global derates, so
-# the record memory's read data lacks the extra 5% that its typical-only view takes, about 11 ps. The
-# resets are bounded by set_max_delay -ignore_clock_latency, which no timing model carries, so the view
-# times them against the clock's insertion.
-VIEW_TIMING_EXEMPT_scheduler_queue := record_data*
+# Ports whose differences are printed and not judged. The resets are bounded by set_max_delay
+# -ignore_clock_latency, which no timing model carries, so the view times them against the clock's insertion.
+VIEW_TIMING_EXEMPT_scheduler_queue :=
 VIEW_TIMING_EXEMPT_instruction_window := rst_n apb_rst_n
 
 # view_check_rules FOLDER,LEVEL

@@ -88,6 +88,34 @@ def test_timing_fails_on_a_view_unlike_the_routed_level(view, extra, code, messa
     assert message in result.stdout
 
 
+# RECORD DATA OF THE PARTITION
+# The release 1.1 view left out the record memory's extra derate, about 10 ps on record_data at both corners.
+def record_timing(view, *extra):
+    return run("timing", "--tolerance", "5",
+               "--corner", f"slow={TIMING / 'routed_record_slow.tsv'},{TIMING / (view + '_slow.tsv')}",
+               "--corner", f"fast={TIMING / 'routed_record_fast.tsv'},{TIMING / (view + '_fast.tsv')}", *extra)
+
+
+def test_timing_fails_on_the_record_data_of_release_1_1():
+    result = record_timing("view_record_release11")
+    assert result.returncode == 1, result.stdout
+    assert "slow: setup slack of output record_data[1] is -50.8 ps in the view and -61.2 ps routed" in result.stdout
+    assert "fast: hold slack of output record_data[0] is 357.5 ps in the view and 346.6 ps routed" in result.stdout
+    assert "FAIL view timing at slow, fast, 8 problems" in result.stdout
+
+
+def test_timing_of_release_1_1_passed_only_with_record_data_exempt():
+    result = record_timing("view_record_release11", "--exempt", "record_data*")
+    assert result.returncode == 0, result.stdout
+    assert "exempt  hold             +10.9 ps" in result.stdout
+
+
+def test_timing_passes_on_record_data_with_the_memory_derate():
+    result = record_timing("view_record")
+    assert result.returncode == 0, result.stdout
+    assert "outputs setup             -0.6 ps      27.3      26.7  record_data[1]" in result.stdout
+
+
 # MEMORY DERATE IN THE LIBERTY VIEWS
 DERATE = CASES / "derate"
 DERATE_SCRIPT = ROOT / "scripts" / "derate_liberty.py"
