@@ -257,7 +257,9 @@ View                                   Contents and use
 ``instruction_window_slow.lib``        Timing model in mode ``func`` at SS (0.63 V, 100 C) and FF
 ``instruction_window_fast.lib``        (0.77 V, 0 C). Written with the scan enable free, test mode
                                        low and no driving cell on any pin, from the delivered
-                                       SPEF. The arcs carry the block's own 5% derates.
+                                       SPEF. The checks at the inputs carry the block's own 5%
+                                       derates. The delay arcs carry none, so the chip's timer
+                                       must derate the block's cell by 5% early and late.
 ``instruction_window.v``               The final netlist, ``scheduler_queue`` first, scan
                                        stitched. It holds the fill and tap cells, which have no
                                        Liberty.
@@ -274,10 +276,20 @@ View                                   Contents and use
                                        checks inside the block.
 =====================================  =========================================================
 
-In the release run ``make check-views`` found both abstracts equal to the
-routed pins and every judged port of both Liberty views within 2.3 ps of the
-routed levels at SS and FF, against a tolerance of 5 ps
-(``runs/instruction_window-views-1.rst`` describes the check). The partition's view lacks the record memory's extra 5%
-of derate on ``record_data``, about 11 ps, which ends inside the top. Every
-figure that runs through the payload or record memories rests on their
-typical-only view and is an estimate.
+In the release run of 1.1 ``make check-views`` found both abstracts equal to
+the routed pins and every judged port of both Liberty views within 2.3 ps of
+the routed levels at SS and FF, against a tolerance of 5 ps
+(``runs/instruction_window-views-1.rst`` describes the check). The
+partition's view of release 1.1 lacks the record memory's extra 5% of derate
+on ``record_data``, 10.4 to 10.9 ps on the optimistic side, and the check left
+those ports out.
+
+From release 2.0 the partition's Liberty views carry that derate
+(``doc/timing.rst``), and ``record_data`` is judged like every other port.
+Written this way from the routed partition of release 1.1, the views read
+``record_data`` within 0.8 ps of the routed partition at SS, TT and FF, and
+every port within 1.6 ps (``runs/scheduler_queue-views-2.rst``). The top of
+release 1.1, timed with these views, keeps 159.8 ps of setup at SS and
+254.6 ps of hold at FF on its paths from ``record_data``. Every figure that
+runs through the payload or record memories rests on their typical-only view
+and is an estimate.

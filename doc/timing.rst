@@ -103,6 +103,44 @@ qualified by them, and both reset pins as resets in ``func``. In ``shift``
 test mode bypasses the reset synchronizers, so both pins are listed there as
 driven by the tester. The partition has one clock and no crossing.
 
+Derates in the timing views
+---------------------------
+
+The partition's Liberty views are timing models that the timer writes from
+the routed partition, one corner in each session. It writes the model's delay
+arcs without derates, because the timer that reads the view derates the
+model's cell by its own level's 5%, and writes the setup and hold checks at
+the inputs with the partition's derates in them. A library-cell or instance
+derate inside the partition is therefore lost on every path to an output. The
+record memory drives ``record_data`` through one output buffer, and its 218 ps
+clock to output took 5% too little, so the view of release 1.1 read those
+ports 10.4 to 10.9 ps optimistic in setup and hold. In our tries a
+library-cell derate of 1.5 on the memories, or an instance derate on the
+record memory, set before or after the SPEF is read, left the written model
+unchanged byte for byte, and global derates of 1.20 and 0.80 changed only its
+checks (``runs/scheduler_queue-views-2.rst``).
+
+The memories' extra derate therefore enters the views through their Liberty.
+
+* ``scripts/derate_liberty.py`` reads the cell derates of the partition's
+  ``func`` constraints and writes two copies of each memory's Liberty under
+  ``build/scheduler_queue/views_liberty/``. The late copy has its delay tables
+  scaled by 1.10/1.05 and the early copy by 0.90/0.95. Transitions and checks
+  are left as they are.
+* Each view session reads the late copies for max and the early copies for
+  min timing, and gives the memories the global 5%. Every path in the session
+  then sees a memory's delay times 1.10 late and 0.90 early, as sign-off
+  does. The written arcs hold 1.10/1.05 and 0.90/0.95 of it, which the
+  reading level's 5% brings to the same figures.
+* Only the view sessions read the copies. Layout, sign-off and the view check
+  read the kit's Liberty and the constraints as they are.
+
+Both memories get copies, although only the record memory reaches a port. The
+script stops on a derate that it cannot carry: one on instances or on rise or
+fall alone, two values for one cell, or a pattern that matches no cell of the
+memories. The stage is redone when the constraints, the memories' Liberty or
+the script change.
+
 Partition budgets
 -----------------
 
