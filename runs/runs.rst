@@ -30,6 +30,7 @@ Run                                Level               Stage reached   WNS      
 ``release-1.1``                    scheduler_queue     sign-off        +38.7 ps   0.0 ns     +12.5 FF   0          0     2910 um2
 ``release-1.1``                    instruction_window  sign-off        +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
 ``release-1.1``                    instruction_window  ECO, sign-off   +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
+``scheduler_queue-views-2``        scheduler_queue     views           n/a        n/a        n/a        n/a        n/a   n/a
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
 
 Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
@@ -50,3 +51,8 @@ Run ``instruction_window_eco-1`` is the functional ECO of release 1.1 on the
 routed top of release 1.0, and the three ``release-1.1`` rows are the whole
 runs of ``make signoff`` at commit ``e4b6e8b`` (the partition, the top of
 release 1.0 and the ECO'd top), recorded in ``release-1.1.rst``.
+
+Run ``scheduler_queue-views-2`` wrote the partition's Liberty views again,
+with the record memory's extra derate, from the routed partition of the
+release 1.1 build, and checked them. It laid nothing out, so its row holds no
+slack or area.
