@@ -10,6 +10,9 @@ EDGE_TOLERANCE_UM = 0.5
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ROW_HEIGHT = 270
 MAX_REPEATERS = 64
+SPARE_FLOP = re.compile(r"^spare_(?:c\d+|apb)_flop\d+$")
+SPARE_INPUTS = ("D", "SI", "SE")
+TIE_CELLS = ("TIEHI", "TIELO")
 
 
 class CheckError(Exception):
@@ -330,12 +333,13 @@ def read_chains(path):
     return chains
 
 
-def check_scan(design, chains, max_length, failures):
+def check_scan(design, chains, max_length, failures, notes):
     pin_net = {}
     for net, connections in design["nets"].items():
         for instance, pin_name in connections:
             pin_net[(instance, pin_name)] = net
     scan_flops = {name for name, entry in design["components"].items() if entry["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if SPARE_FLOP.match(name)}
     seen = {}
     for chain in chains:
         flops = chain["flops"]
@@ -360,8 +364,30 @@ def check_scan(design, chains, max_length, failures):
             previous = pin_net.get((flop, "QN"))
         if intact and not buffered_reach(design, pin_net, previous, pin_net.get(("PIN", f"scan_out[{chain['index']}]"))):
             failures.append(f"scan: {label} does not reach scan_out[{chain['index']}]")
-    for flop in sorted(scan_flops - set(seen)):
+    for flop in sorted(scan_flops - spare_flops - set(seen)):
         failures.append(f"scan: {flop} is on no chain")
+    for flop in sorted(spare_flops):
+        if flop in seen:
+            failures.append(f"scan: spare flop {flop} is on {seen[flop]}, spares stay off the chains")
+        elif spare_in_use(design, pin_net, flop):
+            notes.append(f"scan: spare flop {flop} is used by an ECO and is unscanned")
+        else:
+            notes.append(f"scan: spare flop {flop} is off the chains")
+
+
+def spare_in_use(design, pin_net, flop):
+    """A spare flop is in use once an input leaves its spare tie cell or its output has a load."""
+    def connected(net):
+        return [(instance, pin_name) for instance, pin_name in design["nets"].get(net, [])
+                if instance == "PIN" or instance in design["components"]]
+
+    for pin_name in SPARE_INPUTS:
+        others = [connection for connection in connected(pin_net.get((flop, pin_name))) if connection != (flop, pin_name)]
+        tied = any(instance.startswith("spare_") and design["components"][instance]["master"].startswith(TIE_CELLS)
+                   for instance, _ in others)
+        if others and not tied:
+            return True
+    return any(connection != (flop, "QN") for connection in connected(pin_net.get((flop, "QN"))))
 
 
 def buffered_reach(design, pin_net, source, target):
@@ -418,6 +444,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     failures = []
+    notes = []
     try:
         settings = read_settings(args.settings)
         limits = tomllib.loads(Path(args.limits or f"signoff/{args.level}.limits.toml").read_text())
@@ -446,14 +473,19 @@ def main(argv=None):
         check_halos(design, masters, float(setting(settings, "macro_halo")), failures)
         check_macro_orientation(design, masters, setting(settings, "macro_order"), failures)
         check_pin_sides(design, edges, failures)
-        check_scan(design, chains, int(setting(settings, "scan_max_chain_length")), failures)
+        check_scan(design, chains, int(setting(settings, "scan_max_chain_length")), failures, notes)
     except (CheckError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: FAIL {args.level}: cannot check: {error}")
         return 1
 
+    for note in notes:
+        print(f"check_floorplan: {note}")
     for failure in failures:
         print(f"check_floorplan: {failure}")
     summary = f"{len(design['components'])} components, {len(chains)} chains"
+    spares = sum(1 for note in notes if note.startswith("scan: spare flop"))
+    if spares:
+        summary += f", {spares} spare flops off the chains"
     if utilization is not None:
         summary += f", utilization {utilization:.1%}"
     if failures:

@@ -48,6 +48,27 @@ def test_flop_off_every_chain_fails():
     assert "is on no chain" in result.stdout
 
 
+def test_spare_flops_are_reported_apart():
+    result = run_check("scheduler_queue", "partition_spares.def", "partition_chains.txt")
+    assert result.returncode == 0, result.stdout
+    assert "scan: spare flop spare_c00_flop0 is off the chains" in result.stdout
+    assert "scan: spare flop spare_c00_flop1 is used by an ECO and is unscanned" in result.stdout
+    assert "2 spare flops off the chains" in result.stdout
+
+
+def test_functional_flop_off_every_chain_fails_beside_spares():
+    result = run_check("scheduler_queue", "partition_spares.def", "partition_missing_flop.txt")
+    assert result.returncode == 1, result.stdout
+    assert "scan: u_reg\\[3\\]$_DFF_P_ is on no chain" in result.stdout
+    assert "spare_c00_flop0 is on no chain" not in result.stdout
+
+
+def test_spare_flop_on_a_chain_fails():
+    result = run_check("scheduler_queue", "partition_spares.def", "partition_spare_on_chain.txt")
+    assert result.returncode == 1, result.stdout
+    assert "spare flop spare_c00_flop0 is on chain 0, spares stay off the chains" in result.stdout
+
+
 def test_layer_setting_above_limits_fails():
     result = run_check("scheduler_queue", "partition_good.def", "partition_chains.txt",
                        settings=CASES / "settings_bad_layer.tcl")

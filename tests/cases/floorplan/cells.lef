@@ -17,6 +17,10 @@ MACRO INVx1_ASAP7_75t_R
   CLASS CORE ;
   SIZE 0.162 BY 0.27 ;
 END INVx1_ASAP7_75t_R
+MACRO TIELOx1_ASAP7_75t_R
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+END TIELOx1_ASAP7_75t_R
 MACRO LOGIC_BLOCK_T
   CLASS CORE ;
   SIZE 10.0 BY 10.0 ;

@@ -25,6 +25,10 @@ MACRO INVx1_ASAP7_75t_R
   CLASS CORE ;
   SIZE 0.162 BY 0.27 ;
 END INVx1_ASAP7_75t_R
+MACRO TIELOx1_ASAP7_75t_R
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+END TIELOx1_ASAP7_75t_R
 MACRO LOGIC_BLOCK_T
   CLASS CORE ;
   SIZE 10.0 BY 10.0 ;
@@ -107,7 +111,8 @@ def design(name, die, row_lines, components, pins, blockages, nets):
 
 
 # PARTITION
-def partition(orient="N", halo=True, cut_rows=True, logic=3, pin_edges=None, pin_layer="M5", chain_break=False):
+def partition(orient="N", halo=True, cut_rows=True, logic=3, pin_edges=None, pin_layer="M5", chain_break=False,
+              spares=False):
     die = (um(30), um(30))
     core = (um(0.54), um(0.54), um(29.46), um(29.43))
     macro_x, macro_y = um(23.328), um(2.16)
@@ -142,6 +147,14 @@ def partition(orient="N", halo=True, cut_rows=True, logic=3, pin_edges=None, pin
             ("chain_3", [(flops[2], "QN"), (flops[3], "SI")]),
             ("chain_4", [(flops[3], "QN"), ("scan_out_buffer", "A")]),
             ("scan_out[0]", [("scan_out_buffer", "Y"), ("PIN", "scan_out[0]")])]
+    if spares:
+        # Two spare flops off the chains, tied low; an ECO took the output of spare_c00_flop1.
+        components += ["spare_c00_flop0 SDFHx1_ASAP7_75t_R + FIXED ( 2000 23490 ) N",
+                       "spare_c00_flop1 SDFHx1_ASAP7_75t_R + FIXED ( 3620 23490 ) N",
+                       "spare_c00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 5240 23490 ) N"]
+        nets += [("spare_c00_low", [("spare_c00_tielo", "L")] + [(f"spare_c00_flop{i}", pin) for i in range(2)
+                                                                 for pin in ("D", "SI", "SE")]),
+                 ("eco_fix", [("spare_c00_flop1", "QN"), ("u_logic_0", "A")])]
     return design("scheduler_queue", die, rows(core, cut), components, pins, blockages, nets), flops
 
 
@@ -169,6 +182,8 @@ def main():
     (HERE / "partition_good.def").write_text(good)
     (HERE / "partition_chains.txt").write_text(chains(flops))
     (HERE / "partition_missing_flop.txt").write_text(chains(flops[:3]))
+    (HERE / "partition_spares.def").write_text(partition(spares=True)[0])
+    (HERE / "partition_spare_on_chain.txt").write_text(chains(flops + ["spare_c00_flop0"]))
     (HERE / "partition_bad_utilization.def").write_text(partition(logic=0)[0])
     (HERE / "partition_bad_halo.def").write_text(partition(halo=False, cut_rows=False)[0])
     (HERE / "partition_bad_orientation.def").write_text(partition(orient="FN")[0])
