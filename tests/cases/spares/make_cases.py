@@ -1,4 +1,6 @@
-# Writes the small layouts on which the spare check is tested; run it again after changing a case.
+# Writes the small layouts and sign-off run folders on which the spare and placed-cell checks are tested; run it
+# again after changing a case.
+import json
 from pathlib import Path
 
 HERE = Path(__file__).parent
@@ -237,6 +239,30 @@ def top(apb_far=False, apb_core_clock=False):
     return layout
 
 
+# RUN FOLDERS
+# Every standard cell draws 1 uW, a spare 2 uW, and the report adds 3 mW that the table leaves out, as a run
+# does for the macros' stated power.
+def run_folder(layout, extra_mw=3.0, drop_row=None, bad_row=False, power_figure=True):
+    rows = []
+    for name, (master, *_) in layout.components.items():
+        if name == drop_row:
+            continue
+        kind = MASTERS.get(master, ("BLOCK",))[0]
+        watts = 0.0 if kind in ("CORE WELLTAP", "CORE SPACER", "BLOCK") else 2e-06 if name.startswith("spare_") else 1e-06
+        rows.append(f"{name}\t{master}\t0.0\t0.0\t{watts}\t{watts}")
+    if bad_row:
+        rows[1] = rows[1].replace("\t0.0\t0.0\t", "\t0.0\t")
+    total_mw = 1000.0 * sum(float(row.split("\t")[-1]) for row in rows) + extra_mw
+    placed = sum(1 for master, *_ in layout.components.values()
+                 if MASTERS.get(master, ("BLOCK",))[0] not in ("CORE WELLTAP", "CORE SPACER", "BLOCK"))
+    figures = {"placed_cells": placed}
+    if power_figure:
+        figures["power_mw"] = round(total_mw, 6)
+    report = json.dumps({"note": NOTE, "figures": figures}, indent=2) + "\n"
+    table = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n" + f"# {NOTE}\n" + "\n".join(rows) + "\n"
+    return report, table
+
+
 def cases():
     layouts = {
         "good": partition(dense=True),
@@ -258,6 +284,18 @@ def cases():
     }
     found = {"cells.lef": cells_lef()}
     found.update({f"{name}.def": layout.text() for name, layout in layouts.items()})
+
+    partition_run = run_folder(layouts["sparse"])
+    top_run = run_folder(layouts["top"], extra_mw=2 * json.loads(partition_run[0])["figures"]["power_mw"])
+    for folder, (report, table) in {
+        "run_partition": partition_run,
+        "run_top": top_run,
+        "run_stale": run_folder(layouts["sparse"], drop_row="spare_c00_xor2"),
+        "run_bad_row": run_folder(layouts["sparse"], bad_row=True),
+        "run_no_power": run_folder(layouts["sparse"], power_figure=False),
+    }.items():
+        found[f"{folder}/report.json"] = report
+        found[f"{folder}/power/instances.tsv"] = table
     return found
 
 
