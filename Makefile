@@ -98,6 +98,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 include tests/verification.mk
 include tb/bench.mk
 include signoff/checks.mk
+include signoff/spares.mk
 include flow/views.mk
 include eco/eco.mk
 

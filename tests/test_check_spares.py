@@ -123,3 +123,21 @@ def test_spare_cases_match_their_generator():
     exec(compile(source, "make_cases.py", "exec"), namespace)
     for name, text in namespace["CASES"].items():
         assert (CASES / name).read_text() == text, name
+
+
+# MAKE TARGETS
+@pytest.mark.parametrize("target, parts", [
+    ("check-spares-scheduler_queue", ["scripts/check_spares.py --level scheduler_queue",
+                                      "--def build/scheduler_queue/final.def", "fakeregfile_128x64.lef"]),
+    ("check-spares-instruction_window", ["--def build/instruction_window/final.def",
+                                         "--channel-clusters --apb-prefix u_apb", "scheduler_queue.lef"]),
+    ("check-cells-placed-scheduler_queue", ["scripts/check_placed_cells.py --level scheduler_queue",
+                                            "--run build/signoff/scheduler_queue", "fakeregfile_32x46.lef"]),
+    ("check-cells-placed-instruction_window", ["--run build/signoff/instruction_window",
+                                               "--block scheduler_queue=build/signoff/scheduler_queue"]),
+])
+def test_make_target_command(target, parts):
+    result = subprocess.run(["make", "--no-print-directory", "-n", target], capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 0, result.stderr
+    for part in parts:
+        assert part in result.stdout, result.stdout
