@@ -26,7 +26,7 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/pins.tcl $(CELLSET_REMOVED)
 FLOORPLAN_COMMON := flow/taps.tcl flow/scan_swap.tcl
-PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl
+PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.py
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its inputs change, so stages redo on content, not on dates.
@@ -43,7 +43,7 @@ define run_stage
 	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RTL_FILELIST=$(RTL_FILELIST_$(1)) \
 	  CELLSET_REMOVED=$(CELLSET_REMOVED) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	  INPUT_DB=$(3) OUTPUT_DB=$(FLOW_BUILD)/$(1)/$(2).odb OUTPUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def \
-	  $(PNR_EXE) -no_init -exit $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  FLOW_PYTHON=$(FLOW_PYTHON) $(PNR_EXE) -no_init -exit $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 

@@ -11,6 +11,9 @@ global_placement -density $place_density($level)
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SPARES
+source $::env(FLOW_DIR)/spares.tcl
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -routability_driven -density $place_density($level)
 

@@ -184,7 +184,8 @@ def check_utilization(design, masters, target, failures):
         if master is None:
             failures.append(f"utilization: no LEF for {entry['master']} ({name})")
             continue
-        if master["class"] in ("CORE WELLTAP", "CORE SPACER", "CORE ENDCAP"):
+        # Spare cells stand outside the planned utilization, which is of the functional cells.
+        if master["class"] in ("CORE WELLTAP", "CORE SPACER", "CORE ENDCAP") or name.startswith("spare_"):
             continue
         used += master["size"][0] * master["size"][1]
     utilization = used / core_area

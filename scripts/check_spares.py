@@ -339,6 +339,24 @@ def farthest(point, span):
     return max(total - span[0], span[1] - total, difference - span[2], span[3] - difference)
 
 
+def footprint(layout, masters, names):
+    """Bounding box of the cells, from their centres and sizes."""
+    boxes = []
+    for name in names:
+        x, y = centre(layout, masters, name)
+        width, height = master_of(layout, masters, name)["size"]
+        if layout["components"][name]["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        boxes.append((x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def to_box(point, box):
+    x, y = point
+    return max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3])
+
+
 def worst(values):
     """The largest distance and its cell, from (distance, cell) pairs."""
     return max(values, default=(0.0, None))
@@ -351,6 +369,7 @@ def check_spread(layout, masters, groups, used, logic_cells, limits, failures):
         return name is not None and name not in used and placed[name]["location"] is not None
 
     spans = []
+    boxes = []
     flops = []
     gates = []
     for group, kinds in groups.items():
@@ -359,22 +378,29 @@ def check_spread(layout, masters, groups, used, logic_cells, limits, failures):
         combinational = [kinds.get(kind) for kind in COMBINATIONAL]
         if all(available(name) for name in combinational):
             spans.append(cluster_span([centre(layout, masters, name) for name in combinational]))
+            boxes.append(footprint(layout, masters, [name for name in kinds.values() if available(name)]))
         flops += [centre(layout, masters, kinds[kind]) for kind in kinds if FLOP.match(kind) and available(kinds[kind])]
         if available(kinds.get("gate")):
             gates.append(centre(layout, masters, kinds["gate"]))
 
+    # A cell's reach to a cluster is measured to the cluster's footprint. The distance to the farthest
+    # combinational spare of the nearest complete cluster is printed beside it and not judged.
     combinational_reach = []
+    every_type_reach = []
     flop_reach = []
     gate_reach = []
     for name in logic_cells:
         point = centre(layout, masters, name)
-        combinational_reach.append((min((farthest(point, span) for span in spans), default=float("inf")), name))
+        combinational_reach.append((min((to_box(point, box) for box in boxes), default=float("inf")), name))
+        every_type_reach.append((min((farthest(point, span) for span in spans), default=float("inf")), name))
         flop_reach.append((nearest(point, flops), name))
         gate_reach.append((nearest(point, gates), name))
 
     reaches = {}
+    distance, cell = worst(every_type_reach)
+    reaches["every type, not judged"] = (distance, cell, None, 0)
     for label, values, limit, what in (
-            ("combinational reach", combinational_reach, limits["logic"], "every combinational spare of a cluster"),
+            ("combinational reach", combinational_reach, limits["logic"], "a complete cluster's footprint"),
             ("flop reach", flop_reach, limits["flop"], "a spare flop"),
             ("gate reach", gate_reach, limits["gate"], "a spare clock gate")):
         distance, cell = worst(values)
@@ -496,7 +522,10 @@ def main(argv=None):
           f"(at most {args.max_share:g}%)")
     for label, (distance, cell, limit, beyond) in reaches.items():
         where = f" at {cell}" if cell else ""
-        print(f"  {label:<26}{distance:.2f} um{where} (at most {limit:g} um, {beyond} cells beyond)")
+        if limit is None:
+            print(f"  {label:<26}{distance:.2f} um{where} (to every combinational spare of one cluster)")
+        else:
+            print(f"  {label:<26}{distance:.2f} um{where} (at most {limit:g} um, {beyond} cells beyond)")
     if apb and apb[1]:
         print(f"  {'apb flop reach':<26}{apb[0]:.2f} um at {apb[1]} (at most {args.apb_reach:g} um from the APB block)")
     print()

@@ -24,7 +24,7 @@ def test_good_layout_passes_at_the_default_limits():
     result = run_check("good.def")
     assert result.returncode == 0, result.stdout
     assert "34 of 1775 placed cells, 1.92% (at most 2%)" in result.stdout
-    assert "combinational reach       18.55 um at l59_15" in result.stdout
+    assert "combinational reach       13.01 um at l59_15" in result.stdout
     assert "spare_c01_flop1 is used by an ECO: D on eco_next from l0_0/Y" in result.stdout
     assert "check_spares: PASS scheduler_queue (34 spares, 1 used)" in result.stdout
 
@@ -41,12 +41,12 @@ def test_too_many_spares_fail():
 
 
 @pytest.mark.parametrize("case, message", [
-    ("cluster_removed.def", "20 logic cells lie farther than 20 um from every combinational spare of a cluster, "
-                            "the worst l59_29 at 33.24 um"),
+    ("cluster_removed.def", "10 logic cells lie farther than 20 um from a complete cluster's footprint, "
+                            "the worst l59_29 at 27.49 um"),
     ("slvt_spare.def", "spare_c00_nand2 is SLVT (NAND2x1_ASAP7_75t_SL), expected NAND2x1_ASAP7_75t_R"),
     ("untied_input.def", "spare_c00_aoi22: input B2 is not tied"),
     ("missing_kind.def", "group c01 lacks xnor2"),
-    ("used_breaks_spread.def", "20 logic cells lie farther than 20 um from every combinational spare"),
+    ("used_breaks_spread.def", "10 logic cells lie farther than 20 um from a complete cluster's footprint"),
     ("not_fixed.def", "spare_c00_inv4 is PLACED, not FIXED"),
     ("clock_through_gate.def", "spare_c00_flop0: clock pin CLK passes the clock gate u_gate"),
     ("clock_inverted.def", "spare_c00_flop1: clock pin CLK reaches clk inverted"),
@@ -66,9 +66,9 @@ def test_used_spare_is_named():
 
 
 def test_reach_limits_are_options():
-    result = run_check("sparse.def", *LIFTED, "--logic-reach", "18", "--flop-reach", "16", "--gate-reach", "15")
+    result = run_check("sparse.def", *LIFTED, "--logic-reach", "12", "--flop-reach", "16", "--gate-reach", "15")
     assert result.returncode == 1, result.stdout
-    assert "farther than 18 um from every combinational spare" in result.stdout
+    assert "farther than 12 um from a complete cluster's footprint" in result.stdout
     assert "farther than 16 um from a spare flop" in result.stdout
     assert "farther than 15 um from a spare clock gate" in result.stdout
 

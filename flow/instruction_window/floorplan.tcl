@@ -39,19 +39,24 @@ foreach inst $partitions {
 }
 
 # CHANNELS
-# Soft blockages keep the placer's logic out of the five channels and the west margin, where it spilled
-# from the band and overflowed global routing; repair may still put buffers there. The east margin stays
-# open, since with it blocked too the band's logic moved into the south strip and overflowed there.
+# Soft blockages keep the placer's logic out of the five channels, where it spilled from the band and
+# overflowed global routing; repair may still put buffers there.
 set core_box [$block getCoreArea]
 set partition_box [[lindex $partitions 0] getBBox]
-set edges [list [$core_box xMin]]
+set edges {}
 foreach inst $partitions {
   lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }
-foreach {left right} [lrange $edges 0 end-1] {
+foreach {left right} [lrange $edges 1 end-1] {
   set blockage [odb::dbBlockage_create $block $left [$partition_box yMin] $right [$partition_box yMax]]
   $blockage setSoft
 }
+
+# SIDE MARGINS
+# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
+# so no logic stands there at all.
+odb::dbBlockage_create $block [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]
+odb::dbBlockage_create $block [lindex $edges end] [$partition_box yMin] [$core_box xMax] [$partition_box yMax]
 
 # EXECUTION PINS
 # Each issue_ and cmpl_ bit of partition k goes straight below the partition's own pin, on the same layer.
