@@ -174,6 +174,11 @@ module window_apb (
     end
   end
 
+  // The core's read data holds still while this side may take it: at the edge that takes it, it has
+  // the value that it had since the acknowledge's first synchronizer stage took the acknowledge.
+  assert property (@(posedge apb_clk) apb_reset_n && state == Request && acknowledge_sync
+                   |-> $stable(core_read_data) && core_read_data == $past(core_read_data, 2));
+
   // SCRATCH
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n)

@@ -217,20 +217,20 @@ module window_core_regs (
   end
 
   // READ DATA
+  // A data-only register: neither a core reset nor its open clock gate changes it, because the APB
+  // side may still take it after a reset has cleared the acknowledge. It loads only on a capture.
   logic data_clk;
 
   clock_gate u_data_gate (
     .clk       (clk),
     .enable    (capture),
-    .force_on  (!window_reset_n),
+    .force_on  (1'b0),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (!window_reset_n)
-      read_data <= '0;
-    else if (register_done)
+    if (register_done)
       read_data <= register_value;
     else
       read_data <= record_value;
