@@ -99,7 +99,6 @@ include tests/verification.mk
 include tb/bench.mk
 include signoff/checks.mk
 include flow/views.mk
-include eco/eco.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an

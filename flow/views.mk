@@ -17,7 +17,7 @@ VIEW_BLOCK_NETLISTS_scheduler_queue :=
 VIEW_BLOCK_NETLISTS_instruction_window := $(FLOW_BUILD)/scheduler_queue/final.v
 
 # THE TOP'S ABSTRACT AND LIBERTY
-# top_view_rules FOLDER: the top laid out in build/FOLDER, the released top or its ECO
+# top_view_rules FOLDER: the top laid out in build/FOLDER
 define top_view_rules
 TOP_FLOW_VIEWS_$(1) := $(FLOW_BUILD)/$(1)/instruction_window.lef \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/instruction_window_$(corner).lib)

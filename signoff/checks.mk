@@ -7,9 +7,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 PARTITION := scheduler_queue
 TOP_LEVEL := instruction_window
-# The ECO'd top is the same design, built in a folder of its own
-ECO_TOP := instruction_window_eco
-# The checks across the levels judge the top of this folder, the released one unless it is set
+# The checks across the levels judge the top in this folder of build/signoff unless it is set
 TOP_FOLDER ?= $(TOP_LEVEL)
 PARTITION_COPIES := u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5
 PARTITION_CLOCK_PINS := clk
@@ -83,8 +81,6 @@ FINAL_DEF_scheduler_queue ?= $(BUILD)/scheduler_queue/final.def
 FINAL_DEF_instruction_window ?= $(BUILD)/instruction_window/final.def
 FINAL_NETLIST_scheduler_queue ?= $(BUILD)/scheduler_queue/final.v
 FINAL_NETLIST_instruction_window ?= $(BUILD)/instruction_window/final.v
-FINAL_DEF_instruction_window_eco ?= $(BUILD)/instruction_window_eco/final.def
-FINAL_NETLIST_instruction_window_eco ?= $(BUILD)/instruction_window_eco/final.v
 DIE_RATIO := 2.5
 
 # final_level_rules FOLDER,LEVEL
@@ -99,7 +95,6 @@ check-cells-final-$(1):
 	  $(foreach cell,$(MACRO_CELLS) $(BLACKBOXES_$(2)),--allow $(cell))
 endef
 $(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call final_level_rules,$(level),$(level))))
-$(eval $(call final_level_rules,$(ECO_TOP),$(TOP_LEVEL)))
 
 # CHECK TESTS
 .PHONY: test-signoff-checks
@@ -111,7 +106,7 @@ test-signoff-checks:
 SIGNOFF_LOGS := $(CHECKS_BUILD)/signoff_logs
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_VERIFY := VERIFY_BUILD=$(CHECKS_BUILD)/verification \
-  $(foreach folder,$(PARTITION) $(TOP_LEVEL) $(ECO_TOP),RESET_X_NETLIST_$(folder)=$(FINAL_NETLIST_$(folder)) \
+  $(foreach folder,$(PARTITION) $(TOP_LEVEL),RESET_X_NETLIST_$(folder)=$(FINAL_NETLIST_$(folder)) \
     SCAN_DEF_$(folder)=$(FINAL_DEF_$(folder)))
 
 # signoff_step NAME,COMMAND
@@ -136,12 +131,8 @@ signoff:
 	$(call signoff_step,layout-$(TOP_LEVEL),$(MAKE) final-$(TOP_LEVEL))
 	$(call signoff_step,views,$(MAKE) views)
 	$(call signoff_step,check-views,$(MAKE) check-views)
-	$(call signoff_step,layout-$(ECO_TOP),$(MAKE) eco-synth eco-final)
-	$(call signoff_step,views-eco,$(MAKE) views-eco)
-	$(call signoff_step,check-views-eco,$(MAKE) check-views-eco)
 	$(call signoff_step,signoff-$(PARTITION),$(call signoff_whole,$(PARTITION)))
 	$(call signoff_step,signoff-$(TOP_LEVEL),$(call signoff_whole,$(TOP_LEVEL)))
-	$(call signoff_step,signoff-$(ECO_TOP),$(call signoff_whole,$(ECO_TOP)))
 	$(call signoff_step,flat-timing,$(MAKE) check-flat-timing)
 	$(call signoff_step,port-skew,$(MAKE) check-port-skew)
 	$(call signoff_step,ir-levels,$(MAKE) check-ir-levels)
@@ -153,13 +144,6 @@ signoff:
 	$(call signoff_step,reset-x-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(TOP_LEVEL))
 	$(call signoff_step,scan-shift-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(PARTITION))
 	$(call signoff_step,scan-shift-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(TOP_LEVEL))
-	$(call signoff_step,flat-timing-eco,$(MAKE) check-flat-timing TOP_FOLDER=$(ECO_TOP))
-	$(call signoff_step,port-skew-eco,$(MAKE) check-port-skew TOP_FOLDER=$(ECO_TOP))
-	$(call signoff_step,ir-levels-eco,$(MAKE) check-ir-levels TOP_FOLDER=$(ECO_TOP))
-	$(call signoff_step,floorplan-$(ECO_TOP),$(MAKE) check-final-floorplan-$(ECO_TOP))
-	$(call signoff_step,cells-$(ECO_TOP),$(MAKE) check-cells-final-$(ECO_TOP))
-	$(call signoff_step,reset-x-$(ECO_TOP),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(ECO_TOP))
-	$(call signoff_step,scan-shift-$(ECO_TOP),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(ECO_TOP))
 	@echo "signoff: logs in $(SIGNOFF_LOGS)"
 	@if grep -q ' FAIL ' $(SIGNOFF_SUMMARY); then \
 	  echo "signoff: FAIL in $$(grep -c ' FAIL ' $(SIGNOFF_SUMMARY)) steps: $$(awk '$$2 == "FAIL" { printf "%s ", $$1 }' $(SIGNOFF_SUMMARY))"; \

@@ -18,9 +18,10 @@ test-bench: $(BENCH_BUILD)/bench.f
 	$(call expect_failure,$(BENCH_BUILD)/no_stimulus,tb,+test=vectors +vectors_stim=$(BENCH_CASES)/absent.stim,is missing or empty)
 
 # BENCH RUNS IN THE SIMULATOR
-# Every run of designs/instruction_window.json in four states, from the file list BENCH_LIST. A run passes when
-# the simulator exits 0 and the run's last line is BENCH PASS.
+# The runs of designs/instruction_window.json whose plusargs match BENCH_PATTERN, in four states, from the file
+# list BENCH_LIST. A run passes when the simulator exits 0 and the run's last line is BENCH PASS.
 BENCH_LIST ?= $(BENCH_BUILD)/bench.f
+BENCH_PATTERN ?= .
 BENCH_RUN_LOGS := $(BENCH_BUILD)/runs
 
 # bench_runs FILE_LIST,DESIGN,LOG_DIR,PATTERN: the runs of DESIGN's bench whose plusargs match PATTERN
@@ -41,4 +42,22 @@ endef
 
 .PHONY: bench-sim
 bench-sim: $(BENCH_LIST)
-	$(call bench_runs,$(BENCH_LIST),designs/instruction_window.json,$(BENCH_RUN_LOGS),.)
+	$(call bench_runs,$(BENCH_LIST),designs/instruction_window.json,$(BENCH_RUN_LOGS),$(BENCH_PATTERN))
+
+# BENCH ON THE RTL OF RELEASE 1.0
+# The fault patch of the top's sign-off configuration undoes the read data's fix, so applied to a copy of rtl/ it
+# gives the RTL of release 1.0, on which core_reset must end with the line BENCH_RELEASE_1_0_FAILURE.
+BENCH_RELEASE_1_0 := $(BENCH_BUILD)/release_1.0
+BENCH_RELEASE_1_0_PATCH := tests/cases/core_reset/read_data_reset.patch
+BENCH_RELEASE_1_0_FAILURE := ^BENCH FAIL cycle [0-9]+: [A-Z_]+ read with a core reset [0-9.]+ ns after its setup phase: OKAY with 00000000,
+
+.PHONY: test-bench-release-1.0
+test-bench-release-1.0: $(CELL_MODELS) rtl/instruction_window.f
+	@rm -rf $(BENCH_RELEASE_1_0)
+	@mkdir -p $(BENCH_RELEASE_1_0)
+	@cp -r rtl $(BENCH_RELEASE_1_0)/
+	@patch --quiet -p1 -d $(BENCH_RELEASE_1_0) < $(BENCH_RELEASE_1_0_PATCH)
+	@{ printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) && sed 's|^rtl/|$(BENCH_RELEASE_1_0)/rtl/|' rtl/instruction_window.f && \
+	  printf '%s\n' tb/window_model_pkg.sv tb/instruction_window_tb.sv; } > $(BENCH_RELEASE_1_0)/bench.f
+	$(call expect_failure,$(BENCH_RELEASE_1_0)/bench,tb,+test=core_reset,$(BENCH_RELEASE_1_0_FAILURE))
+	@grep -m 1 -E '$(BENCH_RELEASE_1_0_FAILURE)' $(BENCH_RELEASE_1_0)/bench.log

@@ -38,20 +38,13 @@ step reset_x make test-reset-x
 step bench_self_test make test-bench
 step bench_sim make bench-sim
 
-# ECO SOURCES
-# The ECO's configuration reads its patched copy, which must stand before the runs below start.
-step eco_sources make eco-src
-
 # BENCH AND LAYOUT IN PARALLEL
 # The bench runs compile the whole design each, so they run beside the flow.
 step bench_instruction_window signoff_only signoff/instruction_window.toml build/ci/signoff/instruction_window \
     --only lock,design,bench,coverage,mutants &
 step bench_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue \
     --only lock,design,bench,coverage,mutants &
-step bench_instruction_window_eco signoff_only signoff/instruction_window_eco.toml \
-    build/ci/signoff/instruction_window_eco --only lock,design,bench,coverage,mutants &
-step eco_bench_sim make eco-bench-sim &
-step eco_bench_fault make test-eco-bench &
+step bench_release_1_0 make test-bench-release-1.0 &
 
 # LAYOUT OF THE PARTITION TO GLOBAL PLACEMENT
 step place make place-scheduler_queue synth-instruction_window
