@@ -2196,19 +2196,58 @@ module tb;
     drain("core resets during COMMAND writes");
   endtask
 
-  // Core resets during reads of registers that hold values other than 0. A
-  // read that a reset meets ends with OKAY and the value from before it, or
-  // with PSLVERR and 0. The reset start moves by a third of a core clock
-  // period per round, from the edge that raises the request to the edge that
-  // ends the transfer, and CONTROL, RECORD_SEL and RECORD_LOW take turns. The
-  // reset clears CONTROL and RECORD_SEL, so each round writes its register
-  // again, and RECORD_LOW reads the record selected from reset.
+  // Operations that retire, then one that stops the ROB head with an
+  // exception beside a slot for queue 6, which sets dispatch_error. None of
+  // them goes to queue 0, whose record at ROB index 0 the read sweep reads.
+  task automatic stop_on_exception(int retiring, int queue, string where);
+    group_t group;
+    request_t stop;
+    int waited;
+    if (retiring > 0) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        group.valid[k] = k < retiring;
+        group.slot[k] = plain(1 + k, 1 + k % 3, 1 + k);
+      end
+      directed.push_back(group);
+    end
+    stop = plain(queue, 1 + retiring % 3, 14);
+    stop.exception = 1;
+    group.valid = '{1, 1, 0, 0};
+    group.slot[0] = stop;
+    group.slot[1] = plain(0, 1, -1);
+    group.slot[1].queue = 6;
+    directed.push_back(group);
+    wait_directed();
+    waited = 0;
+    while (!model.exception_stop() && waited < 40) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!model.exception_stop() || model.head != 7'(retiring) || !model.dispatch_error)
+      fail($sformatf("%s: the head stopped at %0d with dispatch_error %0b, expected the exception at ROB index %0d",
+                     where, model.head, model.dispatch_error, retiring));
+    wait_cycles(8);
+  endtask
+
+  // Core resets during reads of the six core registers that can hold values
+  // other than 0. A read that a reset meets ends with OKAY and the value from
+  // before it, or with PSLVERR and 0. The reset start moves by a sixth of a
+  // core clock period per round, from the edge that raises the request to
+  // the edge that ends the transfer, and the registers take turns, so each
+  // sees a start in every core clock period of the span. The resets of every
+  // other period last 40 cycles, the rest 16. A reset clears every register
+  // but the record memory, so each round sets its register up again.
+  // RECORD_LOW and RECORD_HIGH read the record selected from reset.
   task automatic reset_during_reads();
-    bit [11:0] addresses [3] = '{CONTROL, RECORD_SEL, RECORD_LOW};
-    string names [3] = '{"CONTROL", "RECORD_SEL", "RECORD_LOW"};
-    bit [31:0] values [3];
-    int completed [3] = '{0, 0, 0};
-    int refused [3] = '{0, 0, 0};
+    localparam int REGISTERS = 6;
+    bit [11:0] addresses [REGISTERS] = '{CONTROL, STATUS, EXCEPTION, RECORD_SEL, RECORD_LOW, RECORD_HIGH};
+    string names [REGISTERS] = '{"CONTROL", "STATUS", "EXCEPTION", "RECORD_SEL", "RECORD_LOW", "RECORD_HIGH"};
+    int lengths [2] = '{16, 40};
+    int completed [REGISTERS];
+    int refused [REGISTERS];
+    int long_completed;
+    int long_refused;
+    bit [63:0] record;
     int waits;
     real step_ns;
     real last_ns;
@@ -2220,35 +2259,68 @@ module tb;
     drain("record for the reads in a core reset");
     if (!model.record_known[0][0])
       fail("reads in a core reset: no record at ROB index 0 of queue 0");
-    values = '{32'h1, 32'h0000_0305, model.record[0][0][31:0]};
-    if (values[2] == '0)
-      fail("reads in a core reset: the record's low word is 0");
+    record = model.record[0][0];
+    if (record[31:0] == '0 || record[63:32] == '0)
+      fail($sformatf("reads in a core reset: the record %h has a word of 0", record));
 
     // Reads without a reset, whose wait states set the span
-    apb_expect(RECORD_LOW, values[2], '1, "RECORD_LOW before the reads in a core reset");
+    apb_expect(RECORD_LOW, record[31:0], '1, "RECORD_LOW before the reads in a core reset");
     waits = apb_waits;
-    for (int r = 0; r < 2; r++) begin
-      apb_write(addresses[r], values[r]);
-      apb_expect(addresses[r], values[r], '1, $sformatf("%s before the reads in a core reset", names[r]));
-      if (apb_waits > waits)
-        waits = apb_waits;
-    end
-    step_ns = period_ns / 3.0;
+    apb_expect(RECORD_HIGH, record[63:32], '1, "RECORD_HIGH before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    apb_write(CONTROL, 32'h1);
+    apb_expect(CONTROL, 32'h1, '1, "CONTROL before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    apb_write(RECORD_SEL, 32'h0000_0305);
+    apb_expect(RECORD_SEL, 32'h0000_0305, '1, "RECORD_SEL before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    core_reset(16, 0);
+    stop_on_exception(2, 3, "before the reads in a core reset");
+    apb_expect(STATUS, expected_status(0), '1, "STATUS before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    apb_expect(EXCEPTION, 32'h8000_0302, '1, "EXCEPTION before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    step_ns = period_ns / REGISTERS;
     last_ns = 10.0 * waits + 15.0;   // the edge that ends the transfer
 
+    foreach (names[r]) begin
+      completed[r] = 0;
+      refused[r] = 0;
+    end
+    long_completed = 0;
+    long_refused = 0;
     for (int round = 0; 15.0 + round * step_ns <= last_ns; round++) begin
       int turn;
+      int length;
+      int queue;
       real offset;
       bit [31:0] expected;
       string outcome;
-      turn = round % 3;
+      turn = round % REGISTERS;
+      length = lengths[(round / REGISTERS) % 2];
       offset = 15.0 + round * step_ns;
-      expected = values[turn];
-      if (turn == 1)
-        expected[10:0] = {3'(1 + round % 5), 1'b0, 7'(round)};
-      // The window is empty, so the model needs no hold window for hold_issue
-      if (turn < 2)
-        apb_write(addresses[turn], expected);
+      queue = 1 + round % 5;
+      // The queues are empty, so the model needs no hold window for hold_issue
+      case (addresses[turn])
+        CONTROL: begin
+          expected = 32'h1;
+          apb_write(CONTROL, expected);
+        end
+        STATUS: begin
+          stop_on_exception((round / REGISTERS) % (SLOTS + 1), queue, "STATUS read in a core reset");
+          expected = expected_status(0);
+        end
+        EXCEPTION: begin
+          stop_on_exception((round / REGISTERS) % (SLOTS + 1), queue, "EXCEPTION read in a core reset");
+          expected = {1'b1, 20'b0, 3'(queue), 1'b0, model.head};
+        end
+        RECORD_SEL: begin
+          expected = {21'b0, 3'(queue), 1'b0, 7'(round)};
+          apb_write(RECORD_SEL, expected);
+        end
+        RECORD_LOW: expected = record[31:0];
+        default: expected = record[63:32];
+      endcase
 
       // Offsets count from the start of the setup phase
       fork
@@ -2256,17 +2328,19 @@ module tb;
         begin
           @(negedge apb_clk);
           #(offset);
-          core_reset(16, 0);
+          core_reset(length, 0);
         end
       join
       if (trace)
-        $display("trace %0d %s read, core reset %0.3f ns after its setup phase: PSLVERR %b data %h after %0d waits",
-                 cycle, names[turn], offset, apb_error, apb_rdata, apb_waits);
-      if (apb_error === 1'b1 && apb_rdata === 32'h0)
+        $display("trace %0d %s read, core reset of %0d cycles %0.3f ns after its setup phase: PSLVERR %b data %h after %0d waits",
+                 cycle, names[turn], length, offset, apb_error, apb_rdata, apb_waits);
+      if (apb_error === 1'b1 && apb_rdata === 32'h0) begin
         refused[turn]++;
-      else if (apb_error === 1'b0 && apb_rdata === expected)
+        long_refused += length > 16;
+      end else if (apb_error === 1'b0 && apb_rdata === expected) begin
         completed[turn]++;
-      else begin
+        long_completed += length > 16;
+      end else begin
         outcome = "OKAY";
         if (apb_error)
           outcome = "PSLVERR";
@@ -2284,6 +2358,11 @@ module tb;
         fail($sformatf("core reset during %s reads: %0d completed and %0d refused, so no reset met the acknowledge",
                        names[r], completed[r], refused[r]));
     end
+    $display("core resets of 40 cycles during reads: %0d completed with the value, %0d ended with PSLVERR",
+             long_completed, long_refused);
+    if (long_completed == 0 || long_refused == 0)
+      fail($sformatf("core resets of 40 cycles during reads: %0d completed and %0d refused", long_completed,
+                     long_refused));
     drain("reads in a core reset");
     check_status("status after the reads in a core reset");
   endtask
