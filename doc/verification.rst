@@ -66,7 +66,7 @@ partition's two port rules are checked a second time in
      - The same rules on each partition's ``done_`` and ``record_data`` ports,
        with the partition's reset taken from ``partition_reset_n``.
      - ``doc/interface.rst``, Partition ports
-   * - ``window_apb`` (release 1.1)
+   * - ``window_apb``
      - The core's read data holds at the ``apb_clk`` edge that takes it, and at
        the two edges before, since the acknowledge's first synchronizer stage
        took the acknowledge.
@@ -147,11 +147,13 @@ Runs
 Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are the CPU
 time of the compiled Verilator model (``-O1``, as the sign-off command builds
 it), one run after another on a shared machine, 10.9 s for all twelve at
-commit ``790f9ca``. The same runs took about 8 s in all on a quieter machine
-before the record trials and the broadcast resets were added.
-``make bench-sim`` runs all twelve in the four-state simulator, in CI too. It
-failed all twelve on the copy with the reset term of queue 1's second
-broadcast stage removed (below), where the stage starts unknown.
+commit ``790f9ca``, but for ``core_reset``, which was timed again with the read
+sweep of six registers. The same runs took about 8 s in all on a quieter
+machine before the record trials and the broadcast resets were added.
+``make bench-sim`` runs all twelve in the four-state simulator, in CI too, and
+``BENCH_PATTERN`` selects runs by their plusargs. It failed all twelve on the
+copy with the reset term of queue 1's second broadcast stage removed (below),
+where the stage starts unknown.
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +211,22 @@ broadcast stage removed (below), where the stage starts unknown.
    * - ``core_reset``
      - Core resets in mid-traffic, APB accesses to core registers during them,
        core inputs toggling through a reset, and completions, load returns
-       and dispatch in the first cycles after. Then 102 core resets of 16 to
-       40 cycles during a write of ``COMMAND.flush``, starting from before its
-       setup phase to after its response, each followed by 24 ready
-       operations that must issue and retire and by a ``STATUS`` read. Then
-       an exception at each of the 128 ROB indices, each reached from a core
+       and dispatch in the first cycles after. Then 205 core resets of 16 or
+       40 cycles across reads of the six core registers that can hold a
+       value other than 0, and a core reset in test mode (`Core reset during
+       a core-register read`_). Then 102 core resets of 16 to 40 cycles
+       during a write of ``COMMAND.flush``, starting from before its setup
+       phase to after its response, each followed by 24 ready operations
+       that must issue and retire and by a ``STATUS`` read. Then an
+       exception at each of the 128 ROB indices, each reached from a core
        reset of 16 cycles by operations that retire, with ``EXCEPTION`` read
        at every eighth index. Then two core resets while every queue selects
        a latency-2 or latency-3 operation in every cycle, so that the reset
        finds the pending broadcast stages full. Each queue has latency 2 in
-       one round and latency 3 in the other. The ECO's bench adds, before the
-       ``COMMAND`` resets, the read sweep and the test-mode reset of `Core
-       reset during a core-register read`_.
+       one round and latency 3 in the other.
      - Core reset alone with credits, core reset during an APB request, core
-       reset during a core-register read (ECO's bench)
-     - 2.8 s, ECO's bench 5.3 s in Verilator
+       reset during a core-register read
+     - 6.4 to 7.0 s, timed with the read sweep (below)
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each, which must complete with
@@ -272,6 +275,9 @@ broadcast stage removed (below), where the stage starts unknown.
      - ``core_reset``, ``apb_reset``
    * - Core reset during an APB request
      - ``core_reset``
+   * - Core reset during a core-register read
+     - ``core_reset``, the fault of ``signoff/instruction_window.toml`` and
+       ``make test-bench-release-1.0``
    * - Broadcast slot starvation
      - ``latency``, and in every run an error when an operation with ready
        sources that met no older ready entry and no hold is not on ``issue_``
@@ -347,78 +353,144 @@ completion falls before, some within and some after the access.
 Core reset during a core-register read
 --------------------------------------
 
-Release 1.1 changes the core registers so that a read that a core reset meets
-ends with OKAY and the register's value from before the reset, or with PSLVERR
-and 0. Release 1.0 could end it with OKAY and 0, because the reset cleared the
-read data on the edge that cleared the acknowledge, and the APB block still
-took the data when its synchronizer had already seen the acknowledge. The
-bench of release 1.1 is the released bench with ``eco/bench.patch``, and the
-RTL is the released RTL with ``eco/rtl.patch``. ``make eco-src`` applies both
-to a copy under ``build/instruction_window_eco/src/``.
+A read of a core register that a core reset meets must end with OKAY and the
+register's value from before the reset, or with PSLVERR and 0. Release 1.0
+could end it with OKAY and 0, because the reset cleared the read data on the
+edge that cleared the acknowledge, and the APB block still took the data when
+its synchronizer had already seen the acknowledge. The RTL in ``rtl/`` carries
+the fix of release 1.1. The read data has no reset and its clock gate is not
+forced open in reset, and ``window_apb`` asserts that the data holds still
+while the APB block may take it.
 
-The patch adds a sweep to ``core_reset``, after the resets in mid-traffic.
-It reads ``CONTROL`` (after writing ``hold_issue``), ``RECORD_SEL`` (after
-writing a new non-zero select in each round) and ``RECORD_LOW`` of a record
-set up at queue 0, ROB index 0, in turn. ``COMMAND`` is left out since it
-reads 0. Each round starts a core reset of 16 cycles a third of a core clock
-period later than the round before, from 15 ns after the setup phase (the
-``apb_clk`` edge that raises the request) to the edge that ends a read
-without a reset, 103 rounds in all. Each register thus gets a reset start in
-every core clock period of the span, and the span covers every ``apb_clk``
-edge at which the acknowledge can be seen. A read must end with OKAY and the
-value written or recorded before the reset, or with PSLVERR and 0. The run
-fails unless every register sees both outcomes.
-
-The ECO's bench was run on both RTLs in the four-state simulator and in
-Verilator (the sign-off command's ``bench`` check):
+``core_reset`` sweeps core resets across reads of the six core registers that
+can hold a value other than 0, after the resets in mid-traffic. ``COMMAND`` is
+left out since it reads 0. A reset clears every core register but the record
+memory, so each round sets up its register again before the read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 58
+   :widths: 22 78
+
+   * - Register
+     - Value before the read
+   * - ``CONTROL``
+     - ``hold_issue`` written as 1.
+   * - ``STATUS``
+     - Up to four operations retire, then one completes with an exception and
+       stops the head, while a slot for queue 6 beside it sets
+       ``dispatch_error``. ``STATUS`` then holds ``exception_stop``,
+       ``dispatch_error``, a head of 0 to 4 and a count of 1.
+   * - ``EXCEPTION``
+     - The same set-up. ``EXCEPTION`` holds the valid bit, the queue (1 to 5)
+       and the head's ROB index.
+   * - ``RECORD_SEL``
+     - A new select written in each round, with a queue of 1 to 5.
+   * - ``RECORD_LOW``, ``RECORD_HIGH``
+     - The two words of the record at queue 0, ROB index 0, which is written
+       once before the sweep and has no word of 0. ``RECORD_SEL`` is 0 after
+       the reset, so the read takes this record.
+
+Each round starts a core reset a sixth of a core clock period later than the
+round before, from 15 ns after the setup phase (the ``apb_clk`` edge that
+raises the request) to the edge that ends a read without a reset, 205 rounds
+in all. The six registers take turns, so each gets a reset start in every
+core clock period of the span, and the span covers every ``apb_clk`` edge at
+which the acknowledge can be seen. The resets of every other core clock period
+last 40 cycles and the rest 16, so each register meets both lengths. A read
+must end with OKAY and the value set up before the reset, or with PSLVERR and
+0. The run fails unless every register, and the 40-cycle resets taken
+together, see both outcomes. After the sweep, ``core_reset`` ends one core
+reset in functional mode and one with ``test_mode`` high (below).
+
+The sweep makes ``core_reset`` about a quarter longer (51,953 core cycles
+against 41,249 with the sweep of release 1.1, which read three registers). In
+Verilator it took 6.4 to 7.0 s of CPU time, against 5.0 to 6.0 s for the bench
+of release 1.1, in three runs of each taken in turn on one shared machine.
+
+We ran the bench of commit ``b613ad5`` on ``rtl/`` and on the RTL of release
+1.0. ``tests/cases/core_reset/read_data_reset.patch`` undoes the fix, so
+applied to a copy of ``rtl/`` it gives the RTL of release 1.0.
+``make test-bench-release-1.0`` makes that copy under
+``build/bench/release_1.0/`` and runs ``core_reset`` on it in the four-state
+simulator, in CI too. It fails unless the run exits with an error and prints
+a read that ended with OKAY and 0. The top's sign-off configuration plants the
+same patch as a fault that its ``bench`` check must catch in ``core_reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
 
    * - RTL
      - Run
      - Result
    * - Release 1.0
-     - ``core_reset``
-     - Fails. Four-state simulator, exit 1 after 1.4 s: ``RECORD_LOW read
-       with a core reset 21.664 ns after its setup phase: OKAY with
-       00000000, expected OKAY with 3f535fb4 or PSLVERR with 0``. Verilator,
-       15 of 16 bench items: ``CONTROL read with a core reset 22.056 ns after
-       its setup phase: OKAY with 00000000, expected OKAY with 00000001 or
-       PSLVERR with 0``.
+     - ``core_reset``, four-state simulator (``make
+       test-bench-release-1.0``)
+     - Fails, exit 1: ``RECORD_LOW read with a core reset 21.664 ns after
+       its setup phase: OKAY with 00000000, expected OKAY with 3f535fb4 or
+       PSLVERR with 0``. All six registers are among the ten errors before
+       the run stops.
+   * - Release 1.0
+     - ``core_reset``, Verilator (the sign-off command's ``faults`` check,
+       run ``so-fault-iw``)
+     - Fails, 15 of 16 bench items: ``RECORD_HIGH read with a core reset
+       21.860 ns after its setup phase: OKAY with 00000000, expected OKAY with
+       f3c98677 or PSLVERR with 0``. The fault is caught.
    * - Release 1.0
      - the other 11
      - Pass in both simulators.
-   * - Release 1.1
+   * - ``rtl/``
      - all 12
-     - Pass in both simulators. ``core_reset`` takes 5.3 s in Verilator
-       (4.3 s without the sweep). No assertion fires.
+     - Pass in both simulators (``make bench-sim``, and the ``bench`` check
+       of runs ``so-bench-iw`` and ``so-bench-sq``). No assertion fires.
 
-With the error limit lifted in a scratch copy, the 1.0 RTL returns OKAY with
-0 for reset starts from 21.7 to 41.7 ns, about two ``apb_clk`` periods (51 of
-103 reads in the four-state simulator, 50 in Verilator). On the 1.1 RTL each
-register ends 28 or 29 reads with OKAY and its value and 5 to 7 with PSLVERR.
-The assertion of ``window_apb`` fires on the 1.0 RTL with only the assertion
-added, in both simulators (at 5635 ns and 5805 ns), and never with the
-released bench. The check that both outcomes were seen fails, as it must, with
-the span cut to 20 ns. The ECO's sign-off configuration plants the 1.0 RTL
-(``tests/cases/eco/rtl_patch_undone.patch``) as a fault that its ``bench``
-check must catch.
+With the error limit lifted in a scratch copy of the bench, the 1.0 RTL ends
+102 of the 205 reads with OKAY and 0, 16 to 18 for each register, for reset
+starts from 21.664 to 42.048 ns in the four-state simulator and from 21.860
+to 41.852 ns in Verilator, about two ``apb_clk`` periods. On ``rtl/`` the
+reads end as below, in the four-state simulator. A read ends with PSLVERR when
+its reset starts before about 22 ns, that is before the acknowledge crossed.
 
-After the sweep, ``core_reset`` of the ECO's bench ends one core reset in
-functional mode and one with ``test_mode`` high, and the second must end two
-core edges sooner, since test mode takes the synchronizer out of the path (6
-and 4 edges from ``rst_n`` rising to ``credit_reset`` falling). A copy of the
-1.1 RTL whose ``reset_sync`` ignores ``test_mode`` fails it in the four-state
-simulator: ``core reset in test mode ends 6 edges after rst_n rises, 6 in
-functional mode``. The released bench never drives ``test_mode`` high, so this
-branch of ``reset_sync`` was not covered in release 1.0. It replaces, in the
-coverage count, the branch of the read data's reset that the ECO removed.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The sweep does not read ``STATUS``, ``EXCEPTION`` or ``RECORD_HIGH``, whose
-values after a reset without traffic are 0, and it holds the reset for 16
-cycles only.
+   * - Reads
+     - OKAY with the value
+     - PSLVERR and 0
+   * - ``CONTROL``
+     - 28
+     - 7
+   * - ``STATUS``, ``EXCEPTION``, ``RECORD_SEL``, ``RECORD_HIGH``, each
+     - 28
+     - 6
+   * - ``RECORD_LOW``
+     - 29
+     - 5
+   * - Resets of 40 cycles, all registers
+     - 85
+     - 17
+
+Each new check was seen to fail in the four-state simulator on a scratch copy
+of the bench. With the last reset start moved to 20 ns, no read completes, and
+every register's check and the check of the 40-cycle resets fail (``core
+reset during STATUS reads: 0 completed and 5 refused, so no reset met the
+acknowledge``). With the set-up's extra slot sent to queue 5, where it is no
+conflict, the set-up fails (``before the reads in a core reset: the head
+stopped at 2 with dispatch_error 0, expected the exception at ROB index 2``).
+When release 1.1 was prepared, the assertion of ``window_apb`` fired on the
+1.0 RTL with only the assertion added, in both simulators, and never with the
+bench of release 1.0.
+
+After the sweep, ``core_reset`` ends one core reset in functional mode and one
+with ``test_mode`` high, and the second must end two core edges sooner, since
+test mode takes the synchronizer out of the path (6 and 4 edges from ``rst_n``
+rising to ``credit_reset`` falling). A copy of the RTL whose ``reset_sync``
+ignores ``test_mode`` failed it in the four-state simulator when release 1.1
+was prepared: ``core reset in test mode ends 6 edges after rst_n rises, 6 in
+functional mode``. The bench of release 1.0 never drove ``test_mode`` high, so
+this branch of ``reset_sync`` was not covered then. It replaces, in the
+coverage count, the branch of the read data's reset that the fix removed.
 
 Results on the RTL
 ------------------
@@ -430,11 +502,12 @@ failed ``apb_reset``, where an access whose setup phase fell in the first
 ``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
 starts an access on ``apb_psel`` alone.
 
-``make bench-sim`` passes all twelve runs at commit ``790f9ca``, and so does
-the sign-off command's ``bench`` check at both levels (runs ``so-sq`` and
-``so-iw`` below). In the record trials, 10 completions are sampled before the
-access phase, 16 within the access and 10 after it, in both simulators, and
-every read returns the record that the rule requires. Both resets of the
+``make bench-sim`` passes all twelve runs at commits ``790f9ca`` and
+``b613ad5``, and so does the sign-off command's ``bench`` check at both levels
+(runs ``so-sq``, ``so-iw``, ``so-bench-sq`` and ``so-bench-iw`` below). In the
+record trials, 10 completions are sampled before the access phase, 16 within
+the access and 10 after it, in both simulators, and every read returns the
+record that the rule requires. Both resets of the
 broadcast sweep come while all six ports issue.
 
 In the flush sweep the load issues in the 13 rounds with offsets 0 to 12, so
@@ -585,40 +658,57 @@ with ``--only bench,mutants,coverage``. Before the assertions, the partition's
 figures come from the same check on commit ``c7b559f`` (run ``so-sq-base``)
 and the top's from the earlier record in this note. The whole runs of the
 release (``runs/release-1.0.rst``, commit ``40b0012``) drew the same mutants
-and gave the same figures. In the release run of release 1.1 (``runs/release-1.1.rst``,
-commit ``e4b6e8b``) the ECO's configuration, on the patched RTL and bench,
-left the same three survivors (19, 94 and 101).
+and gave the same figures. In the release run of release 1.1
+(``runs/release-1.1.rst``, commit ``e4b6e8b``) the configuration of the ECO,
+on the patched RTL and bench, left the same three survivors (19, 94 and 101).
+The runs ``so-bench-sq`` and ``so-bench-iw`` are of commit ``b613ad5``, with
+the fix in ``rtl/`` and the read sweep of six registers, with ``--only
+lock,design,bench,coverage,mutants``. They drew the same mutants and left the
+same three survivors at the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Level
      - Draw
      - Before the assertions
      - Run ``so-sq`` or ``so-iw``
+     - Run ``so-bench-sq`` or ``so-bench-iw``
    * - ``instruction_window``
      - All modules
+     - 29 of 30
      - 29 of 30
      - 29 of 30
    * - ``instruction_window``
      - Control logic
      - 18 of 20
      - 18 of 20
+     - 18 of 20
    * - ``scheduler_queue``
      - All modules
+     - 30 of 30
      - 30 of 30
      - 30 of 30
    * - ``scheduler_queue``
      - Control logic
      - 19 of 20
      - 20 of 20
+     - 20 of 20
 
-Coverage in the same runs is 100% of lines and branches for
+Coverage in runs ``so-sq`` and ``so-iw`` is 100% of lines and branches for
 ``scheduler_queue`` (164 and 42) and 99.3% of lines and 97.8% of branches for
 ``instruction_window`` (602 of 606 and 174 of 178), as before. At the top,
 mutant 20 (the credit sum of queue 2 stuck below 4) hangs ``flush``, which
-counts as caught.
+counts as caught. In runs ``so-bench-sq`` and ``so-bench-iw`` the partition
+stays at 100% and 100%, and the top reaches 99.3% of lines and 98.3% of
+branches (600 of 604 and 174 of 177), as in release 1.1. The fix removed two
+covered lines and one covered branch, and the test-mode reset covers the
+branch of ``reset_sync`` that no run reached before. The lines left out are
+the record read whose request fell before its data came
+(``window_core_regs.sv`` lines 201 and 202) and the ``default`` arm of
+``window_flush`` (lines 58 and 59). The branches left out are those two and
+the ``else`` at line 143 of ``window_apb.sv``, in its ``WaitLow`` state.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +746,7 @@ RTL with its change fails that assertion in both simulators (above). The
 mutants check removes the assertions from the design it mutates, so it can
 count only an assertion that sits outside the mutated design. That is the case
 for the partition's mutant alone, which is now caught. The top's three still
-survive in run ``so-iw``, as mutants 19, 94 and 101.
+survive in runs ``so-iw`` and ``so-bench-iw``, as mutants 19, 94 and 101.
 
 .. list-table::
    :header-rows: 1
