@@ -100,7 +100,6 @@ include tb/bench.mk
 include signoff/checks.mk
 include signoff/spares.mk
 include flow/views.mk
-include eco/eco.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an

@@ -614,6 +614,7 @@ module tb;
   int dut_queue_credits [QUEUES];
   int dut_rob_credits;
   int credit_reset_cycles = 0;
+  int release_cycles = 0;                // core edges from the end of the last core reset to credit_reset low
   bit reset_transfers = 0;
   bit reset_transfers_now = 0;
   bit stray_completion = 0;
@@ -943,6 +944,7 @@ module tb;
           fail("credit_reset still high 40 cycles after the core reset ended");
       end
       if (rst_n && credit_reset === 1'b0) begin
+        release_cycles = credit_reset_cycles;
         in_reset = 0;
         start_window();
       end else begin
@@ -2194,6 +2196,197 @@ module tb;
     drain("core resets during COMMAND writes");
   endtask
 
+  // Operations that retire, then one that stops the ROB head with an
+  // exception beside a slot for queue 6, which sets dispatch_error. None of
+  // them goes to queue 0, whose record at ROB index 0 the read sweep reads.
+  task automatic stop_on_exception(int retiring, int queue, string where);
+    group_t group;
+    request_t stop;
+    int waited;
+    if (retiring > 0) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        group.valid[k] = k < retiring;
+        group.slot[k] = plain(1 + k, 1 + k % 3, 1 + k);
+      end
+      directed.push_back(group);
+    end
+    stop = plain(queue, 1 + retiring % 3, 14);
+    stop.exception = 1;
+    group.valid = '{1, 1, 0, 0};
+    group.slot[0] = stop;
+    group.slot[1] = plain(0, 1, -1);
+    group.slot[1].queue = 6;
+    directed.push_back(group);
+    wait_directed();
+    waited = 0;
+    while (!model.exception_stop() && waited < 40) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!model.exception_stop() || model.head != 7'(retiring) || !model.dispatch_error)
+      fail($sformatf("%s: the head stopped at %0d with dispatch_error %0b, expected the exception at ROB index %0d",
+                     where, model.head, model.dispatch_error, retiring));
+    wait_cycles(8);
+  endtask
+
+  // Core resets during reads of the six core registers that can hold values
+  // other than 0. A read that a reset meets ends with OKAY and the value from
+  // before it, or with PSLVERR and 0. The reset start moves by a sixth of a
+  // core clock period per round, from the edge that raises the request to
+  // the edge that ends the transfer, and the registers take turns, so each
+  // sees a start in every core clock period of the span. The resets of every
+  // other period last 40 cycles, the rest 16. A reset clears every register
+  // but the record memory, so each round sets its register up again.
+  // RECORD_LOW and RECORD_HIGH read the record selected from reset.
+  task automatic reset_during_reads();
+    localparam int REGISTERS = 6;
+    bit [11:0] addresses [REGISTERS] = '{CONTROL, STATUS, EXCEPTION, RECORD_SEL, RECORD_LOW, RECORD_HIGH};
+    string names [REGISTERS] = '{"CONTROL", "STATUS", "EXCEPTION", "RECORD_SEL", "RECORD_LOW", "RECORD_HIGH"};
+    int lengths [2] = '{16, 40};
+    int completed [REGISTERS];
+    int refused [REGISTERS];
+    int long_completed;
+    int long_refused;
+    bit [63:0] record;
+    int waits;
+    real step_ns;
+    real last_ns;
+
+    // Record of queue 0 at ROB index 0
+    core_reset(16, 0);
+    push_single(plain(0, 1, 1));
+    wait_directed();
+    drain("record for the reads in a core reset");
+    if (!model.record_known[0][0])
+      fail("reads in a core reset: no record at ROB index 0 of queue 0");
+    record = model.record[0][0];
+    if (record[31:0] == '0 || record[63:32] == '0)
+      fail($sformatf("reads in a core reset: the record %h has a word of 0", record));
+
+    // Reads without a reset, whose wait states set the span
+    apb_expect(RECORD_LOW, record[31:0], '1, "RECORD_LOW before the reads in a core reset");
+    waits = apb_waits;
+    apb_expect(RECORD_HIGH, record[63:32], '1, "RECORD_HIGH before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    apb_write(CONTROL, 32'h1);
+    apb_expect(CONTROL, 32'h1, '1, "CONTROL before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    apb_write(RECORD_SEL, 32'h0000_0305);
+    apb_expect(RECORD_SEL, 32'h0000_0305, '1, "RECORD_SEL before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    core_reset(16, 0);
+    stop_on_exception(2, 3, "before the reads in a core reset");
+    apb_expect(STATUS, expected_status(0), '1, "STATUS before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    apb_expect(EXCEPTION, 32'h8000_0302, '1, "EXCEPTION before the reads in a core reset");
+    waits = apb_waits > waits ? apb_waits : waits;
+    step_ns = period_ns / REGISTERS;
+    last_ns = 10.0 * waits + 15.0;   // the edge that ends the transfer
+
+    foreach (names[r]) begin
+      completed[r] = 0;
+      refused[r] = 0;
+    end
+    long_completed = 0;
+    long_refused = 0;
+    for (int round = 0; 15.0 + round * step_ns <= last_ns; round++) begin
+      int turn;
+      int length;
+      int queue;
+      real offset;
+      bit [31:0] expected;
+      string outcome;
+      turn = round % REGISTERS;
+      length = lengths[(round / REGISTERS) % 2];
+      offset = 15.0 + round * step_ns;
+      queue = 1 + round % 5;
+      // The queues are empty, so the model needs no hold window for hold_issue
+      case (addresses[turn])
+        CONTROL: begin
+          expected = 32'h1;
+          apb_write(CONTROL, expected);
+        end
+        STATUS: begin
+          stop_on_exception((round / REGISTERS) % (SLOTS + 1), queue, "STATUS read in a core reset");
+          expected = expected_status(0);
+        end
+        EXCEPTION: begin
+          stop_on_exception((round / REGISTERS) % (SLOTS + 1), queue, "EXCEPTION read in a core reset");
+          expected = {1'b1, 20'b0, 3'(queue), 1'b0, model.head};
+        end
+        RECORD_SEL: begin
+          expected = {21'b0, 3'(queue), 1'b0, 7'(round)};
+          apb_write(RECORD_SEL, expected);
+        end
+        RECORD_LOW: expected = record[31:0];
+        default: expected = record[63:32];
+      endcase
+
+      // Offsets count from the start of the setup phase
+      fork
+        apb_access(0, addresses[turn], $urandom());
+        begin
+          @(negedge apb_clk);
+          #(offset);
+          core_reset(length, 0);
+        end
+      join
+      if (trace)
+        $display("trace %0d %s read, core reset of %0d cycles %0.3f ns after its setup phase: PSLVERR %b data %h after %0d waits",
+                 cycle, names[turn], length, offset, apb_error, apb_rdata, apb_waits);
+      if (apb_error === 1'b1 && apb_rdata === 32'h0) begin
+        refused[turn]++;
+        long_refused += length > 16;
+      end else if (apb_error === 1'b0 && apb_rdata === expected) begin
+        completed[turn]++;
+        long_completed += length > 16;
+      end else begin
+        outcome = "OKAY";
+        if (apb_error)
+          outcome = "PSLVERR";
+        fail($sformatf("%s read with a core reset %0.3f ns after its setup phase: %s with %h, expected OKAY with %h or PSLVERR with 0",
+                       names[turn], offset, outcome, apb_rdata, expected));
+      end
+      // The APB block sees the core out of reset two apb_clk edges later
+      repeat (2) @(posedge apb_clk);
+    end
+
+    foreach (names[r]) begin
+      $display("core reset during %s reads: %0d completed with the value, %0d ended with PSLVERR", names[r],
+               completed[r], refused[r]);
+      if (completed[r] == 0 || refused[r] == 0)
+        fail($sformatf("core reset during %s reads: %0d completed and %0d refused, so no reset met the acknowledge",
+                       names[r], completed[r], refused[r]));
+    end
+    $display("core resets of 40 cycles during reads: %0d completed with the value, %0d ended with PSLVERR",
+             long_completed, long_refused);
+    if (long_completed == 0 || long_refused == 0)
+      fail($sformatf("core resets of 40 cycles during reads: %0d completed and %0d refused", long_completed,
+                     long_refused));
+    drain("reads in a core reset");
+    check_status("status after the reads in a core reset");
+  endtask
+
+  // Test mode takes the core reset synchronizer out of the path, so a core
+  // reset ends two core edges sooner than in functional mode.
+  task automatic reset_in_test_mode();
+    int functional;
+    core_reset(16, 0);
+    functional = release_cycles;
+    test_mode = 1;
+    core_reset(16, 0);
+    // The synchronizer's own stages are high by now, so leaving test mode changes nothing
+    repeat (4) @(posedge clk);
+    test_mode = 0;
+    if (release_cycles != functional - 2)
+      fail($sformatf("core reset in test mode ends %0d edges after rst_n rises, %0d in functional mode",
+                     release_cycles, functional));
+    $display("core reset ends %0d edges after rst_n rises in functional mode, %0d in test mode", functional,
+             release_cycles);
+    drain("after a core reset in test mode");
+    check_status("status after a core reset in test mode");
+  endtask
+
   // Exception at every ROB index. Each round starts from a core reset, so
   // that the index is reached by operations that retire, and ends with the
   // window stopped on the exception until the next reset.
@@ -2292,6 +2485,8 @@ module tb;
       drain("traffic after the core reset");
       check_status("status after the core reset");
     end
+    reset_during_reads();
+    reset_in_test_mode();
     reset_during_flush_write();
     exception_sweep();
     reset_during_broadcasts();
