@@ -103,7 +103,9 @@ def main():
                         help="all: every cluster holds flops and a gate; open: every cluster outside the soft "
                         "blockages, and those inside them only where the flop reach asks; needed: only those "
                         "that the flop reach asks for")
-    parser.add_argument("--region", action="append", default=[], help="x0,y0,x1,y1 in um of an area to cover")
+    parser.add_argument("--region", action="append", default=[],
+                        help="x0,y0,x1,y1 in um of an area to cover, in turn; ',sweep' places a thin one's clusters "
+                        "one by one from its start, after the areas before it")
     parser.add_argument("--snap", type=float, default=0.3, help="um of reach kept back for a pair's snap to a free place")
     parser.add_argument("--line-tolerance", type=float, default=0.3, help="um off a line that a cluster may stand")
     parser.add_argument("--apb", help="x,y in um of the APB block, where two spare flops on the APB clock go")
@@ -153,13 +155,14 @@ def main():
     # SAMPLE POINTS
     # Every place in a row where logic can stand, hard blockages and halos excluded.
     points = []
+    # Each row segment is sampled from end to end, so that no cell centre lies more than half a pitch
+    # from a sample.
     for y in heights[::args.sample_rows]:
         for left, right, orient in segments[y]:
-            x = left + args.sample_pitch / 2
-            while x < right:
+            count = max(1, int(numpy.ceil((right - left) / args.sample_pitch)))
+            for x in numpy.linspace(left + 0.05, right - 0.05, count + 1):
                 if not blocked(x - 0.01, y, x + 0.01, y + row_height):
                     points.append((x, y + row_height / 2))
-                x += args.sample_pitch
     points = numpy.array(points)
     if len(points) == 0:
         fail("no sample points on the rows")
@@ -236,7 +239,9 @@ def main():
     covered = numpy.zeros(len(points), dtype=bool)
     chosen = []
     for region in args.region:
-        x0, y0, x1, y1 = (float(value) for value in region.split(","))
+        fields = region.split(",")
+        x0, y0, x1, y1 = (float(value) for value in fields[:4])
+        sweep = fields[4:] == ["sweep"]
         along_x = x1 - x0 >= y1 - y0
         low, high = (y0, y1) if along_x else (x0, x1)
         thickness = high - low
@@ -254,7 +259,22 @@ def main():
         line_candidates = numpy.flatnonzero(on_line)
         if len(line_candidates) == 0:
             fail(f"no place for a cluster on the lines of {region}")
-        if len(lines) == 2:
+        if len(lines) == 1 and not sweep:
+            # One line, each cluster reaching the next across the region's full thickness
+            along_half = half_width if along_x else half_height
+            across_half = half_height if along_x else half_width
+            reach = args.reach - args.snap + along_half - max(0.0, thickness / 2 - across_half)
+            step = 2 * reach
+            start, end = (x0, x1) if along_x else (y0, y1)
+            position = start + step / 2
+            while position - step / 2 < end:
+                spot_along = min(position, end - step / 4)
+                x, y = (spot_along, lines[0]) if along_x else (lines[0], spot_along)
+                nearest = int(numpy.argmin(numpy.abs(centres_x - x) + numpy.abs(centres_y - y)))
+                chosen.append(nearest)
+                covered |= reach_of([nearest], points)[0]
+                position += step
+        elif len(lines) == 2:
             # Staggered pairs, a step apart along the region, with no gap between their reaches
             reach = args.reach - args.snap + (half_width + half_height) / 2
             step = (4 * reach - thickness) / 3
@@ -292,9 +312,9 @@ def main():
         extra, missed = cover(reach_of(range(len(candidates)), rest), list(range(len(candidates))))
         if extra is None:
             fail(f"{len(missed)} sample points out of reach of any cluster, first at {rest[missed[0]]}")
-        print(f"spare_plan: {len(rest)} sample points left to the greedy fill")
+        print(f"spare_plan: {len(rest)} sample points left to the greedy fill, which takes {len(extra)} clusters")
         chosen += [index for index in extra if index not in chosen]
-    seeds = chosen
+    found = len(chosen)
     # A cluster whose points others all reach is dropped, the one with the fewest points of its own first.
     chosen = list(dict.fromkeys(chosen))
     all_reach = reach_of(chosen, points)
@@ -308,7 +328,7 @@ def main():
         keep.remove(min(spare, key=lambda index: int(all_reach[index].sum())))
     chosen = [chosen[index] for index in keep]
     seeds = line_candidates
-    print(f"spare_plan: {len(seeds)} clusters chosen, {len(chosen)} after dropping those that others cover")
+    print(f"spare_plan: {found} clusters chosen, {len(chosen)} after dropping those that others cover")
 
     # CLUSTERS APART
     # Chosen clusters may overlap. Each later one moves along its rows to the nearest free anchor.
@@ -354,7 +374,7 @@ def main():
         gate_x = numpy.array([centres(layout(x, r, FULL_ROWS, {"gate"}), {"gate"})[0][0] for x, r, o in placed])
         gate_y = numpy.array([centres(layout(x, r, FULL_ROWS, {"gate"}), {"gate"})[0][1] for x, r, o in placed])
         for region in args.region:
-            x0, y0, x1, y1 = (float(value) for value in region.split(","))
+            x0, y0, x1, y1 = (float(value) for value in region.split(",")[:4])
             along_x = x1 - x0 >= y1 - y0
             point_along = points[:, 0] if along_x else points[:, 1]
             along = gate_x if along_x else gate_y

@@ -28,7 +28,8 @@ if {$spare_apb_prefix($level) ne ""} {
 
 # REGIONS
 # The partition's core is one region. The top's are the band, the south strip and the five channels,
-# between the partitions' halos.
+# between the partitions' halos. The channels are planned last and one cluster at a time, so that they
+# take what the band and the strip leave.
 set core [$block getCoreArea]
 proc um {value} {
   global dbu
@@ -47,7 +48,7 @@ if {$level eq "instruction_window"} {
   lappend regions [join [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um $south]] ,]
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
     lappend regions [join [list [um [expr {[$left xMax] + $halo}]] [um $south] [um [expr {[$right xMin] - $halo}]] \
-      [um $north]] ,]
+      [um $north] sweep] ,]
   }
 } else {
   lappend regions [join [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] ,]

@@ -54,9 +54,13 @@ foreach {left right} [lrange $edges 1 end-1] {
 
 # SIDE MARGINS
 # Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
-# so no logic stands there at all.
-odb::dbBlockage_create $block [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]
-odb::dbBlockage_create $block [lindex $edges end] [$partition_box yMin] [$core_box xMax] [$partition_box yMax]
+# so no logic stands there at all. Their rows go too, after the taps.
+set margins [list \
+  [list [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]] \
+  [list [lindex $edges end] [$partition_box yMin] [$core_box xMax] [$partition_box yMax]]]
+foreach margin $margins {
+  odb::dbBlockage_create $block {*}$margin
+}
 
 # EXECUTION PINS
 # Each issue_ and cmpl_ bit of partition k goes straight below the partition's own pin, on the same layer.
@@ -182,6 +186,26 @@ if {[llength $unplanned] > 0} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $::env(FLOW_DIR)/taps.tcl
+
+proc inside {box margin} {
+  lassign $margin x0 y0 x1 y1
+  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+set margin_rows 0
+foreach margin $margins {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} && [inside [$inst getBBox] $margin]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $margin]} {
+      odb::dbRow_destroy $row
+      incr margin_rows
+    }
+  }
+}
+puts "side margins: $margin_rows rows taken out"
 
 # POWER GRID
 source $::env(FLOW_DIR)/pdn_top.tcl

@@ -55,8 +55,14 @@ proc hold_registers {block band_south strip_north row_height move} {
 
 hold_registers $block $band_south $strip_north $row_height 1
 
+# The legalizer can push a held register out of its area where a spare cluster fills the rows at a
+# channel's mouth. Such a register goes back once and the placement is legalized again.
 proc check_held_registers {} {
   global block band_south strip_north row_height
+  if {[llength [hold_registers $block $band_south $strip_north $row_height 1]] > 0} {
+    detailed_placement
+    check_placement
+  }
   set strays [hold_registers $block $band_south $strip_north $row_height 0]
   if {[llength $strays] > 0} {
     error "registers outside their planned area: [lrange $strays 0 9]"
