@@ -6,7 +6,8 @@ version of this design before design work, and the design was changed before
 any RTL was written. Row 14 was found later, from the reference model and
 the bench. A second review of the plan worked row 14 again and found the next
 three, of which only the third changed the hardware. The last row was read
-from the RTL of release 1.0 and is fixed by the ECO of release 1.1.
+from the RTL of release 1.0. Release 1.1 fixed it by an ECO of the routed top,
+and release 2.0 carries the fix in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,92 @@ from the RTL of release 1.0 and is fixed by the ECO of release 1.1.
      - The read data has no reset and its clock gate is not forced open in
        reset, so it loads only on a capture. An assertion holds it still
        while the APB block may take it.
-     - ``+test=core_reset`` of the ECO's bench (103 resets swept across
-       reads of ``CONTROL``, ``RECORD_SEL`` and ``RECORD_LOW``), and the
-       ECO's sign-off configuration, whose fault plants the 1.0 RTL.
+     - ``+test=core_reset`` (205 resets swept across reads of six core
+       registers, some of 40 cycles), which fails on the 1.0 RTL
+       (``make test-bench-release-1.0``), and the top's sign-off
+       configuration, whose fault plants the 1.0 read data.
+
+Release 2.0
+-----------
+
+The plan for release 2.0, a base ready for metal-only ECOs, was read against
+the released flow, checks, run records and the sign-off command's help. Each
+finding was checked in the project's files, and the plan was changed before
+the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The rehearsal could not fail on what a metal-only change breaks. The
+       router also moves neighbouring wires, so a shorted neighbour or an
+       open new segment would pass ``frozen`` and ``equiv`` alone.
+     - Serious
+     - The whole sign-off of the rehearsal's configuration is a step of
+       ``make signoff``. Its goals hold cells added, removed, resized and
+       moved at 0 and bound the rerouted nets, and a fault opens the new net.
+     - The rehearsal's whole run and its fault
+       (``runs/instruction_window_metal-1.rst``).
+   * - With every spare input tied, the spare clock gate's clock pin would be
+       tied, a dont_touch gate on the tree stops the tree builder, and spare
+       flops on the core clock alone leave an APB-side fix without a flop.
+     - Serious
+     - Spare flops and the gate's clock pin are sinks of their tree and not
+       dont_touch. Two spare flops on ``apb_clk`` stand beside the APB
+       block. An ECO that moves flops behind a spare gate lists those sinks
+       under ``except``, with the reason.
+     - The spare check's clock trace of every spare flop and gate, the
+       tree's sink counts, the rehearsal's ``frozen`` clock tree.
+   * - Spread and count at the top. Repair puts buffers in the channels,
+       about 62 um from both the band and the strip, and the side margins
+       hold less than a micron of row. The band, strip and channels need
+       about 53 to 59 clusters, near 2% of the cells, not the 1% planned.
+     - Serious
+     - The grid is derived in the specification with the channels included.
+       20 um to a complete cluster, 40 um to a spare flop and a clock gate,
+       at most 2% of the placed cells. The side margins lose their rows under
+       a hard blockage.
+     - ``make check-spares-LEVEL`` on both levels, seen to fail on a layout
+       with a cluster removed (``tests/test_check_spares.py``).
+   * - Targets above what the flow steers to. Spare flops change the
+       partition's tree by about as many sinks as the 96-flop change that
+       once moved the top's setup by 45 ps.
+     - Serious
+     - At least +20 ps setup at SS and +10 ps hold at FF at each level and
+       flat, with a figure below release 1.1's reported with its cause. The
+       first partition with spares was judged at the top before the top's
+       repair was tuned.
+     - Release 2.0 run: slack at each level and flat timing
+       (``runs/release-2.0.rst``).
+   * - The derate fix could not be seen. The view check exempted
+       ``record_data``, and a derate set on the macros left the written
+       model unchanged, so a rewritten view would pass unchanged.
+     - Serious
+     - ``record_data`` is judged at 5 ps like every port. The timing note
+       says how the derate enters the view.
+     - ``make check-views`` on 2.0, and the check failing on cases of the
+       1.1 view (``tests/test_check_views.py``).
+   * - The sign-off ``cells`` limit judges the synthesized netlist, which
+       holds no spares, so it cannot count them.
+     - Minor
+     - The project's placed-cell check reports placed cells, utilization and
+       power with and without spares.
+     - ``make check-cells-placed-LEVEL`` in ``make signoff``.
+   * - A spare flop used by an ECO keeps SE low and sits on no chain, so a
+       scan check would either fail after every such ECO or, sorting on names
+       alone, could hide an unscanned functional flop.
+     - Minor
+     - Spare flops are reported apart by name, and a used spare as
+       unscanned. A functional flop off the chains still fails.
+     - The floorplan check's scan cases, seen to fail on a functional flop
+       left out (``tests/test_check_floorplan.py``).
+   * - The mix was to follow the 1.1 ECO, whose timing recovery swapped two
+       cells to LVT in place, which a metal-only change cannot do.
+     - Minor
+     - The mix is chosen for metal-only fixes, with x2 and x4 inverters and
+       buffers to add drive in place of swaps.
+     - The specification's derivation of the mix (``doc/spec.rst``).

@@ -106,14 +106,15 @@ set layer_adjustment 0.25
 set clock_wire_layer M5
 
 # SPARES
-# Clusters are planned on the floorplan to a reach of 20 um from every row to a cluster's footprint and
-# 40 um to a spare clock gate. The plan samples the rows every row and every 0.54 um, so it works to
-# 0.3 um less, and it stands the gate at a cluster's west end beside the flops.
+# Every row must lie within 20 um of a cluster's footprint and within 40 um of a spare clock gate. The plan
+# samples the rows every 0.54 um, so it works to 0.3 um less, and to 0.7 um less for the gate, whose flops
+# stand beside it.
 set spare_vt R
 set spare_plan_reach 19.7
 set spare_plan_flop_reach 39.3
-# Every partition cluster carries flops and a gate. At the top the comb clusters alone take 1.7% of the
-# cells, so flops and a gate go only where the 40 um reach asks for them, to stay under the 2% cap.
+# Every partition cluster carries flops and a gate. At the top the combinational part of the clusters
+# alone takes 1.6% of the cells, so flops and a gate go only where the 40 um reach asks for them, to stay
+# under the 2% cap.
 set spare_full(scheduler_queue) all
 set spare_full(instruction_window) needed
 set spare_apb_prefix(scheduler_queue) ""

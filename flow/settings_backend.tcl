@@ -47,8 +47,9 @@ set critical_slack_length 10.0
 # ECO
 set eco_rounds 3
 # The top's setup slack moved by 45 ps when the partition changed by 96 flops, with its outline and pins
-# fixed, so its repair aims well above zero.
-set eco_setup_margin(scheduler_queue) 5
+# fixed, so its repair aims well above zero. The partition's aims at 15 ps, which sign-off read as about
+# 35 ps, since at 5 ps it read 27 ps, under the 38.7 ps of release 1.1.
+set eco_setup_margin(scheduler_queue) 15
 set eco_setup_margin(instruction_window) 30
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone. The top's worst hold
 # paths are scan shifts between ROB registers, which sign-off read 0.2 ps under the flow at a margin of

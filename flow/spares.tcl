@@ -28,8 +28,9 @@ if {$spare_apb_prefix($level) ne ""} {
 
 # REGIONS
 # The partition's core is one region. The top's are the band, the south strip and the five channels,
-# between the partitions' halos. The channels are planned last and one cluster at a time, so that they
-# take what the band and the strip leave.
+# between the partitions' halos. The band and the strip are thinner than the reach, so their clusters lie
+# along one row. The channels are planned last and one cluster at a time, so that they take what the band
+# and the strip leave.
 set core [$block getCoreArea]
 proc um {value} {
   global dbu
@@ -44,8 +45,8 @@ if {$level eq "instruction_window"} {
   set halo [expr {round($macro_halo * $dbu)}]
   set south [expr {[[lindex $boxes 0] yMin] - $halo}]
   set north [expr {[[lindex $boxes 0] yMax] + $halo}]
-  lappend regions [join [list [um [$core xMin]] [um $north] [um [$core xMax]] [um [$core yMax]]] ,]
-  lappend regions [join [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um $south]] ,]
+  lappend regions [join [list [um [$core xMin]] [um $north] [um [$core xMax]] [um [$core yMax]] row] ,]
+  lappend regions [join [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um $south] row] ,]
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
     lappend regions [join [list [um [expr {[$left xMax] + $halo}]] [um $south] [um [expr {[$right xMin] - $halo}]] \
       [um $north] sweep] ,]
@@ -67,7 +68,7 @@ foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_${spare_vt}_1x_*.lef]
 set python [expr {[info exists ::env(FLOW_PYTHON)] ? $::env(FLOW_PYTHON) : "python3"}]
 puts [exec $python $::env(FLOW_DIR)/spare_plan.py --def $::env(BUILD_DIR)/floorplan.def {*}$lef_options \
   --vt $spare_vt --reach $spare_plan_reach --flop-reach $spare_plan_flop_reach --full $spare_full($level) \
-  --pitch 0.54 --sample-pitch 0.54 --sample-rows 1 {*}$region_options {*}$apb_option --out $plan]
+  {*}$region_options {*}$apb_option --out $plan]
 
 # INSTANCES
 set spares {}
