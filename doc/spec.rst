@@ -703,60 +703,69 @@ Kind              Cell (RVT)              Use in a metal-only fix
 Two drive strengths of inverter and buffer take the place of the in-place
 upsizing that a base-layer ECO would use. A full cluster holds one of each
 combinational kind, two flops, one clock gate and the two ties, 17 cells and
-8.86 um of row, laid in three rows of 3.35 um. Every spare is RVT, like the
-design's flops and clock gates, and none is SLVT. The inputs of the NAND2,
-AND2 and AOI22 go to the cluster's TIEHI and all others to its TIELO, so each
-tie drives about half the cluster, and the flops' SE and the gate's enables
-are tied low. Outputs are left open. The flops and the clock gate hang on the
-clock port's net before the tree is built, so they are sinks of the tree like
-any register, and they are not dont_touch. The gates, the ties and the tie
-nets are dont_touch, so that no repair resizes or removes them. Spare flops
-stay off the scan chains.
+8.86 um of row. Every spare is RVT, like the design's flops and clock gates,
+and none is SLVT. The inputs of the NAND2, AND2 and AOI22 go to the cluster's
+TIEHI and all others to its TIELO, so each tie drives about half the cluster,
+and the flops' SE and the gate's enables are tied low. Outputs are left open.
+The flops and the clock gate hang on the clock port's net before the tree is
+built, so they are sinks of the tree like any register, and they are not
+dont_touch. The gates, the ties and the tie nets are dont_touch, so that no
+repair resizes or removes them. Spare flops stay off the scan chains.
+
+A cluster is laid out in one of two footprints. A block stacks it in three
+rows of 3.35 um (3.35 x 0.81 um), and a row lays it along one row with the
+flops and the gate in its middle (8.86 x 0.27 um). The partition and the top's
+channels take blocks. The top's band and south strip are thinner than the
+reach, so their clusters lie along them as rows.
 
 A logic cell must lie within 20 um (Manhattan, from its centre) of the
 footprint of a cluster that holds every combinational kind, and within 40 um
 of a spare flop and of a spare clock gate. Spares may make up at most 2% of
-a level's placed cells. The footprint is 3.35 x 0.81 um, so every kind of that
-cluster lies within about 24 um of the cell. The spare check also prints the
-distance to every combinational spare of one cluster, which it does not
-judge.
+a level's placed cells. Measured to the footprint, every kind of the nearest
+cluster lies within about 24 um of the cell for a block and 29 um for a row.
+The spare check prints that distance beside the judged one. A reach of 20 um
+to every kind of one block would need more clusters than the 2% allows at the
+top.
 
 The clusters are planned on the floorplan by ``flow/spare_plan.py`` and placed
 fixed before the incremental placement, so that the placer and every repair
 work around them. The plan covers every row where logic can stand, sampled at
 each row and every 0.54 um, to a reach of 19.7 um, which leaves the sampling's
-0.3 um. A region thinner than the reach takes one line of clusters down its
-middle, a step of 2(R + w/2 - (h/2 - d/2)) apart, where h is the region's
-thickness and w and d the footprint's width and depth. A thicker region takes
-two staggered lines, set in R - s from its edges, with s = (4R - h)/3 between
-the clusters of the two lines. Clusters snap to the nearest free place,
-clear of taps and halos, and any point still out of reach takes a cluster from
-a greedy cover. A cluster that others make redundant is dropped.
+0.3 um. A region takes one line of clusters down its middle, a step of
+2(R + w/2 - max(0, h/2 - d/2)) apart, where R is the reach, h the region's
+thickness and w and d the footprint's size along and across it. Where two
+staggered lines set in from the edges need fewer clusters, it takes those,
+with s = (4R' - h)/3 between the clusters of the two lines and R' the reach
+grown by a quarter of the footprint's width and depth. Clusters snap to the
+nearest free place, clear of taps and halos. The top's channels are planned
+last, one cluster at a time from the south, so that they take only what the
+band and the strip leave. Any point still out of reach takes a cluster from a
+greedy cover, and a cluster that others make redundant is dropped.
 
-=====================  ==========================  =========  ======
-Level and region       Size (um)                   Lines      Plan
-=====================  ==========================  =========  ======
-Partition core         52.9 x 122.0, with macros   two        15
-Top band               388.2 x 25.4                two        21
-Top south strip        388.2 x 5.9                 one        11
-Top channels, each     7.3 x 127.4                 one        3 to 4
-=====================  ==========================  =========  ======
+=====================  ===================  ========  ==========  ========
+Level and region       Size (um)            Layout    Lines       Clusters
+=====================  ===================  ========  ==========  ========
+Partition core         52.9 x 122.0         block     two         15
+Top band               388.2 x 25.4         row       one         18
+Top south strip        388.2 x 5.9          row       one         10
+Top channels           7.3 x 127.4 each     block     one, swept  18
+Top, greedy fill                            block                 2
+=====================  ===================  ========  ==========  ========
 
-The channels are planned last, one cluster at a time from the south, so that
-they take only what the band and the strip leave. Every partition cluster is
-full: 15 clusters make 255 spares, 1.2% of the partition's placed cells. At
-the top, the 53 clusters' combinational kinds and ties alone take 742 cells,
-1.6% of its 46,000 placed cells, and flops and a gate in every cluster would
-take it to 2.0%. The flops and the gate therefore go only into the clusters
-that the 40 um reach needs, chosen by the same kind of cover on the position
-of each cluster's clock gate, which stands at its west end beside a flop. The
-plan gives 36 full clusters and 17 without flops, in the channels and between
-full clusters in the band and the strip. Two more spare flops on ``apb_clk``,
-with their own TIELO, stand beside the APB block, so that a fix on the APB
-side has flops in its own domain. The top's side margins keep less than a
-micron of row beside the partitions' halos, too little for a cluster, so they
-lose their rows and take a hard placement blockage. The measured spread and
-count of each level are in the release record.
+Every partition cluster is full: 15 clusters make 255 spares, 1.2% of the
+partition's placed cells. At the top the 48 clusters' combinational kinds and
+ties alone take 672 cells, and flops and a gate in every cluster would bring
+the spares to 2.0% of its placed cells. The flops and the gate therefore go
+only into the clusters that the 40 um reach needs: the fewest placed clusters
+that keep every sample within 39.3 um of a spare clock gate, found by an
+integer program over the distinct ways the samples are reached. This gives 33
+full clusters and 15 without flops, in the channels and between full clusters
+in the band and the strip. Two more spare flops on ``apb_clk``, with their own
+TIELO, stand beside the APB block, so that a fix on the APB side has flops in
+its own domain. The top holds 774 spares. The top's side margins keep less
+than a micron of row beside the partitions' halos, too little for a cluster,
+so they lose their rows and take a hard placement blockage. The measured
+spread and count of each level are in the release record.
 
 Power grid and IR drop
 ----------------------

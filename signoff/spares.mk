@@ -16,5 +16,10 @@ check-spares-$(1):
 check-cells-placed-$(1):
 	$(CHECK_PYTHON) scripts/check_placed_cells.py --level $(1) --def $$(FINAL_DEF_$(1)) --run $(SIGNOFF_RUNS)/$(1) \
 	  $(SPARE_BLOCKS_$(1)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef))
+
+.PHONY: spare-picture-$(1)
+spare-picture-$(1):
+	$(CHECK_PYTHON) scripts/spare_picture.py --def $$(FINAL_DEF_$(1)) -o $(BUILD)/$(1)/spares.png \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef))
 endef
 $(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call spare_rules,$(level))))
