@@ -217,6 +217,43 @@ Scan bits   Shift clock     Owner        Flops a chain   Longest load
 The flops of each chain are listed from ``scan_in`` to ``scan_out`` in each
 level's ``scan_chains.txt``, which the layout flow writes.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 2.0 both levels hold clusters of spare cells for fixes that
+change the metal layers alone (``doc/spec.rst`` gives the mix and the plan).
+Each partition copy holds 15 clusters, and the top 48 clusters and two spare
+flops on ``apb_clk`` beside the APB block. Every spare is named
+``spare_<group>_<kind>``, with the group a cluster (``c07``) or ``apb``. Its
+inputs are tied to the group's ``spare_<group>_hi`` or ``spare_<group>_lo``
+net and its outputs are open. The spare flops and clock gates are sinks of
+their clock tree and stand outside the scan chains, so the chain lengths
+above are unchanged.
+
+A metal-only ECO is taken on the released final database, never on a
+re-run of the flow:
+
+1. Write an edit list of connection changes only: take a spare's inputs off
+   their tie net, put its output on a net, and create the nets it needs
+   (``eco/rehearsal_edits.tcl`` is an example). An input that a fix leaves
+   unused stays on its tie, or goes to the group's other tie.
+2. Run the metal-only ECO stage, ``eco/metal_eco.tcl`` (``make metal-final``
+   with ``METAL_LEVEL`` and ``METAL_EDITS``). It applies the list, reroutes the
+   touched nets, counts every net whose wiring changed and stops if any cell
+   was added, removed, moved or resized, or if a fill cell changed.
+3. Sign the result off with a configuration like
+   ``signoff/instruction_window_metal.toml``, whose ``[frozen]`` table holds
+   ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+   ``clock_tree`` against the released ``final.def``, with goals of no cell
+   added, removed, resized or moved.
+
+A fix that puts registers behind a spare clock gate changes the sinks of the
+tree. Its configuration lists those registers under ``except`` of
+``[frozen]``, with the reason. A spare flop taken into use stays off the
+chains, and the floorplan check reports it as unscanned. A change inside the
+partition changes all six copies, since they are one hardened block, and its
+views must be written and checked again.
+
 Execution-side rules
 --------------------
 

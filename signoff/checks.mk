@@ -96,6 +96,19 @@ check-cells-final-$(1):
 endef
 $(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call final_level_rules,$(level),$(level))))
 
+# FOOTPRINT AGAINST RELEASE 1.1
+# Outline, pins, pin order, macro and partition places and the supply grid must equal release 1.1, so that
+# both levels stay drop-in for integration. The summaries were written from the release run of 1.1.
+FOOTPRINT_RELEASE := tests/fixtures/release-1.1
+
+define footprint_rules
+.PHONY: check-footprint-$(1)
+check-footprint-$(1):
+	$(CHECK_PYTHON) scripts/check_footprint.py check --def $$(FINAL_DEF_$(1)) --lef $(BUILD)/views/$(1)/$(1).lef \
+	  --macro $(1) --release $(FOOTPRINT_RELEASE)/$(1).footprint
+endef
+$(foreach level,$(PARTITION) $(TOP_LEVEL),$(eval $(call footprint_rules,$(level))))
+
 # CHECK TESTS
 .PHONY: test-signoff-checks
 test-signoff-checks:
@@ -138,6 +151,8 @@ signoff:
 	$(call signoff_step,ir-levels,$(MAKE) check-ir-levels)
 	$(call signoff_step,floorplan-$(PARTITION),$(MAKE) check-final-floorplan-$(PARTITION))
 	$(call signoff_step,floorplan-$(TOP_LEVEL),$(MAKE) check-final-floorplan-$(TOP_LEVEL))
+	$(call signoff_step,footprint-$(PARTITION),$(MAKE) check-footprint-$(PARTITION))
+	$(call signoff_step,footprint-$(TOP_LEVEL),$(MAKE) check-footprint-$(TOP_LEVEL))
 	$(call signoff_step,cells-$(PARTITION),$(MAKE) check-cells-final-$(PARTITION))
 	$(call signoff_step,cells-$(TOP_LEVEL),$(MAKE) check-cells-final-$(TOP_LEVEL))
 	$(call signoff_step,cells-placed-$(PARTITION),$(MAKE) check-cells-placed-$(PARTITION))

@@ -52,16 +52,6 @@ foreach {left right} [lrange $edges 1 end-1] {
   $blockage setSoft
 }
 
-# SIDE MARGINS
-# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
-# so no logic stands there at all. Their rows go too, after the taps.
-set margins [list \
-  [list [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]] \
-  [list [lindex $edges end] [$partition_box yMin] [$core_box xMax] [$partition_box yMax]]]
-foreach margin $margins {
-  odb::dbBlockage_create $block {*}$margin
-}
-
 # EXECUTION PINS
 # Each issue_ and cmpl_ bit of partition k goes straight below the partition's own pin, on the same layer.
 proc top_port {net} {
@@ -187,25 +177,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $::env(FLOW_DIR)/taps.tcl
 
-proc inside {box margin} {
-  lassign $margin x0 y0 x1 y1
-  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
-}
-set margin_rows 0
-foreach margin $margins {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} && [inside [$inst getBBox] $margin]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach row [$block getRows] {
-    if {[inside [$row getBBox] $margin]} {
-      odb::dbRow_destroy $row
-      incr margin_rows
-    }
-  }
-}
-puts "side margins: $margin_rows rows taken out"
+# SIDE MARGINS
+# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
+# so no logic stands there at all. The blockage comes after the taps, so that they see the rows as in
+# release 1.x, and stops short of the end caps.
+set halo [expr {round($macro_halo * $dbu)}]
+set cap [[[ord::get_db] findMaster $tap_master] getWidth]
+odb::dbBlockage_create $block [expr {[$core_box xMin] + $cap}] [$partition_box yMin] \
+  [expr {[lindex $edges 0] - $halo - $cap}] [$partition_box yMax]
+odb::dbBlockage_create $block [expr {[lindex $edges end] + $halo + $cap}] [$partition_box yMin] \
+  [expr {[$core_box xMax] - $cap}] [$partition_box yMax]
 
 # POWER GRID
 source $::env(FLOW_DIR)/pdn_top.tcl
