@@ -48,3 +48,9 @@ proc route_edits {route_end_iteration extraction_rules} {
   return [follow_edits -detailed -route_args [list -droute_end_iter $route_end_iteration] \
     -extract_args [list -ext_model_file $extraction_rules]]
 }
+
+# WIRING CHECK
+# Opens, dead ends, rings and joints in the wiring by metal alone; returns their count.
+proc wiring_faults {} {
+  return [check_wiring]
+}
