@@ -101,6 +101,7 @@ include signoff/checks.mk
 include signoff/spares.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/metal.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
