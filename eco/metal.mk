@@ -10,6 +10,42 @@ NETLIST_$(METAL_FOLDER) := $(NETLIST_$(METAL_LEVEL))
 RTL_FILELIST_$(METAL_FOLDER) := $(RTL_FILELIST_$(METAL_LEVEL))
 METAL_INPUTS := $(SDC_$(METAL_LEVEL)) $(MACRO_LIBS_$(METAL_LEVEL)) $(BACKEND_COMMON) flow/route_checks.tcl $(PNR_STEPS)
 
+# EDIT STAGE
+$(METAL_BUILD)/edit.stamp: flow-force $(METAL_START)
+	$(call write_stamp,$@,$(METAL_START) $(METAL_EDITS) eco/metal_eco.tcl $(METAL_INPUTS),$(PNR_EXE) $(PLATFORM_DIR))
+
+$(METAL_BUILD)/edit.odb: private export METAL_EDITS_FILE := $(abspath $(METAL_EDITS))
+$(METAL_BUILD)/edit.odb: $(METAL_BUILD)/edit.stamp
+	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),edit,$(METAL_START),eco/metal_eco.tcl)
+
+# FINAL FILES
+$(METAL_BUILD)/final.stamp: flow-force $(METAL_BUILD)/edit.odb
+	$(call write_stamp,$@,$(METAL_BUILD)/edit.odb $(METAL_INPUTS) flow/final.tcl \
+	  $(wildcard flow/$(METAL_LEVEL)/backend/final.tcl flow/$(METAL_LEVEL)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.stamp
+	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),final,$(METAL_BUILD)/edit.odb,flow/final.tcl)
+
+$(METAL_BUILD)/final.def $(METAL_BUILD)/final.v: $(METAL_BUILD)/final.odb
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb scripts/merge_gds.py \
+  $(if $(GDS_BLOCKS_$(METAL_LEVEL)),flow/$(METAL_LEVEL)/merge_blocks.py $(GDS_BLOCKS_$(METAL_LEVEL)))
+	@echo "layout: $(METAL_FOLDER) gds"
+	@$(GDS_PYTHON) scripts/merge_gds.py --def $(METAL_BUILD)/final.def --top $(METAL_LEVEL) --tech $(GDS_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(MACRO_LEFS_$(METAL_LEVEL))),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty '$(or $(GDS_ALLOW_EMPTY_$(METAL_LEVEL)),$(GDS_ALLOW_EMPTY))' -o $(METAL_BUILD)/final.partial.gds \
+	  > $(METAL_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(METAL_BUILD)/logs/gds.log; exit 1; }
+	$(if $(GDS_BLOCKS_$(METAL_LEVEL)),@$(GDS_PYTHON) flow/$(METAL_LEVEL)/merge_blocks.py \
+	  --gds $(METAL_BUILD)/final.partial.gds $(foreach gds,$(GDS_BLOCKS_$(METAL_LEVEL)),--block $(gds)) \
+	  -o $(METAL_BUILD)/final.partial.gds >> $(METAL_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_BUILD)/logs/gds.log; exit 1; })
+	@mv $(METAL_BUILD)/final.partial.gds $@
+
+.PHONY: metal-edit metal-final
+metal-edit: $(METAL_BUILD)/edit.odb
+metal-final: $(METAL_BUILD)/final.gds
+
 # CANDIDATE NETS
 # Nets near a spare buffer in the band or a channel, with a single load and slack for the buffer's delay
 METAL_REACH ?= 8
@@ -23,3 +59,13 @@ metal-candidates: private export METAL_HOLD_NEED := $(METAL_HOLD_NEED)
 metal-candidates: $(METAL_START)
 	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),candidates,$(METAL_START),eco/metal_candidates.tcl)
 	@head -n 12 $(METAL_BUILD)/reports/metal_candidates.rpt
+
+# PICTURE OF THE EDITED AREA
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/final.odb
+	@env QT_QPA_PLATFORM=offscreen DEF=$(METAL_BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(METAL_LEVEL))" TOUCHED_NETS=$(METAL_BUILD)/reports/metal_touched_nets.txt \
+	  IMAGE=$(abspath $(METAL_BUILD)/metal_area.png) \
+	  openroad -gui -no_init -no_splash -exit eco/metal_picture.tcl > $(METAL_BUILD)/logs/metal_picture.log 2>&1 \
+	  || { tail -n 20 $(METAL_BUILD)/logs/metal_picture.log; exit 1; }
+	@echo "metal-picture: $(METAL_BUILD)/metal_area.png"
