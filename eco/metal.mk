@@ -69,3 +69,27 @@ metal-picture: $(METAL_BUILD)/final.odb
 	  openroad -gui -no_init -no_splash -exit eco/metal_picture.tcl > $(METAL_BUILD)/logs/metal_picture.log 2>&1 \
 	  || { tail -n 20 $(METAL_BUILD)/logs/metal_picture.log; exit 1; }
 	@echo "metal-picture: $(METAL_BUILD)/metal_area.png"
+
+# GUARD TEST
+# Each bad edit list adds, moves or resizes a cell, and the stage must stop on it with its own message.
+METAL_GUARD_MESSAGE := (instance differs|instances differ) from the start
+METAL_GUARD_BUILD := $(METAL_FOLDER)_guard
+
+.PHONY: test-metal-eco-guard metal-guard-case
+test-metal-eco-guard: $(METAL_START)
+	@for edits in tests/cases/metal_eco/*_edits.tcl; do \
+	  name=$$(basename $$edits .tcl); \
+	  out=$(FLOW_BUILD)/$(METAL_GUARD_BUILD)/$$name.out; \
+	  mkdir -p $(FLOW_BUILD)/$(METAL_GUARD_BUILD); \
+	  if $(MAKE) --no-print-directory metal-guard-case METAL_GUARD_EDITS=$$edits > $$out 2>&1; then \
+	    echo "metal eco guard: $$name passed the stage"; exit 1; \
+	  elif ! grep -qE 'metal_eco: .*$(METAL_GUARD_MESSAGE)' $(FLOW_BUILD)/$(METAL_GUARD_BUILD)/logs/edit.log; then \
+	    echo "metal eco guard: $$name failed without '$(METAL_GUARD_MESSAGE)'"; tail -n 5 $$out; exit 1; \
+	  else echo "metal eco guard: $$name stops the stage: $$(grep -m 1 -E 'metal_eco: .*$(METAL_GUARD_MESSAGE)' \
+	    $(FLOW_BUILD)/$(METAL_GUARD_BUILD)/logs/edit.log)"; fi; \
+	done
+
+metal-guard-case: private export METAL_EDITS_FILE := $(abspath $(METAL_GUARD_EDITS))
+metal-guard-case:
+	@rm -f $(FLOW_BUILD)/$(METAL_GUARD_BUILD)/logs/edit.log
+	$(call run_backend_in,$(METAL_GUARD_BUILD),$(METAL_LEVEL),edit,$(METAL_START),eco/metal_eco.tcl)
