@@ -93,3 +93,8 @@ metal-guard-case: private export METAL_EDITS_FILE := $(abspath $(METAL_GUARD_EDI
 metal-guard-case:
 	@rm -f $(FLOW_BUILD)/$(METAL_GUARD_BUILD)/logs/edit.log
 	$(call run_backend_in,$(METAL_GUARD_BUILD),$(METAL_LEVEL),edit,$(METAL_START),eco/metal_eco.tcl)
+
+# WHOLE SIGN-OFF OF THE REHEARSAL
+.PHONY: signoff-metal
+signoff-metal: $(METAL_BUILD)/final.gds
+	$(call signoff_whole,$(METAL_FOLDER))
