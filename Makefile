@@ -100,6 +100,7 @@ include tb/bench.mk
 include signoff/checks.mk
 include signoff/spares.mk
 include flow/views.mk
+include eco/metal.mk
 
 # PLACED-DESIGN CHECK
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
