@@ -122,4 +122,4 @@ foreach row [lsort -real -index 0 $rows] {
   puts $handle [format "%8.2f  %-20s %-8s %-24s %-40s %-50s %8s %8s" {*}$row]
 }
 close $handle
-puts "candidates: [llength $rows] nets, in $::env(BUILD_DIR)/reports/metal_candidates.rpt"
+puts "candidates: [llength $rows] pairs of a net and a spare buffer, in $::env(BUILD_DIR)/reports/metal_candidates.rpt"
