@@ -46,6 +46,6 @@ set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
 set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
   expr {double($value) / $units}
 }]
-save_image -area $area -resolution 0.003 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $area -resolution 0.005 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   $::env(IMAGE)
