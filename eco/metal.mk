@@ -10,11 +10,30 @@ NETLIST_$(METAL_FOLDER) := $(NETLIST_$(METAL_LEVEL))
 RTL_FILELIST_$(METAL_FOLDER) := $(RTL_FILELIST_$(METAL_LEVEL))
 METAL_INPUTS := $(SDC_$(METAL_LEVEL)) $(MACRO_LIBS_$(METAL_LEVEL)) $(BACKEND_COMMON) flow/route_checks.tcl $(PNR_STEPS)
 
+# CANDIDATE NETS
+# Nets near a spare buffer in the band or a channel, with a single load and slack for the buffer's delay.
+# Edit lists pick from this report, so that they follow the layout they start from.
+METAL_REACH ?= 8
+METAL_SETUP_NEED ?= 150
+METAL_HOLD_NEED ?= 20
+METAL_CANDIDATES := $(METAL_BUILD)/reports/metal_candidates.rpt
+
+$(METAL_CANDIDATES): private export METAL_REACH := $(METAL_REACH)
+$(METAL_CANDIDATES): private export METAL_SETUP_NEED := $(METAL_SETUP_NEED)
+$(METAL_CANDIDATES): private export METAL_HOLD_NEED := $(METAL_HOLD_NEED)
+$(METAL_CANDIDATES): $(METAL_START) eco/metal_candidates.tcl
+	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),candidates,$(METAL_START),eco/metal_candidates.tcl)
+
+.PHONY: metal-candidates
+metal-candidates: $(METAL_CANDIDATES)
+	@head -n 12 $(METAL_CANDIDATES)
+
 # EDIT STAGE
-$(METAL_BUILD)/edit.stamp: flow-force $(METAL_START)
-	$(call write_stamp,$@,$(METAL_START) $(METAL_EDITS) eco/metal_eco.tcl $(METAL_INPUTS),$(PNR_EXE) $(PLATFORM_DIR))
+$(METAL_BUILD)/edit.stamp: flow-force $(METAL_START) $(METAL_CANDIDATES)
+	$(call write_stamp,$@,$(METAL_START) $(METAL_CANDIDATES) $(METAL_EDITS) eco/metal_eco.tcl $(METAL_INPUTS),$(PNR_EXE) $(PLATFORM_DIR))
 
 $(METAL_BUILD)/edit.odb: private export METAL_EDITS_FILE := $(abspath $(METAL_EDITS))
+$(METAL_BUILD)/edit.odb: private export METAL_CANDIDATES := $(abspath $(METAL_CANDIDATES))
 $(METAL_BUILD)/edit.odb: $(METAL_BUILD)/edit.stamp
 	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),edit,$(METAL_START),eco/metal_eco.tcl)
 
@@ -46,20 +65,6 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb scripts/merge_gds.py \
 metal-edit: $(METAL_BUILD)/edit.odb
 metal-final: $(METAL_BUILD)/final.gds
 
-# CANDIDATE NETS
-# Nets near a spare buffer in the band or a channel, with a single load and slack for the buffer's delay
-METAL_REACH ?= 8
-METAL_SETUP_NEED ?= 150
-METAL_HOLD_NEED ?= 20
-
-.PHONY: metal-candidates
-metal-candidates: private export METAL_REACH := $(METAL_REACH)
-metal-candidates: private export METAL_SETUP_NEED := $(METAL_SETUP_NEED)
-metal-candidates: private export METAL_HOLD_NEED := $(METAL_HOLD_NEED)
-metal-candidates: $(METAL_START)
-	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),candidates,$(METAL_START),eco/metal_candidates.tcl)
-	@head -n 12 $(METAL_BUILD)/reports/metal_candidates.rpt
-
 # PICTURE OF THE EDITED AREA
 .PHONY: metal-picture
 metal-picture: $(METAL_BUILD)/final.odb
@@ -76,7 +81,7 @@ METAL_GUARD_MESSAGE := (instance differs|instances differ) from the start
 METAL_GUARD_BUILD := $(METAL_FOLDER)_guard
 
 .PHONY: test-metal-eco-guard metal-guard-case
-test-metal-eco-guard: $(METAL_START)
+test-metal-eco-guard: $(METAL_START) $(METAL_CANDIDATES)
 	@for edits in tests/cases/metal_eco/*_edits.tcl; do \
 	  name=$$(basename $$edits .tcl); \
 	  out=$(FLOW_BUILD)/$(METAL_GUARD_BUILD)/$$name.out; \
@@ -90,6 +95,7 @@ test-metal-eco-guard: $(METAL_START)
 	done
 
 metal-guard-case: private export METAL_EDITS_FILE := $(abspath $(METAL_GUARD_EDITS))
+metal-guard-case: private export METAL_CANDIDATES := $(abspath $(METAL_CANDIDATES))
 metal-guard-case:
 	@rm -f $(FLOW_BUILD)/$(METAL_GUARD_BUILD)/logs/edit.log
 	$(call run_backend_in,$(METAL_GUARD_BUILD),$(METAL_LEVEL),edit,$(METAL_START),eco/metal_eco.tcl)

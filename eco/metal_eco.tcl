@@ -79,6 +79,29 @@ proc metal_connect {inst pin net} {
 proc metal_disconnect {inst pin} {
   lappend ::edits [list disconnect $inst $pin]
 }
+# The first candidate of make metal-candidates, nearest first, whose spare is of the kind asked for and
+# whose load keeps the slack asked for, as {spare net driver_pin load_pin}
+proc metal_candidate {kind setup hold} {
+  set handle [open $::env(METAL_CANDIDATES)]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line [lrange $lines 2 end] {
+    if {[llength $line] != 8} {
+      continue
+    }
+    lassign $line span spare place net driver load slack_setup slack_hold
+    if {[string match *_$kind $spare] && $slack_setup >= $setup && $slack_hold >= $hold} {
+      return [list $spare $net $driver $load]
+    }
+  }
+  error "metal_eco: no candidate in $::env(METAL_CANDIDATES) with a $kind spare, $setup ps of setup and $hold ps of hold"
+}
+
+proc split_pin {pin} {
+  set cut [string last / $pin]
+  return [list [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end]]
+}
+
 source $::env(METAL_EDITS_FILE)
 if {![llength $edits]} {
   error "metal_eco: no edits in $::env(METAL_EDITS_FILE)"

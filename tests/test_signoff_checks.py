@@ -174,7 +174,7 @@ def test_signoff_runs_every_step_after_a_failure(tmp_path):
                             capture_output=True, text=True, cwd=ROOT)
     assert result.returncode != 0, result.stdout
     steps = [line.split() for line in (tmp_path / "signoff_logs" / "summary.txt").read_text().splitlines()[1:]]
-    assert len(steps) == 24, result.stdout
+    assert len(steps) == 27, result.stdout
     assert [name for name, verdict, *_ in steps if verdict == "FAIL"] == \
         ["signoff-scheduler_queue", "signoff-instruction_window"]
     assert steps[-1][0] == "scan-shift-instruction_window"

@@ -177,19 +177,36 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $::env(FLOW_DIR)/taps.tcl
 
-# SIDE MARGINS
-# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
-# so no logic stands there at all. The blockage comes after the taps, so that they see the rows as in
-# release 1.x, and stops short of the end caps.
-set halo [expr {round($macro_halo * $dbu)}]
-set cap [[[ord::get_db] findMaster $tap_master] getWidth]
-odb::dbBlockage_create $block [expr {[$core_box xMin] + $cap}] [$partition_box yMin] \
-  [expr {[lindex $edges 0] - $halo - $cap}] [$partition_box yMax]
-odb::dbBlockage_create $block [expr {[lindex $edges end] + $halo + $cap}] [$partition_box yMin] \
-  [expr {[$core_box xMax] - $cap}] [$partition_box yMax]
-
 # POWER GRID
 source $::env(FLOW_DIR)/pdn_top.tcl
+
+# SIDE MARGINS
+# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
+# so no logic stands there at all. Their rows and end caps go after the power grid, which keeps its rails
+# there as in release 1.x, and a hard blockage covers them.
+set margins [list \
+  [list [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]] \
+  [list [lindex $edges end] [$partition_box yMin] [$core_box xMax] [$partition_box yMax]]]
+proc inside {box margin} {
+  lassign $margin x0 y0 x1 y1
+  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+set margin_rows 0
+foreach margin $margins {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside [$inst getBBox] $margin]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $margin]} {
+      odb::dbRow_destroy $row
+      incr margin_rows
+    }
+  }
+  odb::dbBlockage_create $block {*}$margin
+}
+puts "side margins: $margin_rows rows taken out"
 
 # SCAN
 source $::env(FLOW_DIR)/scan_swap.tcl

@@ -1,8 +1,10 @@
 # Moves the load four sites east.
-set load [[ord::get_db_block] findInst _32840_]
-lassign [$load getLocation] x y
-$load setLocation [expr {$x + 216}] $y
+lassign [metal_candidate buf4 400 150] spare net driver load
+lassign [split_pin $load] load_inst load_pin
+set moved [[ord::get_db_block] findInst $load_inst]
+lassign [$moved getLocation] x y
+$moved setLocation [expr {$x + 216}] $y
 metal_net metal_rehearsal_0
-metal_connect spare_c43_buf4 A _16372_
-metal_connect _32840_ C metal_rehearsal_0
-metal_connect spare_c43_buf4 Y metal_rehearsal_0
+metal_connect $spare A $net
+metal_connect $load_inst $load_pin metal_rehearsal_0
+metal_connect $spare Y metal_rehearsal_0
