@@ -762,10 +762,19 @@ integer program over the distinct ways the samples are reached. This gives 33
 full clusters and 15 without flops, in the channels and between full clusters
 in the band and the strip. Two more spare flops on ``apb_clk``, with their own
 TIELO, stand beside the APB block, so that a fix on the APB side has flops in
-its own domain. The top holds 774 spares. The top's side margins keep less
-than a micron of row beside the partitions' halos, too little for a cluster,
-so they lose their rows and take a hard placement blockage. The measured
-spread and count of each level are in the release record.
+its own domain. The top holds 774 spares.
+
+The top's side margins keep less than a micron of row beside the partitions'
+halos, too little for a cluster. The west margin loses its rows and end caps
+after the power grid is built, so the grid keeps its rails there as in release
+1.x, and a hard placement blockage covers it. The east margin stays open to
+the placer, as in release 1.x, because closing it costs routing: with both
+margins closed the top's setup after routing fell from +24 to -53 ps, and
+sign-off read +4.6 ps, on the wake paths to the end partitions and the ROB's
+east bank. The plan leaves the east margin unsampled, and the spare check
+reports its cells apart. In the development build 10 cells stood there, up
+to 64.6 um from a cluster. The measured spread and count of each level are
+in the release record.
 
 Power grid and IR drop
 ----------------------

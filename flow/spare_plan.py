@@ -126,6 +126,8 @@ def main():
                         help="x0,y0,x1,y1 in um of an area to cover, in turn, then 'sweep' to place a thin one's "
                         "clusters one by one from its start after the areas before it, and 'row' for clusters "
                         "laid along one row")
+    parser.add_argument("--exempt", action="append", default=[],
+                        help="x0,y0,x1,y1 in um of an area where logic may stand beyond the reach, left unsampled")
     parser.add_argument("--apb", help="x,y in um of the APB block, where two spare flops on the APB clock go")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -179,6 +181,9 @@ def main():
                 if not blocked(x - 0.01, y, x + 0.01, y + row_height):
                     points.append((x, y + row_height / 2))
     points = numpy.array(points)
+    for area in args.exempt:
+        x0, y0, x1, y1 = (float(value) for value in area.split(","))
+        points = points[~((points[:, 0] >= x0) & (points[:, 0] <= x1) & (points[:, 1] >= y0) & (points[:, 1] <= y1))]
     if len(points) == 0:
         fail("no sample points on the rows")
 

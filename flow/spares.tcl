@@ -59,6 +59,12 @@ foreach region $regions {
   lappend region_options --region $region
 }
 
+# The top's east margin stays open for the placer, but no cluster fits there.
+if {$level eq "instruction_window"} {
+  lappend region_options --exempt [join [list [um [[lindex $boxes end] xMax]] [um [[lindex $boxes 0] yMin]] \
+    [um [$core xMax]] [um [[lindex $boxes 0] yMax]]] ,]
+}
+
 # PLAN
 set plan $::env(BUILD_DIR)/spare_plan.txt
 set lef_options {}

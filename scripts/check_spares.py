@@ -463,6 +463,8 @@ def main(argv=None):
     parser.add_argument("--flop-reach", type=float, default=40.0, metavar="UM")
     parser.add_argument("--gate-reach", type=float, default=40.0, metavar="UM")
     parser.add_argument("--apb-reach", type=float, default=40.0, metavar="UM")
+    parser.add_argument("--exempt", action="append", default=[], metavar="X0,Y0,X1,Y1",
+                        help="an area in um whose cells are reported apart and not held to the reach")
     args = parser.parse_args(argv)
 
     failures = []
@@ -479,6 +481,16 @@ def main(argv=None):
             if entry["location"] is not None and cell_type(entry["master"], master_of(layout, masters, name)) == "standard":
                 standard.append(name)
         logic_cells = [name for name in standard if name not in spares and not name.startswith("spare_")]
+        exempt_areas = [tuple(float(value) for value in area.split(",")) for area in args.exempt]
+        if any(len(area) != 4 for area in exempt_areas):
+            raise CheckError("an exempt area needs x0,y0,x1,y1")
+
+        def exempt(name):
+            x, y = centre(layout, masters, name)
+            return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in exempt_areas)
+
+        exempt_cells = [name for name in logic_cells if exempt(name)]
+        logic_cells = [name for name in logic_cells if name not in set(exempt_cells)]
         share = 100.0 * len(spares) / len(standard) if standard else 0.0
 
         reaches = {}
@@ -496,6 +508,12 @@ def main(argv=None):
                                 f"more than {args.max_share:g}%")
             limits = {"logic": args.logic_reach, "flop": args.flop_reach, "gate": args.gate_reach}
             reaches, complete = check_spread(layout, masters, groups, used, logic_cells, limits, failures)
+            if exempt_cells:
+                exempt_reaches, _ = check_spread(layout, masters, groups, used, exempt_cells,
+                                                 {"logic": float("inf"), "flop": float("inf"), "gate": float("inf")}, [])
+                for label in ("combinational reach", "flop reach", "gate reach"):
+                    distance, cell, _, _ = exempt_reaches[label]
+                    reaches[f"{label}, exempt"] = (distance, cell, None, len(exempt_cells))
             if not complete:
                 failures.append("no cluster has all twelve combinational spares placed and unused")
             if args.apb_prefix:
@@ -522,10 +540,12 @@ def main(argv=None):
           f"(at most {args.max_share:g}%)")
     for label, (distance, cell, limit, beyond) in reaches.items():
         where = f" at {cell}" if cell else ""
-        if limit is None:
-            print(f"  {label:<26}{distance:.2f} um{where} (to every combinational spare of one cluster)")
+        if label.endswith(", exempt"):
+            print(f"  {label:<30}{distance:.2f} um{where} (not judged, {beyond} cells in the exempt areas)")
+        elif limit is None:
+            print(f"  {label:<30}{distance:.2f} um{where} (to every combinational spare of one cluster)")
         else:
-            print(f"  {label:<26}{distance:.2f} um{where} (at most {limit:g} um, {beyond} cells beyond)")
+            print(f"  {label:<30}{distance:.2f} um{where} (at most {limit:g} um, {beyond} cells beyond)")
     if apb and apb[1]:
         print(f"  {'apb flop reach':<26}{apb[0]:.2f} um at {apb[1]} (at most {args.apb_reach:g} um from the APB block)")
     print()

@@ -2,7 +2,8 @@
 # The spare check judges the final layout of each level. The cell report adds the sign-off run's power to the
 # layout's cells, with and without the spares, since the run's cell limit counts the synthesized netlist only.
 SPARE_OPTIONS_scheduler_queue :=
-SPARE_OPTIONS_instruction_window := --channel-clusters --apb-prefix u_apb
+# The top's east margin stays open for the placer, as in release 1.x, but holds no cluster.
+SPARE_OPTIONS_instruction_window := --channel-clusters --apb-prefix u_apb --exempt 385.776,8.64,388.692,131.76
 SPARE_BLOCKS_scheduler_queue :=
 SPARE_BLOCKS_instruction_window := --block $(PARTITION)=$(SIGNOFF_RUNS)/$(PARTITION)
 

@@ -24,7 +24,7 @@ def test_good_layout_passes_at_the_default_limits():
     result = run_check("good.def")
     assert result.returncode == 0, result.stdout
     assert "34 of 1775 placed cells, 1.92% (at most 2%)" in result.stdout
-    assert "combinational reach       13.01 um at l59_15" in result.stdout
+    assert "combinational reach           13.01 um at l59_15" in result.stdout
     assert "spare_c01_flop1 is used by an ECO: D on eco_next from l0_0/Y" in result.stdout
     assert "check_spares: PASS scheduler_queue (34 spares, 1 used)" in result.stdout
 
@@ -141,3 +141,15 @@ def test_make_target_command(target, parts):
     assert result.returncode == 0, result.stderr
     for part in parts:
         assert part in result.stdout, result.stdout
+
+
+def test_exempt_area_is_reported_apart():
+    result = run_check("cluster_removed.def", *LIFTED, "--exempt", "0,0,1000,1000")
+    assert result.returncode == 0, result.stdout
+    assert "combinational reach, exempt   27.49 um at l59_29 (not judged, 57 cells in the exempt areas)" in result.stdout
+
+
+def test_malformed_exempt_area_fails():
+    result = run_check("good.def", "--exempt", "0,0,10")
+    assert result.returncode == 2, result.stdout
+    assert "an exempt area needs x0,y0,x1,y1" in result.stdout

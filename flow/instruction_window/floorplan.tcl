@@ -181,32 +181,30 @@ source $::env(FLOW_DIR)/taps.tcl
 source $::env(FLOW_DIR)/pdn_top.tcl
 
 # SIDE MARGINS
-# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster,
-# so no logic stands there at all. Their rows and end caps go after the power grid, which keeps its rails
-# there as in release 1.x, and a hard blockage covers them.
-set margins [list \
-  [list [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]] \
-  [list [lindex $edges end] [$partition_box yMin] [$core_box xMax] [$partition_box yMax]]]
+# Beside the partitions' halos the margins keep less than a micron of row, too little for a spare cluster.
+# No logic stands in the west margin: its rows and end caps go after the power grid, which keeps its rails
+# there as in release 1.x, and a hard blockage covers it. The east margin stays open as in release 1.x,
+# because with it closed the top's routed setup fell from +24 to -53 ps and sign-off read +4.6 ps, on the
+# wake paths to the end partitions and the ROB's east bank. Its few cells stand beyond the spares' reach.
+set west_margin [list [$core_box xMin] [$partition_box yMin] [lindex $edges 0] [$partition_box yMax]]
 proc inside {box margin} {
   lassign $margin x0 y0 x1 y1
   return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
 }
-set margin_rows 0
-foreach margin $margins {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside [$inst getBBox] $margin]} {
-      odb::dbInst_destroy $inst
-    }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside [$inst getBBox] $west_margin]} {
+    odb::dbInst_destroy $inst
   }
-  foreach row [$block getRows] {
-    if {[inside [$row getBBox] $margin]} {
-      odb::dbRow_destroy $row
-      incr margin_rows
-    }
-  }
-  odb::dbBlockage_create $block {*}$margin
 }
-puts "side margins: $margin_rows rows taken out"
+set margin_rows 0
+foreach row [$block getRows] {
+  if {[inside [$row getBBox] $west_margin]} {
+    odb::dbRow_destroy $row
+    incr margin_rows
+  }
+}
+odb::dbBlockage_create $block {*}$west_margin
+puts "west margin: $margin_rows rows taken out"
 
 # SCAN
 source $::env(FLOW_DIR)/scan_swap.tcl
