@@ -222,8 +222,10 @@ the work started.
      - Serious
      - The grid is derived in the specification with the channels included.
        20 um to a complete cluster, 40 um to a spare flop and a clock gate,
-       at most 2% of the placed cells. The side margins lose their rows under
-       a hard blockage.
+       at most 2% of the placed cells. The west margin loses its rows under
+       a hard blockage. Closing the east margin cost 30 ps of the top's
+       setup, so it stays open and its cells are reported apart with their
+       distance.
      - ``make check-spares-LEVEL`` on both levels, seen to fail on a layout
        with a cluster removed (``tests/test_check_spares.py``).
    * - Targets above what the flow steers to. Spare flops change the

@@ -12,7 +12,10 @@ Figures come from the release run ``release-1.0`` (commit ``40b0012``)
 unless a row names another run. The release run of release 1.1
 (``release-1.1``, commit ``e4b6e8b``) read the same slack, IR drop, power,
 port skew and view figures on the top after its ECO, whose pins, clock tree
-and supply straps the ECO leaves frozen.
+and supply straps the ECO leaves frozen. Release 2.0 keeps the outline, pins,
+pin order, supply grid and macro places of release 1.1 at both levels, which
+``make check-footprint-LEVEL`` compares with summaries of the release 1.1
+layouts, and adds spare cells.
 
 Outline and layers
 ------------------
@@ -223,7 +226,9 @@ Spare cells and metal-only ECOs
 From release 2.0 both levels hold clusters of spare cells for fixes that
 change the metal layers alone (``doc/spec.rst`` gives the mix and the plan).
 Each partition copy holds 15 clusters, and the top 48 clusters and two spare
-flops on ``apb_clk`` beside the APB block. Every spare is named
+flops on ``apb_clk`` beside the APB block. Every logic cell lies within 20 um
+of a cluster and 40 um of a spare flop and clock gate, except the few cells
+in the top's east margin, which stays open to the placer. Every spare is named
 ``spare_<group>_<kind>``, with the group a cluster (``c07``) or ``apb``. Its
 inputs are tied to the group's ``spare_<group>_hi`` or ``spare_<group>_lo``
 net and its outputs are open. The spare flops and clock gates are sinks of
@@ -277,10 +282,9 @@ Delivered views
 ``make views`` writes the views of both levels under ``build/views/<level>/``
 and fails when one is missing or empty. ``make check-views`` compares each
 abstract with the routed pins and each Liberty view with the routed level.
-The views of release 1.1 are those of the top after its ECO, which ``make
-views-eco`` writes under ``build/views/instruction_window_eco/`` with the same
-file names, and ``make check-views-eco`` checks in the same way. The ECO
-changes no pin, so the abstract of release 1.1 equals that of release 1.0.
+The views of release 1.1 are those of the top after its ECO, built from its
+commit. The ECO changed no pin, so the abstract of release 1.1 equals that of
+release 1.0, and that of release 2.0 equals both.
 
 =====================================  =========================================================
 View                                   Contents and use
