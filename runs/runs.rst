@@ -31,6 +31,10 @@ Run                                Level               Stage reached   WNS      
 ``release-1.1``                    instruction_window  sign-off        +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
 ``release-1.1``                    instruction_window  ECO, sign-off   +32.9 ps   0.0 ns     +19.3 FF   0          0     5428 um2
 ``scheduler_queue-views-2``        scheduler_queue     views           n/a        n/a        n/a        n/a        n/a   n/a
+``instruction_window_metal-1``     instruction_window  metal, sign-off +39.4 ps   0.0 ns     +17.7 FF   0          0     5638 um2
+``release-2.0``                    scheduler_queue     sign-off        +26.3 ps   0.0 ns     +18.1 FF   0          0     2913 um2
+``release-2.0``                    instruction_window  sign-off        +36.3 ps   0.0 ns     +18.2 FF   0          0     5552 um2
+``instruction_window_metal-2``     instruction_window  metal, sign-off +36.3 ps   0.0 ns     +18.1 FF   0          0     5552 um2
 =================================  ==================  ==============  =========  =========  =========  =========  ====  =========
 
 Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
@@ -56,3 +60,9 @@ Run ``scheduler_queue-views-2`` wrote the partition's Liberty views again,
 with the record memory's extra derate, from the routed partition of the
 release 1.1 build, and checked them. It laid nothing out, so its row holds no
 slack or area.
+
+Run ``instruction_window_metal-1`` was the first trial of the metal-only ECO
+stage, on a development top of release 2.0. The two ``release-2.0`` rows are
+the whole runs of ``make signoff`` at commit ``7587a14``, followed by the
+release runs, and ``instruction_window_metal-2`` is the rehearsal of that
+run, all recorded in ``release-2.0.rst``.
