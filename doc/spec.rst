@@ -772,7 +772,7 @@ the placer, as in release 1.x, because closing it costs routing: with both
 margins closed the top's setup after routing fell from +24 to -53 ps, and
 sign-off read +4.6 ps, on the wake paths to the end partitions and the ROB's
 east bank. The plan leaves the east margin unsampled, and the spare check
-reports its cells apart. In the development build 10 cells stood there, up
+reports its cells apart. In the release run 10 cells stood there, up
 to 64.6 um from a cluster. The measured spread and count of each level are
 in the release record.
 
