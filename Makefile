@@ -5,6 +5,22 @@ BUILD := build
 KIT := $(FLOW_HOME)/platforms/asap7
 LEVELS := scheduler_queue instruction_window
 
+# SPEED GRADES
+# One layout serves both grades. Synthesis and layout close to the faster one, and each grade's checks
+# read the same layout with their own core period in ps, which the constraints take from CORE_PERIOD.
+# The checks that follow a whole sign-off run take GRADE=850 for the slower grade.
+GRADE ?= 900
+PERIOD_900 := 1111
+PERIOD_850 := 1176
+# Sign-off configurations of the 900 MHz grade carry this suffix, and those of 850 MHz none.
+GRADE_SUFFIX_900 := _900
+GRADE_SUFFIX_850 :=
+CORE_PERIOD := $(PERIOD_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE must be 900 or 850)
+endif
+export CORE_PERIOD
+
 .PHONY: all cellset test-scripts content-force
 all: $(foreach level,$(LEVELS),check-cells-$(level))
 content-force:
@@ -49,7 +65,7 @@ synth_sdc = $(if $(wildcard constraints/$(1).func.sdc),constraints/$(1).func.sdc
 $(BUILD)/%/standin.func.sdc:
 	@mkdir -p $(dir $@)
 	@printf '%s\n' \
-	  'create_clock -name core_clk -period 1176 [get_ports clk]' \
+	  'create_clock -name core_clk -period $(CORE_PERIOD) [get_ports clk]' \
 	  'if {[llength [get_ports -quiet apb_clk]]} {' \
 	  '  create_clock -name apb_clk -period 10000 [get_ports apb_clk]' \
 	  '  set_clock_groups -asynchronous -group core_clk -group apb_clk' \
@@ -62,7 +78,7 @@ $(BUILD)/%/standin.func.sdc:
 define synth_rules
 $(BUILD)/$(1)/synth.stamp: content-force $(call synth_sdc,$(1))
 	$$(call content_stamp,$$@,rtl/$(1).f $$(shell cat rtl/$(1).f 2>/dev/null) $(call synth_sdc,$(1)) \
-	  cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) $(SYNTH) \
+	  cellset/dont_use.txt tools/synth.tcl tools/tools.mk,$(SYNTH_FLAVOURS) $(SYNTH) $(CORE_PERIOD) \
 	  $(BLACKBOXES_$(1)) $(CELL_LIBS) $(MACRO_LIBS) $$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 1176 [get_ports clk]
+# The speed grade's core period in ps (1111 or 1176) comes from the environment.
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk apb_clk}]
@@ -73,7 +74,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[60]}]
 
 # RESETS
 # The core reset is asserted at once and released on the clock by its synchronizer, so it is bounded to one core period with no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The APB reset has its own synchronizer and is bounded alike, to one APB period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
@@ -82,8 +83,8 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # CLOCK DOMAIN CROSSINGS
 # The APB request enters a two-flop synchronizer, and the access fields that it qualifies are held until the acknowledge.
 # The crossing is bounded to one core period, with no hold check between the asynchronous clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge and the core reset status enter two-flop synchronizers, and the read data is held while the acknowledge is high.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

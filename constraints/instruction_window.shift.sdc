@@ -73,7 +73,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[60]}]
 
 # RESETS
 # The core reset passes the bypassed synchronizer to the reset stages, and is bounded to one functional core period with no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The APB reset is bounded alike, to one APB period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
@@ -82,8 +82,8 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # CLOCK DOMAIN CROSSINGS
 # The APB request enters a two-flop synchronizer, and the access fields that it qualifies are held until the acknowledge.
 # The crossing is bounded to one functional core period, with no hold check between the asynchronous clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge and the core reset status enter two-flop synchronizers, and the read data is held while the acknowledge is high.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

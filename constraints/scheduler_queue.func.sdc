@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 1176 [get_ports clk]
+# The speed grade's core period in ps (1111 or 1176) comes from the environment.
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -266,3 +266,88 @@ the work started.
      - The mix is chosen for metal-only fixes, with x2 and x4 inverters and
        buffers to add drive in place of swaps.
      - The specification's derivation of the mix (``doc/spec.rst``).
+
+Release 3.0
+-----------
+
+The plan for release 3.0, a 900 MHz grade signed off on the same layout as
+the 850 MHz one, was read against the project at release 2.0, the proposed
+limits and the sign-off command's help. Each finding was checked in the
+project's files or the command's help, and the plan and its limits were fixed
+before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The external port budgets were scaled with the period (completion
+       from 640 to 605 ps), but the neighbours' timing is known at 850 MHz
+       only and the far completion is mostly wire. A completion that still
+       arrives at 640 ps would meet a block closed to 605 ps.
+     - Serious
+     - The 900 MHz limits keep the external budgets in picoseconds (530,
+       640, 590, 590 and 470 ps), so the top's port paths lose the whole
+       65 ps.
+     - ``instruction_window_900`` whole run: ``sdc`` and the port paths'
+       slack.
+   * - A +20 ps setup target at 1.176 ns is met by construction, since every
+       path of a layout that passes at 1.111 ns gains 65 ps there.
+     - Serious
+     - The 900 MHz grade is held to its sign-off bar with the 35 ps
+       uncertainty, and its margin is reported. A metal-only ECO on this
+       base is signed off at 900 MHz. If the grade is missed, the 850 MHz
+       runs keep 2.0's +20 and +10 ps.
+     - Release 3.0 slack table at both grades.
+   * - Two partition budget splits on one layout. Moving time to the wake
+       side at 900 MHz while the 850 MHz constraints kept 2.0's split (from
+       731 to 746 ps, say) fails the 850 MHz partition run with 65 ps in
+       hand on the flat loop.
+     - Serious
+     - The partition keeps one set of input and output delays in
+       picoseconds for both grades, so every partition path has 65 ps more
+       at 850 MHz.
+     - ``scheduler_queue`` and ``scheduler_queue_900`` whole runs on one
+       build.
+   * - New locked files break the recipe of older releases. Their commits
+       have no 900 MHz limits, and 1.x has another testbench, so their whole
+       sign-off runs now stop at the lock check.
+     - Serious
+     - An older release is buildable when its layout targets rebuild its
+       levels, and 2.0 must match the final.def md5 of its record. Each
+       release keeps its verdict in its record.
+     - Rebuild of 7587a14 against its recorded md5 (``runs/release-3.0.rst``).
+   * - SLVT on the loops first, as the specification planned, misses the
+       failing classes: the wake input and the spine fail. The compare bits
+       and trees are over 11,000 cells of a partition, against a 25% cap of
+       about 5,350.
+     - Serious
+     - The wake fan-out tree and the compare and ready logic come first.
+       The diagnosis counts the SLVT cells that each class would need
+       against the cap, and SLVT goes to the fan-out buffers and select.
+     - Diagnosis record (``runs/diagnosis-900-1.rst``) and the SLVT share
+       check at both levels.
+   * - The locked pending row ``*`` looked like a project key. If it were
+       one, it would also open the 850 MHz configurations.
+     - Minor
+     - Tried with the command's lock check: a ``*`` row lets the project
+       list items and keys of its own, and a missing row rejects them. The
+       release still needs an empty list.
+     - ``signoff lock`` with rows in ``tb/pending``.
+   * - The reset and crossing bounds were written as ``set_max_delay 1176``
+       in both modes of the top, 65 ps too long at 900 MHz. No limit sets
+       ``max_delay_ns``.
+     - Minor
+     - The bounds are one core period of the grade, from the same variable
+       as the period.
+     - ``instruction_window_900`` ``sdc`` and ``exceptions`` checks, and the
+       constraints as read.
+   * - The partition's memory power for IR stayed at the 850 MHz 3 and 6 mW,
+       which a 900 MHz configuration cannot raise, since included files do
+       not override each other.
+     - Minor
+     - The 900 MHz partition limits lock 3.18 and 6.36 mW.
+     - ``scheduler_queue_900`` ``ir``.

@@ -17,6 +17,14 @@ pin order, supply grid and macro places of release 1.1 at both levels, which
 ``make check-footprint-LEVEL`` compares with summaries of the release 1.1
 layouts, and adds spare cells.
 
+Release 3.0 sells the same block in two speed grades, 900 MHz and 850 MHz,
+signed off on one layout. Its outline, pins, pin order and supply grid equal
+release 2.0's, and the footprint check still compares the top with release
+1.1's summaries, so the block stays drop-in. The external port budgets are the
+same in picoseconds at both grades, so a block of either grade needs nothing
+faster from its neighbours than release 2.0 did. Figures that differ between
+the grades name their run.
+
 Outline and layers
 ------------------
 
@@ -150,12 +158,12 @@ levels of 1.80% on ``VDD`` and 2.33% on ``VSS``.
 Clocks
 ------
 
-===========  ====================================  ============================
-Clock        Functional mode (``func``)            Scan shift mode (``shift``)
-===========  ====================================  ============================
-``clk``      850 MHz (1176 ps)                     100 MHz
-``apb_clk``  100 MHz, asynchronous to ``clk``      100 MHz
-===========  ====================================  ============================
+===========  ======================================  ============================
+Clock        Functional mode (``func``)              Scan shift mode (``shift``)
+===========  ======================================  ============================
+``clk``      900 MHz (1111 ps) or 850 MHz (1176 ps)  100 MHz
+``apb_clk``  100 MHz, asynchronous to ``clk``        100 MHz
+===========  ======================================  ============================
 
 The chip's clock uncertainty at the pins is taken as 35 ps for setup and 10 ps
 for hold. The block's clock trees start at its pins. The chip sees the
@@ -309,10 +317,12 @@ View                                   Contents and use
 ``instruction_window_fast.spef``       three corners' files are one extraction. For flat timing,
                                        read the partition's SPEF under each ``u_queue0`` to
                                        ``u_queue5`` with ``read_spef -path``.
-``instruction_window.func.sdc``        The constraints of each mode as sign-off reads them,
-``instruction_window.shift.sdc``       written by the timer with the clock tree built. Port
-                                       budgets count from a register clock pin near the mean
-                                       arrival (``-reference_pin``), chosen at SS.
+``instruction_window.func_900.sdc``    The constraints of each mode and grade as sign-off reads
+``instruction_window.shift_900.sdc``   them, written by the timer with the clock tree built.
+``instruction_window.func_850.sdc``    The grades differ in the core period and the reset and
+``instruction_window.shift_850.sdc``   crossing bounds, which are one core period. Port budgets
+                                       count from a register clock pin near the mean arrival
+                                       (``-reference_pin``), chosen at SS.
 ``scheduler_queue.*``                  The same views of the partition, for flat timing and
                                        checks inside the block.
 =====================================  =========================================================

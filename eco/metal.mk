@@ -30,7 +30,7 @@ metal-candidates: $(METAL_CANDIDATES)
 
 # EDIT STAGE
 $(METAL_BUILD)/edit.stamp: flow-force $(METAL_START) $(METAL_CANDIDATES)
-	$(call write_stamp,$@,$(METAL_START) $(METAL_CANDIDATES) $(METAL_EDITS) eco/metal_eco.tcl $(METAL_INPUTS),$(PNR_EXE) $(PLATFORM_DIR))
+	$(call write_stamp,$@,$(METAL_START) $(METAL_CANDIDATES) $(METAL_EDITS) eco/metal_eco.tcl $(METAL_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(METAL_BUILD)/edit.odb: private export METAL_EDITS_FILE := $(abspath $(METAL_EDITS))
 $(METAL_BUILD)/edit.odb: private export METAL_CANDIDATES := $(abspath $(METAL_CANDIDATES))
@@ -40,7 +40,7 @@ $(METAL_BUILD)/edit.odb: $(METAL_BUILD)/edit.stamp
 # FINAL FILES
 $(METAL_BUILD)/final.stamp: flow-force $(METAL_BUILD)/edit.odb
 	$(call write_stamp,$@,$(METAL_BUILD)/edit.odb $(METAL_INPUTS) flow/final.tcl \
-	  $(wildcard flow/$(METAL_LEVEL)/backend/final.tcl flow/$(METAL_LEVEL)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	  $(wildcard flow/$(METAL_LEVEL)/backend/final.tcl flow/$(METAL_LEVEL)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.stamp
 	$(call run_backend_in,$(METAL_FOLDER),$(METAL_LEVEL),final,$(METAL_BUILD)/edit.odb,flow/final.tcl)

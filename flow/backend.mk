@@ -37,19 +37,19 @@ endef
 
 define backend_rules
 $(FLOW_BUILD)/$(1)/cts.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/place.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/cts.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/cts.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 	$$(call run_backend,$(1),cts,$(FLOW_BUILD)/$(1)/place.odb,flow/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/cts.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/route.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/cts.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/route.tcl flow/route_checks.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/route.tcl),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_backend,$(1),route,$(FLOW_BUILD)/$(1)/cts.odb,flow/route.tcl)
 
 $(FLOW_BUILD)/$(1)/eco.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/eco.tcl flow/route_checks.tcl $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/route.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/eco.tcl flow/route_checks.tcl $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call run_backend,$(1),eco,$(FLOW_BUILD)/$(1)/route.odb,flow/eco.tcl)
@@ -57,7 +57,7 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 ROUTED_$(1) := $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb
 
 $(FLOW_BUILD)/$(1)/final.stamp: flow-force $$(ROUTED_$(1))
-	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$$(ROUTED_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(BACKEND_COMMON) flow/final.tcl $(PNR_STEPS) $(wildcard flow/$(1)/backend/final.tcl flow/$(1)/backend/clocks.tcl),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
 	$$(call run_backend,$(1),final,$$(ROUTED_$(1)),flow/final.tcl)
@@ -96,7 +96,7 @@ PARTITION_VIEWS := $(FLOW_BUILD)/scheduler_queue/scheduler_queue.lef \
 VIEW_LIBERTY_DIR := $(FLOW_BUILD)/scheduler_queue/views_liberty
 
 $(FLOW_BUILD)/scheduler_queue/views.stamp: flow-force $(FLOW_BUILD)/scheduler_queue/final.odb $(FLOW_BUILD)/scheduler_queue/spef.done
-	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(wildcard $(FLOW_BUILD)/scheduler_queue/scheduler_queue_*.spef) $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl scripts/derate_liberty.py $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR))
+	$(call write_stamp,$@,$(FLOW_BUILD)/scheduler_queue/final.odb $(wildcard $(FLOW_BUILD)/scheduler_queue/scheduler_queue_*.spef) $(SDC_scheduler_queue) $(MACRO_LIBS_scheduler_queue) $(BACKEND_COMMON) flow/abstract.tcl flow/views.tcl scripts/derate_liberty.py $(PNR_STEPS),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/scheduler_queue/views.done: private export DERATED_LIBERTY := $(VIEW_LIBERTY_DIR)/derates.tcl
 $(FLOW_BUILD)/scheduler_queue/views.done: $(FLOW_BUILD)/scheduler_queue/views.stamp

@@ -53,13 +53,13 @@ flow-force:
 # STAGES
 define level_rules
 $(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force $(NETLIST_$(1)) $(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
-	$$(call write_stamp,$$@,$(NETLIST_$(1)) $(SDC_$(1)) $(RTL_FILELIST_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(FLOORPLAN_COMMON) $(wildcard flow/pdn_*.tcl) $(wildcard flow/$(1)/*.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(NETLIST_$(1)) $(SDC_$(1)) $(RTL_FILELIST_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(FLOORPLAN_COMMON) $(wildcard flow/pdn_*.tcl) $(wildcard flow/$(1)/*.tcl),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.stamp
 	$$(call run_stage,$(1),floorplan,,flow/$(1)/floorplan.tcl)
 
 $(FLOW_BUILD)/$(1)/place.stamp: flow-force $(FLOW_BUILD)/$(1)/floorplan.odb
-	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(PLACE_COMMON) $(wildcard flow/$(1)/place.tcl),$(PNR_EXE) $(PLATFORM_DIR))
+	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_COMMON) $(PLACE_COMMON) $(wildcard flow/$(1)/place.tcl),$(PNR_EXE) $(PLATFORM_DIR) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.stamp
 	$$(call run_stage,$(1),place,$(FLOW_BUILD)/$(1)/floorplan.odb,flow/place.tcl)

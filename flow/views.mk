@@ -6,9 +6,11 @@ VIEW_LEVELS := scheduler_queue instruction_window
 VIEW_CORNERS := slow fast
 VIEW_RC_CORNERS := slow typical fast
 VIEW_MODES := func shift
+# Each speed grade gets its own constraints, which differ in the core period alone.
+VIEW_GRADES := 900 850
 
 view_names = $(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) $(1).v \
-  $(foreach corner,$(VIEW_RC_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(1).$(mode).sdc)
+  $(foreach corner,$(VIEW_RC_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(1).$(mode)_$(grade).sdc))
 
 # Blocks that a level reads by their own views, with their Liberty at a corner
 VIEW_BLOCK_LIBS_scheduler_queue :=
@@ -27,7 +29,7 @@ $(FLOW_BUILD)/$(1)/views.stamp: flow-force $(FLOW_BUILD)/$(1)/final.odb \
 	$$(call write_stamp,$$@,$(FLOW_BUILD)/$(1)/final.odb \
 	  $$(wildcard $(FLOW_BUILD)/$(1)/instruction_window_*.spef) $(SDC_instruction_window) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call VIEW_BLOCK_LIBS_instruction_window,$(corner))) $(BACKEND_COMMON) \
-	  flow/abstract.tcl flow/abstract_supply.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR) $(VIEW_CORNERS))
+	  flow/abstract.tcl flow/abstract_supply.tcl flow/views.tcl,$(PNR_EXE) $(PLATFORM_DIR) $(VIEW_CORNERS) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.stamp
 	$$(call run_backend_in,$(1),instruction_window,abstract,$(FLOW_BUILD)/$(1)/final.odb,flow/abstract.tcl)
@@ -46,6 +48,17 @@ $(eval $(call top_view_rules,instruction_window))
 
 $(PARTITION_VIEWS): $(FLOW_BUILD)/scheduler_queue/views.done
 
+# view_sdc FOLDER,LEVEL,MODE,GRADE: the mode's constraints as read on the final netlist at the grade's period
+define view_sdc
+	@mkdir -p $(@D) $(FLOW_BUILD)/$(1)/logs
+	@echo "views: $(1) $(3) constraints at $(4) MHz"
+	@env CORE_PERIOD=$(PERIOD_$(4)) THREADS=$(TOOL_THREADS) TOP=$(2) NETLIST=$(FLOW_BUILD)/$(1)/final.v \
+	  SPEF=$(FLOW_BUILD)/$(1)/$(2)_slow.spef "LIBERTY_FILES=$(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(2),slow)" \
+	  MODE_SDC=constraints/$(2).$(3).sdc OUT_SDC=$@ \
+	  $(PNR) flow/views_sdc.tcl > $(FLOW_BUILD)/$(1)/logs/views_sdc_$(3)_$(4).log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/views_sdc_$(3)_$(4).log; rm -f $@; exit 1; }
+endef
+
 # view_rules FOLDER,LEVEL: the views of LEVEL laid out in build/FOLDER, gathered in build/views/FOLDER
 define view_rules
 # PARASITICS
@@ -55,15 +68,14 @@ $(FLOW_BUILD)/$(1)/spef.done: $(FLOW_BUILD)/$(1)/final.odb flow/spef.tcl flow/se
 
 $(foreach corner,$(VIEW_RC_CORNERS),$(FLOW_BUILD)/$(1)/$(2)_$(corner).spef): $(FLOW_BUILD)/$(1)/spef.done
 
-# CONSTRAINTS OF EACH MODE
-$(VIEWS_BUILD)/$(1)/$(2).%.sdc: constraints/$(2).%.sdc flow/views_sdc.tcl $(FLOW_BUILD)/$(1)/final.v \
+# CONSTRAINTS OF EACH MODE AND GRADE
+$(VIEWS_BUILD)/$(1)/$(2).%_900.sdc: constraints/$(2).%.sdc flow/views_sdc.tcl $(FLOW_BUILD)/$(1)/final.v \
   $(FLOW_BUILD)/$(1)/$(2)_slow.spef $(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(2),slow)
-	@mkdir -p $$(@D) $(FLOW_BUILD)/$(1)/logs
-	@echo "views: $(1) $$* constraints"
-	@env THREADS=$(TOOL_THREADS) TOP=$(2) NETLIST=$(FLOW_BUILD)/$(1)/final.v SPEF=$(FLOW_BUILD)/$(1)/$(2)_slow.spef \
-	  "LIBERTY_FILES=$(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(2),slow)" MODE_SDC=$$< OUT_SDC=$$@ \
-	  $(PNR) flow/views_sdc.tcl > $(FLOW_BUILD)/$(1)/logs/views_sdc_$$*.log 2>&1 \
-	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/views_sdc_$$*.log; rm -f $$@; exit 1; }
+	$$(call view_sdc,$(1),$(2),$$*,900)
+
+$(VIEWS_BUILD)/$(1)/$(2).%_850.sdc: constraints/$(2).%.sdc flow/views_sdc.tcl $(FLOW_BUILD)/$(1)/final.v \
+  $(FLOW_BUILD)/$(1)/$(2)_slow.spef $(call flat_libs,SS) $(call VIEW_BLOCK_LIBS_$(2),slow)
+	$$(call view_sdc,$(1),$(2),$$*,850)
 
 # GATHERED VIEWS
 $(VIEWS_BUILD)/$(1)/$(2).gds: $(FLOW_BUILD)/$(1)/final.gds

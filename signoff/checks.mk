@@ -7,8 +7,9 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 PARTITION := scheduler_queue
 TOP_LEVEL := instruction_window
-# The checks across the levels judge the top in this folder of build/signoff unless it is set
-TOP_FOLDER ?= $(TOP_LEVEL)
+# The checks across the levels judge the grade's runs in these folders of build/signoff unless they are set
+TOP_FOLDER ?= $(TOP_LEVEL)$(GRADE_SUFFIX_$(GRADE))
+PARTITION_FOLDER ?= $(PARTITION)$(GRADE_SUFFIX_$(GRADE))
 PARTITION_COPIES := u_queue0 u_queue1 u_queue2 u_queue3 u_queue4 u_queue5
 PARTITION_CLOCK_PINS := clk
 
@@ -33,19 +34,19 @@ flat_libs = $(foreach flavour,$(FLAT_FLAVOURS),\
 
 # FLAT TIMING
 FLAT_TOP ?= $(TOP_LEVEL)
-FLAT_NETLISTS ?= $(SIGNOFF_RUNS)/$(TOP_FOLDER)/layout/final.v $(SIGNOFF_RUNS)/$(PARTITION)/layout/final.v
+FLAT_NETLISTS ?= $(SIGNOFF_RUNS)/$(TOP_FOLDER)/layout/final.v $(SIGNOFF_RUNS)/$(PARTITION_FOLDER)/layout/final.v
 FLAT_SDC ?= constraints/$(TOP_LEVEL).func.sdc
 FLAT_TOP_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(TOP_FOLDER)/parasitics
-FLAT_BLOCK_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(PARTITION)/parasitics
+FLAT_BLOCK_SPEF_DIR ?= $(SIGNOFF_RUNS)/$(PARTITION_FOLDER)/parasitics
 FLAT_INSTANCES ?= $(PARTITION_COPIES)
-FLAT_BUILD ?= $(CHECKS_BUILD)/$(if $(filter $(TOP_LEVEL),$(TOP_FOLDER)),flat,flat-$(TOP_FOLDER))
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat-$(TOP_FOLDER)-$(GRADE)
 
 define flat_corner_rules
 $(FLAT_BUILD)/$(1)/timing.tsv: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_TOP_SPEF_DIR)/$(FLAT_STEM_$(1)).spef \
   $(if $(FLAT_INSTANCES),$(FLAT_BLOCK_SPEF_DIR)/$(FLAT_STEM_$(1)).spef) $(call flat_libs,$(FLAT_STEM_$(1))) \
   flow/flat_timing.tcl
 	@mkdir -p $$(dir $$@)
-	@echo "flat timing: $(1), $(FLAT_NETLISTS) with the parasitics of $(FLAT_TOP_SPEF_DIR)"
+	@echo "flat timing: $(1) at $(CORE_PERIOD) ps, $(FLAT_NETLISTS) with the parasitics of $(FLAT_TOP_SPEF_DIR)"
 	@rm -f $$@
 	@env CORNER=$(1) OUT_DIR=$$(dir $$@) THREADS=$(SIGNOFF_THREADS) TOP=$(FLAT_TOP) SDC=$(FLAT_SDC) \
 	  "LIBERTY_FILES=$(call flat_libs,$(FLAT_STEM_$(1)))" "NETLISTS=$(FLAT_NETLISTS)" \
@@ -74,7 +75,7 @@ IR_TOTAL_PCT := 3.0
 .PHONY: check-ir-levels
 check-ir-levels:
 	$(CHECK_PYTHON) scripts/check_ir_levels.py --total-pct $(IR_TOTAL_PCT) \
-	  --level $(PARTITION)=$(SIGNOFF_RUNS)/$(PARTITION) --level $(TOP_LEVEL)=$(SIGNOFF_RUNS)/$(TOP_FOLDER)
+	  --level $(PARTITION_FOLDER)=$(SIGNOFF_RUNS)/$(PARTITION_FOLDER) --level $(TOP_FOLDER)=$(SIGNOFF_RUNS)/$(TOP_FOLDER)
 
 # FINAL FLOORPLAN
 FINAL_DEF_scheduler_queue ?= $(BUILD)/scheduler_queue/final.def
@@ -130,9 +131,22 @@ define signoff_step
 endef
 
 # A whole run passes only with the verdict PASS. OPEN, with failures on the pending list, is not signed off.
-# SIGNOFF_RECORD=1 adds each level's row to runs/signoff.csv.
-signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+# SIGNOFF_RECORD=1 adds each level's row to runs/signoff.csv. The 900 MHz configurations also take the
+# release bars, so that each configuration runs once.
+signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) $(2) \
   && grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/$(1)/report.json
+
+# signoff_grade_steps GRADE: the own checks that read a grade's whole runs or its period. Scan shift runs on
+# its own 100 MHz clock, once.
+define signoff_grade_steps
+	$(call signoff_step,flat-timing-$(1),$(MAKE) check-flat-timing GRADE=$(1))
+	$(call signoff_step,port-skew-$(1),$(MAKE) check-port-skew GRADE=$(1))
+	$(call signoff_step,ir-levels-$(1),$(MAKE) check-ir-levels GRADE=$(1))
+	$(call signoff_step,cells-placed-$(PARTITION)-$(1),$(MAKE) check-cells-placed-$(PARTITION) GRADE=$(1))
+	$(call signoff_step,cells-placed-$(TOP_LEVEL)-$(1),$(MAKE) check-cells-placed-$(TOP_LEVEL) GRADE=$(1))
+	$(call signoff_step,reset-x-$(PARTITION)-$(1),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(PARTITION) GRADE=$(1))
+	$(call signoff_step,reset-x-$(TOP_LEVEL)-$(1),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(TOP_LEVEL) GRADE=$(1))
+endef
 
 .PHONY: signoff
 signoff:
@@ -146,24 +160,21 @@ signoff:
 	$(call signoff_step,check-views,$(MAKE) check-views)
 	$(call signoff_step,layout-metal-rehearsal,$(MAKE) metal-final metal-picture)
 	$(call signoff_step,metal-eco-guard,$(MAKE) test-metal-eco-guard)
+	$(call signoff_step,signoff-$(PARTITION)_900,$(call signoff_whole,$(PARTITION)_900,--release))
 	$(call signoff_step,signoff-$(PARTITION),$(call signoff_whole,$(PARTITION)))
+	$(call signoff_step,signoff-$(TOP_LEVEL)_900,$(call signoff_whole,$(TOP_LEVEL)_900,--release))
 	$(call signoff_step,signoff-$(TOP_LEVEL),$(call signoff_whole,$(TOP_LEVEL)))
 	$(call signoff_step,signoff-metal-rehearsal,$(MAKE) signoff-metal)
-	$(call signoff_step,flat-timing,$(MAKE) check-flat-timing)
-	$(call signoff_step,port-skew,$(MAKE) check-port-skew)
-	$(call signoff_step,ir-levels,$(MAKE) check-ir-levels)
+	$(call signoff_grade_steps,900)
+	$(call signoff_grade_steps,850)
 	$(call signoff_step,floorplan-$(PARTITION),$(MAKE) check-final-floorplan-$(PARTITION))
 	$(call signoff_step,floorplan-$(TOP_LEVEL),$(MAKE) check-final-floorplan-$(TOP_LEVEL))
 	$(call signoff_step,footprint-$(PARTITION),$(MAKE) check-footprint-$(PARTITION))
 	$(call signoff_step,footprint-$(TOP_LEVEL),$(MAKE) check-footprint-$(TOP_LEVEL))
 	$(call signoff_step,cells-$(PARTITION),$(MAKE) check-cells-final-$(PARTITION))
 	$(call signoff_step,cells-$(TOP_LEVEL),$(MAKE) check-cells-final-$(TOP_LEVEL))
-	$(call signoff_step,cells-placed-$(PARTITION),$(MAKE) check-cells-placed-$(PARTITION))
-	$(call signoff_step,cells-placed-$(TOP_LEVEL),$(MAKE) check-cells-placed-$(TOP_LEVEL))
 	$(call signoff_step,spares-$(PARTITION),$(MAKE) check-spares-$(PARTITION))
 	$(call signoff_step,spares-$(TOP_LEVEL),$(MAKE) check-spares-$(TOP_LEVEL))
-	$(call signoff_step,reset-x-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(PARTITION))
-	$(call signoff_step,reset-x-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(TOP_LEVEL))
 	$(call signoff_step,scan-shift-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(PARTITION))
 	$(call signoff_step,scan-shift-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(TOP_LEVEL))
 	@echo "signoff: logs in $(SIGNOFF_LOGS)"
@@ -172,3 +183,4 @@ signoff:
 	  exit 1; \
 	fi
 	@echo "signoff: PASS, every step passed"
+

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/instruction_window.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/instruction_window.shift.sdc"]
-
 # Budgets that the locked limits leave open, chosen in the timing note
 
 [[timing.port]]

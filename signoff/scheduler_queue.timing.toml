@@ -1,12 +1,4 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/scheduler_queue.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/scheduler_queue.shift.sdc"]
-
-# Partition budgets, derived from the top's in the timing note
+# Partition budgets, derived from the top's in the timing note. Both speed grades use them.
 
 [[timing.port]]
 name = "clk"

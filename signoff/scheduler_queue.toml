@@ -1,6 +1,19 @@
 include = ["signoff/scheduler_queue.limits.toml", "signoff/scheduler_queue.timing.toml"]
 design = "designs/scheduler_queue.json"
 
+
+# MODES
+# Each mode reads the grade's core period into the constraints.
+[[mode]]
+name = "func"
+sdc = ["constraints/scheduler_queue.func.sdc"]
+vars = { CORE_PERIOD = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scheduler_queue.shift.sdc"]
+vars = { CORE_PERIOD = "1176" }
+
 [files]
 synth = "build/scheduler_queue/synth/synth.v"
 def = "build/scheduler_queue/final.def"

@@ -53,10 +53,16 @@ step check_placed make check-placed-scheduler_queue test-check-placed test-route
 step check_floorplan make check-floorplan-scheduler_queue
 step scan_shift make scan-shift-scheduler_queue test-scan-shift test-scan-reserved
 step equivalence make equivalence-placed-scheduler_queue
-step early_scheduler_queue signoff_only signoff/scheduler_queue.toml build/ci/signoff/scheduler_queue.early \
-    --early build/scheduler_queue/place.def
-step early_instruction_window signoff_only signoff/instruction_window.toml build/ci/signoff/instruction_window.early \
-    --early build/instruction_window/synth/synth.v
+# Every configuration's early run: both grades of the partition on its placed layout, and of the top on its
+# synthesized netlist
+for config in scheduler_queue_900 scheduler_queue; do
+    step "early_$config" signoff_only "signoff/$config.toml" "build/ci/signoff/$config.early" \
+        --early build/scheduler_queue/place.def
+done
+for config in instruction_window_900 instruction_window; do
+    step "early_$config" signoff_only "signoff/$config.toml" "build/ci/signoff/$config.early" \
+        --early build/instruction_window/synth/synth.v
+done
 wait
 
 # VERDICT

@@ -174,8 +174,12 @@ def test_signoff_runs_every_step_after_a_failure(tmp_path):
                             capture_output=True, text=True, cwd=ROOT)
     assert result.returncode != 0, result.stdout
     steps = [line.split() for line in (tmp_path / "signoff_logs" / "summary.txt").read_text().splitlines()[1:]]
-    assert len(steps) == 27, result.stdout
+    assert len(steps) == 36, result.stdout
     assert [name for name, verdict, *_ in steps if verdict == "FAIL"] == \
-        ["signoff-scheduler_queue", "signoff-instruction_window"]
+        ["signoff-scheduler_queue_900", "signoff-scheduler_queue", "signoff-instruction_window_900",
+         "signoff-instruction_window"]
+    names = [name for name, *_ in steps]
+    for grade in ("900", "850"):
+        assert f"flat-timing-{grade}" in names and f"ir-levels-{grade}" in names
     assert steps[-1][0] == "scan-shift-instruction_window"
-    assert "signoff: FAIL in 2 steps" in result.stdout
+    assert "signoff: FAIL in 4 steps" in result.stdout

@@ -54,17 +54,20 @@ RESET_X_FILELIST_instruction_window := rtl/instruction_window.f
 RESET_X_PARTITION_FILES = $(if $(RESET_X_NETLIST_$(VERIFY_PARTITION)),$(RESET_X_NETLIST_$(VERIFY_PARTITION)),\
   $$(cat rtl/$(VERIFY_PARTITION).f))
 
+# The core clock runs at the grade's period, against the APB clock's 10 ns.
+RESET_X_PERIOD := +define+CORE_PERIOD_PS=$(CORE_PERIOD)
+
 # reset_x_rules FOLDER,LEVEL: LEVEL from the RTL of RESET_X_FILELIST_<folder> and the netlist of that folder
 define reset_x_rules
 .PHONY: reset-x-$(1)
 reset-x-$(1): $(CELL_MODELS) $(RESET_X_FILELIST_$(1))
 	@mkdir -p $(VERIFY_BUILD)/reset_x/$(1)
-	@{ cat $(RESET_X_FILELIST_$(1)) && printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(2)_tb.sv; } \
-	  > $(VERIFY_BUILD)/reset_x/$(1)/rtl.f
+	@{ echo $(RESET_X_PERIOD) && cat $(RESET_X_FILELIST_$(1)) && \
+	  printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(2)_tb.sv; } > $(VERIFY_BUILD)/reset_x/$(1)/rtl.f
 	$$(call run_sim,$(VERIFY_BUILD)/reset_x/$(1)/rtl,reset_x_$(2)_tb,,control outputs known)
 ifneq ($$(RESET_X_NETLIST_$(1)),)
 	@test -f $$(RESET_X_NETLIST_$(1)) || { echo "reset-x-$(1): no netlist $$(RESET_X_NETLIST_$(1))"; exit 1; }
-	@printf '%s\n' $$(RESET_X_NETLIST_$(1)) $(if $(filter instruction_window,$(2)),$$(RESET_X_PARTITION_FILES)) \
+	@printf '%s\n' $(RESET_X_PERIOD) $$(RESET_X_NETLIST_$(1)) $(if $(filter instruction_window,$(2)),$$(RESET_X_PARTITION_FILES)) \
 	  $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$(2)_tb.sv > $(VERIFY_BUILD)/reset_x/$(1)/netlist.f
 	$$(call run_sim,$(VERIFY_BUILD)/reset_x/$(1)/netlist,reset_x_$(2)_tb,,control outputs known)
 endif
@@ -82,7 +85,7 @@ test-reset-x: $(CELL_MODELS)
 	@cp -r rtl $(RESET_X_BAD_RTL)/
 	@patch --quiet -p1 -d $(RESET_X_BAD_RTL) < $(RESET_X_BAD_CASE)
 	@for level in $(VERIFY_LEVELS); do \
-	  { sed 's|^rtl/|$(RESET_X_BAD_RTL)/rtl/|' rtl/$$level.f && \
+	  { echo $(RESET_X_PERIOD) && sed 's|^rtl/|$(RESET_X_BAD_RTL)/rtl/|' rtl/$$level.f && \
 	    printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/reset_x_$${level}_tb.sv; } \
 	    > $(VERIFY_BUILD)/reset_x/bad_$$level.f || exit 1; \
 	done

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module reset_x_instruction_window_tb;
 
-  localparam real ClockPeriod = 1.176;
+  localparam real ClockPeriod = `CORE_PERIOD_PS / 1000.0;   // the speed grade's, from the file list
   localparam real ApbClockPeriod = 10.0;
   localparam real ApbClockOffset = 3.1;    // no common edge with clk
   localparam int  ResetCycles = 16;        // the shortest core reset the interface allows

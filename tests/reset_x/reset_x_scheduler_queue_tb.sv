@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module reset_x_scheduler_queue_tb;
 
-  localparam real ClockPeriod = 1.176;
+  localparam real ClockPeriod = `CORE_PERIOD_PS / 1000.0;   // the speed grade's, from the file list
   localparam int ResetCycles = 16;     // the shortest reset the interface allows
   localparam int CheckCycles = 64;
 

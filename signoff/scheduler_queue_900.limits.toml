@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[timing]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeregfile_32x46 = 3.18, fakeregfile_128x64 = 6.36 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 6800
