@@ -7,7 +7,6 @@ import os
 import re
 import sys
 
-PERIOD_PS = 1176.0
 UNCERTAINTY_PS = 35.0
 DERATE = 0.05
 CLOCK_SLEW_PS = 40.0
@@ -303,7 +302,7 @@ def stage_delay(kit, layers, name, input_pin, output_pin, arrival, loads, wire):
     return result, load
 
 
-def time_loop(kit, layers, loop):
+def time_loop(kit, layers, loop, period):
     rows = []
     flop, clock_pin, output_pin, loads, wire = loop["launch"]
     clock = {"rise": (0.0, CLOCK_SLEW_PS)}
@@ -328,7 +327,7 @@ def time_loop(kit, layers, loop):
                    for edge, name in (("rise", "rise_constraint"), ("fall", "fall_constraint")))
     setup = data_end - data_path
     derate = DERATE * (data_path + 2 * loop["clock_branch_ps"])
-    required = PERIOD_PS - UNCERTAINTY_PS - loop["skew_ps"] - derate - setup
+    required = period - UNCERTAINTY_PS - loop["skew_ps"] - derate - setup
     return {
         "rows": rows,
         "data_path": data_path,
@@ -362,7 +361,7 @@ def stage_table(timing):
     return table(("Stage", "Cell", "Load (fF)", "Slew (ps)", "Delay (ps)", "Of which wire (ps)"), body)
 
 
-def summary_table(timings, rvt_timings):
+def summary_table(timings, rvt_timings, period):
     def row(item, key):
         return (item, *(f"{timing[key]:.0f}" for timing in timings))
 
@@ -373,7 +372,7 @@ def summary_table(timings, rvt_timings):
         ("Setup uncertainty", *(f"{UNCERTAINTY_PS:.0f}" for _ in timings)),
         row("Clock skew estimate", "skew"),
         row("OCV, 5% of data and unshared clock", "derate"),
-        ("Period", *(f"{PERIOD_PS:.0f}" for _ in timings)),
+        ("Period", *(f"{period:.0f}" for _ in timings)),
         row("Margin", "margin"),
         ("Margin with RVT cells only", *(f"{timing['margin']:.0f}" for timing in rvt_timings)),
     ])
@@ -385,6 +384,7 @@ def main():
     parser.add_argument("--lib-dir", default=os.path.join(flow_home, "platforms/asap7/lib/NLDM"))
     parser.add_argument("--rc", default=os.path.join(flow_home, "platforms/asap7/setRC.tcl"))
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--period", type=float, default=1111.0, help="core period in ps, 1111 or 1176 by grade")
     arguments = parser.parse_args()
 
     try:
@@ -393,10 +393,10 @@ def main():
         timings = []
         rvt_timings = []
         for loop in (local_loop(), spine_loop()):
-            timings.append(time_loop(kit, layers, loop))
-            rvt_timings.append(time_loop(kit, layers, all_rvt(loop)))
+            timings.append(time_loop(kit, layers, loop, arguments.period))
+            rvt_timings.append(time_loop(kit, layers, all_rvt(loop), arguments.period))
             print(f"{loop['title']}\n\n{stage_table(timings[-1])}\n")
-        print(summary_table(timings, rvt_timings))
+        print(summary_table(timings, rvt_timings, arguments.period))
     except KitError as error:
         print(f"loop_budget: {error}", file=sys.stderr)
         return 1

@@ -184,3 +184,44 @@ signoff:
 	fi
 	@echo "signoff: PASS, every step passed"
 
+# SETUP PATHS BY CLASS
+# The worst setup path of every endpoint under CLASS_SLACK_BOUND ps at the slow corner, counted by class, for
+# each level alone and flat, from the grade's whole runs. A partition's view stands for it at the top.
+CLASS_SLACK_BOUND ?= 50
+CLASS_STAGES ?= 10
+CLASS_BUILD ?= $(CHECKS_BUILD)/classes-$(GRADE)
+CLASS_LIBS := $(call flat_libs,SS)
+CLASS_NETLISTS_partition = $(SIGNOFF_RUNS)/$(PARTITION_FOLDER)/layout/final.v
+CLASS_NETLISTS_top = $(SIGNOFF_RUNS)/$(TOP_FOLDER)/layout/final.v
+CLASS_NETLISTS_flat = $(FLAT_NETLISTS)
+CLASS_TOP_partition := $(PARTITION)
+CLASS_TOP_top := $(TOP_LEVEL)
+CLASS_TOP_flat := $(TOP_LEVEL)
+CLASS_SPEF_partition = $(SIGNOFF_RUNS)/$(PARTITION_FOLDER)/parasitics/SS.spef
+CLASS_SPEF_top = $(SIGNOFF_RUNS)/$(TOP_FOLDER)/parasitics/SS.spef
+CLASS_SPEF_flat = $(SIGNOFF_RUNS)/$(TOP_FOLDER)/parasitics/SS.spef
+CLASS_SDC_partition := constraints/$(PARTITION).func.sdc
+CLASS_SDC_top := constraints/$(TOP_LEVEL).func.sdc
+CLASS_SDC_flat := constraints/$(TOP_LEVEL).func.sdc
+CLASS_EXTRA_LIBS_top := $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
+CLASS_INSTANCES_flat := $(PARTITION_COPIES)
+
+define class_rules
+.PHONY: timing-classes-$(1)
+timing-classes-$(1): $(CLASS_LIBS)
+	@mkdir -p $(CLASS_BUILD)/$(1)
+	@echo "timing classes: $(1) at $(CORE_PERIOD) ps"
+	@env OUT_DIR=$(CLASS_BUILD)/$(1) THREADS=$(SIGNOFF_THREADS) TOP=$(CLASS_TOP_$(1)) SDC=$(CLASS_SDC_$(1)) \
+	  "LIBERTY_FILES=$(CLASS_LIBS) $(CLASS_EXTRA_LIBS_$(1))" "NETLISTS=$(CLASS_NETLISTS_$(1))" \
+	  TOP_SPEF=$(CLASS_SPEF_$(1)) BLOCK_SPEF=$(SIGNOFF_RUNS)/$(PARTITION_FOLDER)/parasitics/SS.spef \
+	  "BLOCK_INSTANCES=$(CLASS_INSTANCES_$(1))" "MACRO_CELLS=$(MACRO_CELLS)" SLACK_BOUND=$(CLASS_SLACK_BOUND) \
+	  $(STA_EXE) -no_init -no_splash -threads $(SIGNOFF_THREADS) -exit flow/timing_paths.tcl \
+	  > $(CLASS_BUILD)/$(1)/sta.log 2>&1 || { tail -n 20 $(CLASS_BUILD)/$(1)/sta.log; exit 1; }
+	$(CHECK_PYTHON) scripts/timing_classes.py $(CLASS_BUILD)/$(1)/paths.tsv --level $(1) --stages $(CLASS_STAGES) \
+	  > $(CLASS_BUILD)/$(1)/classes.rst
+	@head -n 30 $(CLASS_BUILD)/$(1)/classes.rst
+endef
+$(foreach kind,partition top flat,$(eval $(call class_rules,$(kind))))
+
+.PHONY: timing-classes
+timing-classes: $(foreach kind,partition top flat,timing-classes-$(kind))
