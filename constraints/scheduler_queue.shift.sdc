@@ -41,7 +41,7 @@ set_input_delay {*}$outside -min 0 [get_ports credit_drop]
 # Spine
 set_input_delay {*}$outside -max 410 [get_ports wake_*]
 set_input_delay {*}$outside -min 0 [get_ports wake_*]
-set_output_delay {*}$outside -max 1020 [get_ports bcast_*]
+set_output_delay {*}$outside -max 955 [get_ports bcast_*]
 set_output_delay {*}$outside -min 0 [get_ports bcast_*]
 
 # Execution side on the south edge

@@ -399,18 +399,45 @@ Setup of the ready flop             37          37
 Setup uncertainty                   35          35
 Clock skew estimate                 5           15
 OCV, 5% of data and unshared clock  37          45
-Period                              1176        1176
-Margin                              437         434
-Margin with RVT cells only          106         226
+Period                              1111        1111
+Margin                              372         369
+Margin with RVT cells only          41          161
 ==================================  ==========  ==========
 
-Both loops close with over 400 ps of margin at SS on this model. With RVT
-cells only, the local loop keeps about 100 ps, which a synthesized path with
-its placement detours could well use up. We therefore allowed SLVT on select,
-the mux and the own compares, and synthesized and placed the partition first.
-Synthesis used SLVT for 2.4% of the cells, mostly on the two loops, and the
-routed partition met 1176 ps at SS with 0.3% SLVT and +35 ps of setup slack
-(``runs/scheduler_queue-backend-2.rst``).
+The tables are for the 900 MHz grade (``--period 1111``). Both loops close
+with about 370 ps of margin at SS on this model, 65 ps less than at 850 MHz.
+With RVT cells only, the local loop keeps about 40 ps, which a synthesized
+path with its placement detours would use up. We therefore allowed SLVT on
+select, the mux and the own compares, and synthesized and placed the partition
+first. Synthesis used SLVT for 2.4% of the cells, mostly on the two loops, and
+the routed partition met 1176 ps at SS with 0.3% SLVT and +35 ps of setup
+slack (``runs/scheduler_queue-backend-2.rst``).
+
+The model leaves out the fan-out that synthesis and repair build. Release 2.0,
+timed at 1111 ps, missed by 38.7 ps on the wake input and by 23.0 ps on the
+flat spine loop (``runs/diagnosis-900-1.rst``). Its wake path spent 270 ps in
+a chain of small repair buffers before the first compare, where the table
+above plans about 130 ps of trunk and branch.
+
+Wake fan-out
+------------
+
+Each of the 72 ``wake_`` bits drives about 200 compare pins spread over the
+whole entry array, in both polarities. The layout gives each one a planned
+tree after timing-driven placement and before repair
+(``flow/scheduler_queue/place.tcl``).
+
+* The buffers and inverters that synthesis left on the wake nets are removed,
+  and the compare pins are sorted by the polarity they need.
+* A ``BUFx12f`` root stands at the pin. For every 12 pins of one polarity a
+  leaf drives them from the centre of their cluster, found by k-means on the
+  placed pins: a ``BUFx4f`` for the true polarity and an ``INVx4`` for the
+  complement.
+* Root and leaves are SLVT. The tree's nets are marked dont-touch, so repair
+  sizes the cells but does not rebuild the tree.
+
+A partition holds 72 roots and about 1,210 leaves, which are the
+first-stage buffers of every wake path.
 
 Latency rule
 ------------
@@ -802,10 +829,14 @@ are built from cells that remain. The kit has NAND4 and NOR4 only in
 fractional drives, so the compare and select trees use 2- and 3-input cells.
 
 SLVT cells may make up at most 25% of the instances at each level. In each
-partition they go to the local loop alone: the select rows (about 1,000
-cells), the winner-tag mux (about 300) and the own-winner compares with their
-trees (about 1,450), about 2,800 cells or 12% of the partition. The top needs
-none for the spine loop, which closes on LVT.
+partition they go first to the wake fan-out trees (about 1,280 cells). The
+layout's repair may then use SLVT on any path, in practice select, the
+winner-tag mux and the own tag's buffers. The cell check holds the share on
+every final netlist. The whole wake cone of a partition is about 8,960 cells,
+more than the cap of about 5,350, so the compares stay mostly RVT and LVT. The
+top uses no SLVT. It closes at 1111 ps without, and with SLVT its repair took
+about 4,800 fewer cells, over which 2.0's 774 spare cells would exceed the 2%
+spare cap.
 
 Timing budgets
 --------------

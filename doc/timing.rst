@@ -4,9 +4,41 @@ Timing constraints
 Both levels are constrained in two modes, ``func`` and ``shift``, by one SDC
 file for each level and mode in ``constraints/``. The files are in ps and fF,
 the units of the ASAP7 Liberty. Sign-off reads them through the ``[[mode]]``
-entries of ``signoff/instruction_window.timing.toml`` and
-``signoff/scheduler_queue.timing.toml``, which also hold the partition's port
-budgets and the top's crossings.
+entries of each level's configuration, and ``signoff/instruction_window.timing.toml``
+and ``signoff/scheduler_queue.timing.toml`` hold the partition's port budgets
+and the top's own.
+
+Speed grades
+------------
+
+One layout is sold in two speed grades, 900 MHz (1111 ps) and 850 MHz
+(1176 ps). The grades differ in the core period and in what follows from it,
+so both read the same SDC files. Each file takes the period in ps from the
+environment variable ``CORE_PERIOD``, which make sets from ``GRADE`` (900 by
+default) and each sign-off mode sets through its ``vars``. Synthesis and
+layout close to 1111 ps. The 850 MHz sign-off then reads the same layout
+with 1176 ps, so every path has 65 ps more.
+
+=====================  ==========================  ==========================
+Item                   900 MHz                     850 MHz
+=====================  ==========================  ==========================
+Core period            1111 ps                     1176 ps
+Configurations         ``*_900.toml``              ``scheduler_queue.toml``,
+                                                   ``instruction_window.toml``
+Reset and crossing     1111 ps                     1176 ps
+bounds
+Top port budgets       as below, in ps             the same
+Partition budgets      as below, in ps             the same
+Memory power for IR    3.18 and 6.36 mW            3.0 and 6.0 mW
+=====================  ==========================  ==========================
+
+The top's external budgets stay in picoseconds at both grades. The
+neighbours' timing is given at 850 MHz only, and the far completion input is
+mostly wire, which a faster clock does not shorten. A block closed this way
+needs nothing faster from its neighbours, and the top's port paths lose the
+whole 65 ps at 900 MHz. The partition keeps one set of input and output
+delays as well, so that both of its runs judge the same split and the
+850 MHz run has 65 ps more on every path.
 
 Clocks and modes
 ----------------
@@ -14,7 +46,7 @@ Clocks and modes
 =============  ===========  ===============  ===============  ===============
 Clock          Port         ``func``         ``shift``        Level
 =============  ===========  ===============  ===============  ===============
-``core_clk``   ``clk``      1176 ps          10 ns            both
+``core_clk``   ``clk``      1111 or 1176 ps  10 ns            both
 ``apb_clk``    ``apb_clk``  10 ns            10 ns            top only
 =============  ===========  ===============  ===============  ===============
 
@@ -84,18 +116,20 @@ The exceptions are these.
 =====================================  ==========  ================================================
 Exception                              Modes       Reason
 =====================================  ==========  ================================================
-``rst_n``, max 1176 ps, no hold        both        Asserted at once, released by the synchronizer
+``rst_n``, max one core period, no     both        Asserted at once, released by the synchronizer
+hold
 ``apb_rst_n``, max 10 ns, no hold      both        Asserted at once, released by the synchronizer
-``apb_clk`` to ``core_clk``, max       both        Request into a two-flop synchronizer, and
-1176 ps, no hold                                   access fields held until the acknowledge
-``core_clk`` to ``apb_clk``, max       both        Acknowledge and core reset status into two-flop
-1176 ps, no hold                                   synchronizers, and read data held while
+``apb_clk`` to ``core_clk``, max one   both        Request into a two-flop synchronizer, and
+core period, no hold                               access fields held until the acknowledge
+``core_clk`` to ``apb_clk``, max one   both        Acknowledge and core reset status into two-flop
+core period, no hold                               synchronizers, and read data held while
                                                    the acknowledge is high
 =====================================  ==========  ================================================
 
-Each bound is one period of the faster clock it meets. The APB reset gets one
-APB period, because it also reaches ``apb_pready`` at once, and that path
-carries the port's 4 ns output delay.
+Each bound is one period of the faster clock it meets, so the core bounds
+follow the grade's period (1111 or 1176 ps) from the same variable. The APB
+reset gets one APB period, because it also reaches ``apb_pready`` at once,
+and that path carries the port's 4 ns output delay.
 
 The crossing entries of the top name the request, the acknowledge and the
 core reset status as synchronized, the access fields and read data as
@@ -180,31 +214,33 @@ register, 30 ps of setup for a capturing one, 5% derate and 30 ps of skew
 between the partition's registers and the top's.
 
 For an input the partition's figure is its input delay, and its share is the
-rest of the cycle after the setup uncertainty (1141 ps less the delay). For an
-output the figure is the output delay, and the share is again 1141 ps less it.
-The last column is what the first synthesized partition uses of its share,
-with ideal clocks and no wires.
+rest of the cycle after the setup uncertainty: 1076 ps less the delay at
+900 MHz, and 1141 ps less it at 850 MHz. For an output the figure is the
+output delay, and the share is again the rest less it. One set of delays
+serves both grades, so every share is 65 ps larger at 850 MHz. The last column
+is what the first synthesized partition used of its share at 1176 ps, with
+ideal clocks and no wires.
 
-==================  ====  ======================================  ========  =========  ======  ===========
-Partition ports     Dir   Top side                                Top (ps)  SDC (ps)   Share   Synthesized
-==================  ====  ======================================  ========  =========  ======  ===========
-``disp_*``          in    D1 register, 182 um of band             258       450        691     625
-``record_read``,    in    core register, 182 um of band           258       450        691     59
+================  ===  =====================================  ========  ========  ==========  ==========  ===========
+Partition ports   Dir  Top side                               Top (ps)  SDC (ps)  Share, 900  Share, 850  Synthesized
+================  ===  =====================================  ========  ========  ==========  ==========  ===========
+``disp_*``        in   D1 register, 182 um of band            258       450       626         691         625
+``record_read``,  in   core register, 182 um of band          258       450       626         691         59
 ``record_index``
-``flush_*``         in    flush register, 182 um of band          258       450        691     353
-``rst_n``           in    reset stage, 182 um of band             258       450        691     30
-``credit_drop``     in    drop register, 182 um of band           258       350        791     419
-``wake_*``          in    ``bcast_`` share and the spine          387       410        731     532
-``bcast_*``         out   the spine and the ``wake_`` share       997       1020       121     75
-``issue_*``         out   port buffer, then the 590 ps budget     650       650        491     103
-``cmpl_*``          in    the 640 ps budget, then port buffer     700       700        441     93
-``done_*``          out   370 um to the far ROB bank and its      511       750        391     85
-                          index decode
-``credit_valid``    out   182 um to the credit register           205       750        391     74
-``record_data``     out   182 um, six-way select, read register   309       690        451     240
-``scan_in``         in    north pins, 4000 ps budget (shift)      4100      4100       5865
-``scan_out``        out   north pins, 4000 ps budget (shift)      4100      4100       5865
-==================  ====  ======================================  ========  =========  ======  ===========
+``flush_*``       in   flush register, 182 um of band         258       450       626         691         353
+``rst_n``         in   reset stage, 182 um of band            258       450       626         691         30
+``credit_drop``   in   drop register, 182 um of band          258       350       726         791         419
+``wake_*``        in   ``bcast_`` share and the spine         387       410       666         731         532
+``bcast_*``       out  the spine and the ``wake_`` share      932       955       121         186         75
+``issue_*``       out  port buffer, then the 590 ps budget    650       650       426         491         103
+``cmpl_*``        in   the 640 ps budget, then port buffer    700       700       376         441         93
+``done_*``        out  370 um to the far ROB bank and its     511       750       326         391         85
+                       index decode
+``credit_valid``  out  182 um to the credit register          205       750       326         391         74
+``record_data``   out  182 um, six-way select, read register  309       690       386         451         240
+``scan_in``       in   north pins, 4000 ps budget (shift)     4100      4100      5865        5865
+``scan_out``      out  north pins, 4000 ps budget (shift)     4100      4100      5865        5865
+================  ===  =====================================  ========  ========  ==========  ==========  ===========
 
 In ``func`` the scan ports get 450 ps. ``scan_en`` and ``test_mode`` get
 700 ps in both modes, because the top's own budget for them is 530 ps and the
@@ -224,25 +260,32 @@ band into the ``wake_`` comparators of all six and into their ready flops, in
 one cycle. Its worst case starts at queue 0 and ends at queue 5. The top-side
 part is 340 um along the band and two drops of about 12 um, 364 um in all.
 
-=============================================  =========  ==================
-Part of the loop                               Budget     Estimate
-=============================================  =========  ==================
-Partition, ``bcast_`` register to pin          121        75 (synthesized)
-Top, spine on M6 with branches                 289        200 + 25
-Top, derate and skew between partitions                   11 + 30
-Partition, ``wake_`` pin to ready flop         731        532 (synthesized)
-Sum, against 1176 - 35                         1141
-=============================================  =========  ==================
+=============================================  =========  =========  ==================
+Part of the loop                               900 MHz    850 MHz    Estimate
+=============================================  =========  =========  ==================
+Partition, ``bcast_`` register to pin          121        121        75 (synthesized)
+Top, spine on M6 with branches                 289        289        200 + 25
+Top, derate and skew between partitions                              11 + 30
+Partition, ``wake_`` pin to ready flop         666        731        532 (synthesized)
+Sum, against the period less 35 ps             1076       1141
+=============================================  =========  =========  ==================
 
-So the partition's ``bcast_`` output delay is 1020 ps (the spine and the
-receiving share, 289 + 731) and its ``wake_`` input delay is 410 ps (the
-sending share and the spine, 121 + 289). Both sides of the partition see the
-same 289 ps of spine, so a partition that meets both budgets closes the loop
-at the top. We gave the receiving side most of the cycle, because each
-``wake_`` bit fans out to about a hundred comparators down the 134 um entry
-array. The synthesized wake path leaves 199 ps of its share for that array's
-wires and buffers, which we estimate at 100 to 150 ps. The spine's own 289 ps
-holds the 266 ps estimate with 23 ps to spare.
+The partition's ``wake_`` input delay is 410 ps (the sending share and the
+spine, 121 + 289), and its ``bcast_`` output delay is 955 ps (the spine and
+the receiving share at 900 MHz, 289 + 666). Both sides of the partition see
+the same 289 ps of spine, so a partition that meets both budgets closes the
+loop at the top. At 850 MHz the same delays leave the receiving side 731 ps,
+the 2.0 split, and the sending side keeps its 121 ps at both grades.
+
+We took the whole 65 ps of the faster grade from the receiving side. At 2.0's
+split the ``bcast_`` register would have had 56 ps at 1111 ps, and its path
+takes about 90 ps (``runs/diagnosis-900-1.rst``). The receiving side could
+give it up: each ``wake_`` bit fans out to about 200 compare pins down the
+entry array, and in release 2.0 a chain of repair buffers took 270 ps of that
+path, which the planned wake fan-out tree of the specification now does in
+two stages. The spine keeps its 289 ps and gets no more. Its repeaters took
+301 ps on the far path of release 2.0, which the real loop covers with the
+31 ps that the sending register leaves of its 121 ps.
 
 The two load-return tags start at registers at the spine's centre, at most
 182 um from any partition, so they reach a ``wake_`` pin well inside 410 ps.

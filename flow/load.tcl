@@ -76,6 +76,6 @@ if {[llength $removed_cells] == 0} {
   error "no cells in $::env(CELLSET_REMOVED)"
 }
 set_dont_use $removed_cells
-if {!$place_slvt} {
+if {!$place_slvt($level)} {
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 }

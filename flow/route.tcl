@@ -16,8 +16,11 @@ if {[file exists $level_steps]} {
 }
 
 # GLOBAL ROUTE
-# Without -allow_congestion the step stops with an error on any overflow.
+# Without -allow_congestion the step stops with an error on any overflow. It runs on one thread, because two
+# runs on four threads from the same database once gave different routes (-55 and +8 ps of setup after it).
+set_thread_count 1
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
+set_thread_count $thread_count
 
 # The congestion report lists the gcell edges over their adjusted capacity, which still have free tracks.
 set congestion_file [open $::env(BUILD_DIR)/reports/congestion.rpt]

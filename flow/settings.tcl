@@ -101,7 +101,16 @@ set scan_inverter INVx2_ASAP7_75t_R
 # PLACEMENT
 set place_density(scheduler_queue) 0.62
 set place_density(instruction_window) 0.55
-set place_slvt 0
+# SLVT serves the partition's repair of late paths, within the 25% cap that the cell check holds. The top
+# closes without it, and keeps the repair cells over which its spare share is counted.
+set place_slvt(scheduler_queue) 1
+set place_slvt(instruction_window) 0
+# Wake fan-out trees of the partition: a root at each wake pin and a leaf for every so many compare pins
+set wake_tree_ports wake_*
+set wake_leaf_loads 12
+set wake_root_buffer BUFx12f_ASAP7_75t_SL
+set wake_leaf_buffer BUFx4f_ASAP7_75t_SL
+set wake_leaf_inverter INVx4_ASAP7_75t_SL
 set layer_adjustment 0.25
 set clock_wire_layer M5
 

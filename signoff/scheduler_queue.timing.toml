@@ -18,7 +18,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "bcast_*"
-output_ns = [0.0, 1.020]
+output_ns = [0.0, 0.955]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
