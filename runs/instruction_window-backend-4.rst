@@ -46,24 +46,24 @@ Sign-off
 The run took 72 minutes and ended in ``SIGNOFF OPEN``: 28 checks passed and
 ``goals`` stayed open on the issue rate.
 
-=========================  ==============  ==============
-Figure                     Run 3           Run 4
-=========================  ==============  ==============
-Worst setup, func (SS)     +41.2 ps        +54.0 ps
-Worst hold, func (FF)      +13.2 ps        +12.3 ps
-Worst setup, shift (SS)    +80.4 ps        +197.8 ps
-Clock latency (SS)         333 ps          326 ps
-Clock skew                 41 ps           29 ps
-Placed cells               40538           39057
-Cell area                  5216 um2        5180 um2
-Wire length                531 mm          539 mm
-Power (TT, workload)       199 mW          199 mW
-IR drop, VDD               4.14%           1.10%
-IR drop, VSS               6.86%           1.48%
-DRC markers                0               0
-Mutants, all / control     90% / 90%       90% / 90%
-Coverage, lines / branches 97.5% / 96.1%   97.5% / 96.1%
-=========================  ==============  ==============
+==========================  =============  =============
+Figure                      Run 3          Run 4
+==========================  =============  =============
+Worst setup, func (SS)      +41.2 ps       +54.0 ps
+Worst hold, func (FF)       +13.2 ps       +12.3 ps
+Worst setup, shift (SS)     +80.4 ps       +197.8 ps
+Clock latency (SS)          333 ps         326 ps
+Clock skew                  41 ps          29 ps
+Placed cells                40538          39057
+Cell area                   5216 um2       5180 um2
+Wire length                 531 mm         539 mm
+Power (TT, workload)        199 mW         199 mW
+IR drop, VDD                4.14%          1.10%
+IR drop, VSS                6.86%          1.48%
+DRC markers                 0              0
+Mutants, all / control      90% / 90%      90% / 90%
+Coverage, lines / branches  97.5% / 96.1%  97.5% / 96.1%
+==========================  =============  =============
 
 From the report::
 

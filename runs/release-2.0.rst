@@ -62,7 +62,10 @@ The whole run took 8,751 s. From the three reports::
 
 Both levels rebuilt byte for byte: the clone's ``final.def`` of each level
 has the md5 of the development build's at the same commit
-(``d003a69b...`` for the partition, ``a791ce0d...`` for the top).
+(``d003a69bbf5178bae72455c607b06528`` for the partition,
+``a791ce0de8bc721acff4ef4ada005bb2`` for the top). A later rebuild of the
+layout targets of ``7587a14`` on another machine of the same kind gave both
+again (``runs/diagnosis-900-1.rst``).
 
 signoff run --release
 ---------------------
@@ -85,8 +88,8 @@ Partition setup at SS          at least +20 ps     +26.3 ps     +38.7 ps
 Partition hold at FF           at least +10 ps     +18.1 ps     +12.5 ps
 Top setup at SS                at least +20 ps     +36.3 ps     +32.9 ps
 Top hold at FF                 at least +10 ps     +18.2 ps     +19.3 ps
-Flat setup at SS               at least +20 ps     +42.0 ps   +35.7 ps
-Flat hold at FF                at least +10 ps     +16.4 ps    +15.2 ps
+Flat setup at SS               at least +20 ps     +42.0 ps     +35.7 ps
+Flat hold at FF                at least +10 ps     +16.4 ps     +15.2 ps
 =============================  ==================  ===========  ============
 
 Every target is met. Two figures are below release 1.1's:
