@@ -294,6 +294,13 @@ The views of release 1.1 are those of the top after its ECO, built from its
 commit. The ECO changed no pin, so the abstract of release 1.1 equals that of
 release 1.0, and that of release 2.0 equals both.
 
+One set of views serves both speed grades of release 3.0, since they are one
+layout. The abstract, netlist, SPEF and Liberty views are the same for both.
+The timing models carry no clock of their own, and the chip times them with
+its clock. The partition's model states a minimum period for its clock pin,
+the longest path inside it, which both grades must meet. Only the constraints
+come in one file for each mode and grade.
+
 =====================================  =========================================================
 View                                   Contents and use
 =====================================  =========================================================
