@@ -79,7 +79,9 @@ Top port budgets
 ----------------
 
 Budgets count from the mean clock arrival at the registers. The locked limits
-fix most of them. We chose the rest, which the limits do not name.
+fix most of them. We chose the rest, which the limits do not name. Every
+figure below holds at both grades, so at 900 MHz each port path has 65 ps
+less than at 850 MHz.
 
 =======================  ====  ===========  ===========  ======================================
 Ports                    Dir   Clock        Delay (ps)   Source
