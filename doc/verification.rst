@@ -492,6 +492,18 @@ functional mode``. The bench of release 1.0 never drove ``test_mode`` high, so
 this branch of ``reset_sync`` was not covered then. It replaces, in the
 coverage count, the branch of the read data's reset that the fix removed.
 
+Speed grades
+------------
+
+From release 3.0 the testbench of release 2.0 is locked: ``tb/`` must keep
+equal copies of ``instruction_window_tb.sv``, ``window_model_pkg.sv`` and the
+vectors, and ``tb/pending`` is the list of open sign-off items. The bench is
+cycle-exact, so a change that moved any output by a cycle would fail it. The
+sign-off command runs it with the clock of each grade's design file, 1.111 ns
+or 1.176 ns. The four-state reset simulations of both levels run at each
+grade's core period against the 10 ns APB clock, since their edges then meet
+in other places. Scan shift runs at its own 10 ns, once.
+
 Results on the RTL
 ------------------
 
