@@ -131,9 +131,10 @@ define signoff_step
 endef
 
 # A whole run passes only with the verdict PASS. OPEN, with failures on the pending list, is not signed off.
-# SIGNOFF_RECORD=1 adds each level's row to runs/signoff.csv. The 900 MHz configurations also take the
-# release bars, so that each configuration runs once.
-signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) $(2) \
+# SIGNOFF_RECORD=1 adds each level's row to runs/signoff.csv. Otherwise the 900 MHz configurations also take
+# the release bars, so that each configuration runs once; the command refuses the release bars in a run
+# that records, since they compare figures with the record.
+signoff_whole = $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record,$(2)) \
   && grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/$(1)/report.json
 
 # signoff_grade_steps GRADE: the own checks that read a grade's whole runs or its period. Scan shift runs on
