@@ -12,7 +12,7 @@ FILLER_CLASS = "CORE SPACER"
 
 
 def read_power_table(run):
-    """Total power in watts of each instance of a sign-off run."""
+    """Total and leakage power in watts of each instance of a sign-off run, with its cell."""
     path = Path(run) / "power" / "instances.tsv"
     power = {}
     with open(path, newline="") as handle:
@@ -26,7 +26,7 @@ def read_power_table(run):
             try:
                 if len(row) != len(POWER_COLUMNS):
                     raise ValueError
-                power[row[0]] = float(row[-1])
+                power[row[0]] = (float(row[-1]), float(row[-2]), row[1])
             except ValueError:
                 raise CheckError(f"{path}:{number}: cannot read '{' '.join(row)}'")
     if not power:
@@ -46,7 +46,14 @@ def read_figures(run):
 
 
 def spare_power_mw(power):
-    return 1000.0 * sum(watts for name, watts in power.items() if SPARE.match(name))
+    return 1000.0 * sum(watts for name, (watts, _, _) in power.items() if SPARE.match(name))
+
+
+def leakage_mw(power):
+    """Leakage of every instance and of the SLVT cells alone, in mW."""
+    every = 1000.0 * sum(leakage for _, leakage, _ in power.values())
+    slvt = 1000.0 * sum(leakage for _, leakage, cell in power.values() if cell.endswith("_SL"))
+    return every, slvt
 
 
 def survey(layout, masters):
@@ -88,6 +95,7 @@ def main(argv=None):
                "partitions included, over the core (the rows' bounding box), as the sign-off run's "
                "utilisation_pct. Power is power_mw of the run's report, less the rows of the spares in "
                "power/instances.tsv, and, for each --block, the spare rows of the block's own run once per copy. "
+               "Leakage is the sum of the table's leakage column, at the run's power corner. "
                "Exit 0 when every input was read and agrees with the layout, 2 otherwise.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -118,13 +126,15 @@ def main(argv=None):
             if not copies:
                 raise CheckError(f"--block {item}: no instance of {master} in {args.def_path}")
             read_figures(run)
-            blocks.append((master, copies, spare_power_mw(read_power_table(run))))
+            block_power = read_power_table(run)
+            blocks.append((master, copies, spare_power_mw(block_power), leakage_mw(block_power)))
     except (CheckError, OSError) as error:
         print(f"check_placed_cells: FAIL {args.level}: cannot report: {error}")
         return 2
 
     total_mw = float(signoff["power_mw"])
-    removed_mw = spare_mw + sum(copies * watts for _, copies, watts in blocks)
+    removed_mw = spare_mw + sum(copies * watts for _, copies, watts, _ in blocks)
+    own_leakage, own_slvt_leakage = leakage_mw(power)
     utilization = 100.0 * figures["used"] / figures["core"]
     spare_points = 100.0 * spares["used"] / figures["core"]
 
@@ -142,8 +152,12 @@ def main(argv=None):
           f"{signoff_figure('utilisation_pct', 3):>12}")
     print(f"  {'power (mW)':<20}{total_mw:>13.3f}{removed_mw:>10.3f}{total_mw - removed_mw:>12.3f}"
           f"{signoff_figure('power_mw', 3):>12}")
-    for master, copies, watts in blocks:
+    for master, copies, watts, _ in blocks:
         print(f"  spares of {copies} {master} copies: {copies * watts:.3f} mW, {watts:.3f} mW each")
+    print(f"  leakage of the level's own cells: {own_leakage:.4f} mW, of which SLVT {own_slvt_leakage:.4f} mW")
+    for master, copies, _, (leakage, slvt_leakage) in blocks:
+        print(f"  leakage of {copies} {master} copies: {copies * leakage:.4f} mW, {leakage:.4f} mW each, "
+              f"of which SLVT {slvt_leakage:.4f} mW")
     share = 100.0 * spares["cells"] / figures["cells"] if figures["cells"] else 0.0
     print(f"check_placed_cells: PASS {args.level}: {spares['cells']} spares, {share:.2f}% of the placed cells")
     return 0
