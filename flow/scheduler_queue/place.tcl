@@ -146,7 +146,8 @@ foreach bterm [$block getBTerms] {
         set sum_x [expr {$sum_x + [lindex $points $index 0]}]
         set sum_y [expr {$sum_y + [lindex $points $index 1]}]
       }
-      set leaf [wake_cell $db $block $master wake_${kind}_${name}_$leaf_index \
+      # Instances and nets take different names, since a netlist cannot hold a cell and a wire of one name.
+      set leaf [wake_cell $db $block $master wake_leaf_${kind}_${name}_$leaf_index \
         [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
       set leaf_net [odb::dbNet_create $block wake_${kind}_${name}_$leaf_index]
       [$leaf findITerm A] connect $trunk
