@@ -433,11 +433,14 @@ tree after timing-driven placement and before repair
   leaf drives them from the centre of their cluster, found by k-means on the
   placed pins: a ``BUFx4f`` for the true polarity and an ``INVx4`` for the
   complement.
-* Root and leaves are SLVT. The tree's nets are marked dont-touch, so repair
-  sizes the cells but does not rebuild the tree.
+* Root and leaves start as SLVT. The tree's nets are marked dont-touch, so
+  repair sizes the cells to what their paths need but does not rebuild the
+  tree.
 
-A partition holds 72 roots and about 1,210 leaves, which are the
-first-stage buffers of every wake path.
+A partition holds 72 roots and 1,211 leaves, which are the first-stage
+buffers of every wake path. In the release layout repair had sized most of
+them down to ``BUFx2``, ``INVx1`` and ``INVx2``, and 137 of the 1,283 stayed
+SLVT (251 LVT, 895 RVT).
 
 Latency rule
 ------------
@@ -829,14 +832,16 @@ are built from cells that remain. The kit has NAND4 and NOR4 only in
 fractional drives, so the compare and select trees use 2- and 3-input cells.
 
 SLVT cells may make up at most 25% of the instances at each level. In each
-partition they go first to the wake fan-out trees (about 1,280 cells). The
-layout's repair may then use SLVT on any path, in practice select, the
-winner-tag mux and the own tag's buffers. The cell check holds the share on
-every final netlist. The whole wake cone of a partition is about 8,960 cells,
-more than the cap of about 5,350, so the compares stay mostly RVT and LVT. The
-top uses no SLVT. It closes at 1111 ps without, and with SLVT its repair took
-about 4,800 fewer cells, over which 2.0's 774 spare cells would exceed the 2%
-spare cap.
+partition the wake fan-out trees start as SLVT, and the layout's repair may
+then use SLVT on any path, in practice select, the winner-tag mux and the own
+tag's buffers, and may size it away where a path has room. The release layout
+holds 916 SLVT cells, 4.2% of the partition, against 0.3% in release 2.0. The
+cell check holds the share on every final netlist. The whole wake cone of a
+partition is about 8,960 cells, more than the cap of about 5,350, so the
+compares stay mostly RVT and LVT. The top uses no SLVT, as in release 2.0.
+It closes at 1111 ps without, and in a trial with SLVT its repair took about
+4,800 fewer cells, over which 2.0's 774 spare cells would exceed the 2% spare
+cap (``runs/closing-900-1.rst``).
 
 Timing budgets
 --------------
