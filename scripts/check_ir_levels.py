@@ -114,19 +114,19 @@ def main():
     corner = corners.pop() or "not stated"
     failures = []
     print(f"Static IR drop at the power corner {corner}, supply {supply:.3f} V")
-    print(f"  {'level':<20}{'rail':<6}{'drop (mV)':>10}{'drop':>8}{'limit':>8}  result")
+    print(f"  {'level':<26}{'rail':<6}{'drop (mV)':>10}{'drop':>8}{'limit':>8}  result")
     for name, level in levels.items():
         for net, (_, drop) in sorted(level["rails"].items()):
             percent = 100 * drop / supply
             verdict = "pass" if percent <= level["share"] else "FAIL"
-            print(f"  {name:<20}{net:<6}{1000 * drop:>10.2f}{percent:>7.2f}%{level['share']:>7.1f}%  {verdict}")
+            print(f"  {name:<26}{net:<6}{1000 * drop:>10.2f}{percent:>7.2f}%{level['share']:>7.1f}%  {verdict}")
             if verdict == "FAIL":
                 failures.append(f"{name} {net}: {percent:.2f}% of the supply, above its share of {level['share']:g}%")
     for net in sorted(nets):
         drop = sum(level["rails"][net][1] for level in levels.values())
         percent = 100 * drop / supply
         verdict = "pass" if percent <= args.total_pct else "FAIL"
-        print(f"  {'both levels':<20}{net:<6}{1000 * drop:>10.2f}{percent:>7.2f}%{args.total_pct:>7.1f}%  {verdict}")
+        print(f"  {'both levels':<26}{net:<6}{1000 * drop:>10.2f}{percent:>7.2f}%{args.total_pct:>7.1f}%  {verdict}")
         if verdict == "FAIL":
             failures.append(f"{net}: both levels drop {percent:.2f}% of the supply, above {args.total_pct:g}%")
 

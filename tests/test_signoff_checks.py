@@ -111,7 +111,7 @@ def ir_check(top_case):
 def test_ir_levels_pass_within_shares():
     result = ir_check("top_within")
     assert result.returncode == 0, result.stdout
-    assert "both levels         VSS        18.00   2.57%" in result.stdout
+    assert "both levels               VSS        18.00   2.57%" in result.stdout
 
 
 def test_ir_levels_fail_over_share_and_total():
