@@ -802,9 +802,10 @@ the placer, as in release 1.x, because closing it costs routing: with both
 margins closed the top's setup after routing fell from +24 to -53 ps, and
 sign-off read +4.6 ps, on the wake paths to the end partitions and the ROB's
 east bank. The plan leaves the east margin unsampled, and the spare check
-reports its cells apart. In the release run 10 cells stood there, up
-to 64.6 um from a cluster. The measured spread and count of each level are
-in the release record.
+reports its cells apart. In the release run of 2.0 10 cells stood there, up
+to 64.6 um from a cluster, and in that of 3.0 one cell, 20.6 um from a
+cluster. The measured spread and count of each level are in the release
+records.
 
 Power grid and IR drop
 ----------------------
