@@ -44,5 +44,10 @@ load ``_23905_`` and driver ``_23902_`` highlighted and the touched nets drawn.
 Sign-off
 --------
 
-The whole run, a step of ``make signoff``, had not finished at this record's
-commit.
+The whole run of ``signoff/instruction_window_metal.toml``, a step of ``make
+signoff``, took 4,742 s::
+
+    SIGNOFF PASS instruction_window_metal: 31 passed; not applicable: antenna, rebuilt, record
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        10 of 10 items passed
+    PASS  faults       1 of 1 items passed

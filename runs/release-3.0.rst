@@ -8,26 +8,87 @@ one layout of each level, closed at 1111 ps, their views and the metal-only
 rehearsal on a scratch copy of the routed top, and judges the layout at
 900 MHz and at 850 MHz. ``signoff run --release`` then ran on the two 900 MHz
 configurations on the same build, each beside the next steps of ``make
-signoff``. Commits after ``b61dfd4`` hold documents and records only.
+signoff``. Commits after ``b61dfd4`` hold documents, records and the IR
+report's column width only.
 
 make signoff
 ------------
 
-The run had not finished at this record's commit. Its steps up to the
-metal-only rehearsal passed: the layouts, views and their check, the
-rehearsal's layout and guard, and the four whole runs.
+===================================  ======  ========
+Step                                 Result  Time
+===================================  ======  ========
+layout-scheduler_queue               pass    101 s
+views-scheduler_queue                pass    50 s
+layout-instruction_window            pass    516 s
+views                                pass    58 s
+check-views                          pass    19 s
+layout-metal-rehearsal               pass    125 s
+metal-eco-guard                      pass    24 s
+signoff-scheduler_queue_900          pass    1467 s
+signoff-scheduler_queue              pass    1771 s
+signoff-instruction_window_900       pass    4688 s
+signoff-instruction_window           pass    5167 s
+signoff-metal-rehearsal              pass    4742 s
+flat-timing-900                      pass    0 s
+port-skew-900                        pass    1 s
+ir-levels-900                        pass    3 s
+cells-placed-scheduler_queue-900     pass    4 s
+cells-placed-instruction_window-900  pass    12 s
+reset-x-scheduler_queue-900          pass    0 s
+reset-x-instruction_window-900       pass    3 s
+flat-timing-850                      pass    1 s
+port-skew-850                        pass    0 s
+ir-levels-850                        pass    4 s
+cells-placed-scheduler_queue-850     pass    3 s
+cells-placed-instruction_window-850  pass    10 s
+reset-x-scheduler_queue-850          pass    1 s
+reset-x-instruction_window-850       pass    2 s
+floorplan-scheduler_queue            pass    4 s
+floorplan-instruction_window         pass    10 s
+footprint-scheduler_queue            FAIL    3 s
+footprint-instruction_window         FAIL    11 s
+cells-scheduler_queue                pass    6 s
+cells-instruction_window             pass    14 s
+spares-scheduler_queue               pass    3 s
+spares-instruction_window            pass    10 s
+scan-shift-scheduler_queue           pass    2 s
+scan-shift-instruction_window        pass    6 s
+===================================  ======  ========
 
-From the reports::
+``make signoff`` took 18,841 s and failed two steps of 36, the footprint of
+each level (below). The flat timing of each grade was made by its own make
+target in the clone ahead of its step, beside the rehearsal's run, so the
+steps found it up to date. From the reports::
 
     SIGNOFF PASS scheduler_queue_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS scheduler_queue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS instruction_window_900: 30 passed; not applicable: frozen, antenna, rebuilt, record
     SIGNOFF PASS instruction_window: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS instruction_window_metal: 31 passed; not applicable: antenna, rebuilt, record
 
     SIGNOFF PASS scheduler_queue_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS instruction_window_900: 31 passed; not applicable: frozen, antenna, rebuilt
 
-``runs/signoff.csv`` holds the rows that the four whole runs recorded.
+``runs/signoff.csv`` holds the rows that the five whole runs recorded.
+
+Footprint
+---------
+
+``make check-footprint-LEVEL`` compares each level with release 1.1's
+summaries. The outline, supply grid and macro places are equal, but 498 of
+the partition's 531 pins and 1,224 of the top's 2,084 pins stand elsewhere,
+and the pin order along each edge differs::
+
+    check_footprint: FAIL final.def: released 'pin apb_pprot[0] M5 -12 -42 12 42 at 209244 159798 N' is not in the current layout
+    check_footprint: FAIL final.def: current 'pin apb_pprot[0] M5 -12 -42 12 42 at 209004 159798 N' is not in the release
+    check_footprint: FAIL final.def: 2449 lines gone and 2449 new in all
+
+The pin placer of both levels places the pins from the netlist within their
+edges and groups, and nothing holds it to the released positions, so the
+netlist synthesized at 1111 ps moved them. Release 3.0 is therefore not
+drop-in and not released, and both footprint rows stand in ``tb/pending``. The
+fix is to place every pin at its released position and to repeat the release
+run.
 
 The partition's ``final.def`` of the clone has the md5 of a development build
 of the same commit (``1e17df155e9142989c0fd1fddadb8e21``); no development
@@ -55,7 +116,8 @@ IR drop, sum (``VSS``)             3%                      2.47%        2.42%   
 SLVT share, partition and top      at most 25%             4.2%, 0.0%   the same     0.3%, 0.0%
 =================================  ======================  ===========  ===========  ===========
 
-Every target is met at both grades. Release 2.0's figures are at 850 MHz.
+Every timing, IR and SLVT target is met at both grades; the footprint is not
+(below). Release 2.0's figures are at 850 MHz.
 Every setup slack at 850 MHz is 65 ps above the 900 MHz one, as the one split
 of budgets intends. The tightest path at 900 MHz is the flat spine loop from
 ``u_queue5``'s broadcast register into ``u_queue0``'s ready bits. The

@@ -58,19 +58,19 @@ instruction_window_metal,bench_issue_per_cycle,6
 instruction_window_metal,bench_queued_issue_cycles,46
 instruction_window_metal,bench_ready_issue_cycles,6
 instruction_window_metal,bench_retire_per_cycle,4
-instruction_window_metal,cell_area_um2,5552.3
+instruction_window_metal,cell_area_um2,5391.51
 instruction_window_metal,core_area_um2,61623
 instruction_window_metal,die_area_um2,62214.8
 instruction_window_metal,excepted_endpoints,586
 instruction_window_metal,exceptions,20
-instruction_window_metal,hold_slack_ns,0.018097
-instruction_window_metal,max_delays_ns,11.176
-instruction_window_metal,period_ns,1.176
-instruction_window_metal,power_mw,197.433
-instruction_window_metal,setup_slack_ns,0.036254
-instruction_window_metal,synth_cells,20381
+instruction_window_metal,hold_slack_ns,0.018084
+instruction_window_metal,max_delays_ns,11.111
+instruction_window_metal,period_ns,1.111
+instruction_window_metal,power_mw,209.056
+instruction_window_metal,setup_slack_ns,0.034114
+instruction_window_metal,synth_cells,20382
 instruction_window_metal,timed_endpoints,24313
-instruction_window_metal,wire_length_um,557827
+instruction_window_metal,wire_length_um,563944
 scheduler_queue,bench_dispatch_per_cycle,4
 scheduler_queue,bench_issue_per_cycle,6
 scheduler_queue,bench_queued_issue_cycles,46
