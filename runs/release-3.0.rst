@@ -83,9 +83,11 @@ and the pin order along each edge differs::
     check_footprint: FAIL final.def: current 'pin apb_pprot[0] M5 -12 -42 12 42 at 209004 159798 N' is not in the release
     check_footprint: FAIL final.def: 2449 lines gone and 2449 new in all
 
-The pin placer of both levels places the pins from the netlist within their
-edges and groups, and nothing holds it to the released positions, so the
-netlist synthesized at 1111 ps moved them. Release 3.0 is therefore not
+The partition's floorplan lets the pin placer put its pins along their edges
+from the netlist, and nothing holds it to the released positions, so the
+netlist synthesized at 1111 ps moved them. The top places its execution and
+scan pins above the partition's own and skips those places when it spaces
+the north pins, so its pins followed. Release 3.0 is therefore not
 drop-in and not released, and both footprint rows stand in ``tb/pending``. The
 fix is to place every pin at its released position and to repeat the release
 run.
