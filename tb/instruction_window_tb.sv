@@ -2576,8 +2576,96 @@ module tb;
       apb_expect(CONTROL, 32'h0, 32'h1, "CONTROL after the APB reset");
       wait_cycles(200);
     end
+    reset_in_access_phase();
     drain("traffic through the APB resets");
     check_status("status after the APB resets");
+  endtask
+
+  function automatic void expect_apb_quiet(string where);
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+      fail($sformatf("%s: apb_pready %b, apb_pslverr %b, apb_prdata %h in an APB reset", where, apb_pready,
+                     apb_pslverr, apb_prdata));
+  endfunction
+
+  // APB resets falling inside the access phase of each APB-domain register and
+  // of unmapped addresses, at six points of the cycle after the setup edge. The
+  // requester holds the access through the reset, as APB requires, so the
+  // access is taken after the reset as if its setup fell on the release edge.
+  task automatic reset_in_access_phase();
+    bit [11:0] addresses [6] = '{ID, APB_STATUS, SCRATCH, SCRATCH, unmapped[0], unmapped[3]};
+    bit writes [6] = '{0, 0, 0, 1, 0, 1};
+    bit [31:0] results [6] = '{32'h4957_0100, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    bit errors_expected [6] = '{0, 0, 0, 0, 1, 1};
+    real falls [6] = '{0.5, 2.5, 4.5, 5.5, 7.5, 9.5};
+    foreach (addresses[a])
+      foreach (falls[f]) begin
+        bit [31:0] wdata;
+        realtime setup_edge;
+        string access;
+        string where;
+        wdata = $urandom() | 32'h1;
+        access = "read";
+        if (writes[a])
+          access = "write";
+        where = $sformatf("APB reset %0.1f ns after the setup edge of a %s of %h", falls[f], access, addresses[a]);
+        apb_write(SCRATCH, ~wdata);
+
+        // Setup phase
+        @(negedge apb_clk);
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = writes[a];
+        apb_paddr = addresses[a];
+        apb_pwdata = wdata;
+        apb_pstrb = 4'hf;
+        @(posedge apb_clk);
+        setup_edge = $realtime;
+
+        // Fall inside the access phase
+        if (falls[f] > 5.0) begin
+          @(negedge apb_clk);
+          apb_penable = 1;
+        end
+        #(setup_edge + falls[f] - $realtime);
+        apb_rst_n = 0;
+        #0.05;
+        expect_apb_quiet({where, ", just after the fall"});
+        if (falls[f] < 5.0) begin
+          @(negedge apb_clk);
+          apb_penable = 1;
+        end
+        #(setup_edge + 9.9 - $realtime);
+        expect_apb_quiet({where, ", at the next apb_clk edge"});
+        repeat (4) begin
+          @(posedge apb_clk);
+          #0.05;
+          expect_apb_quiet({where, ", held through the reset"});
+        end
+
+        // Release, then the edges up to the one that completes the held access
+        @(negedge apb_clk);
+        apb_rst_n = 1;
+        for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+          #4.9;
+          if (edge_count <= 2)
+            expect_apb_quiet($sformatf("%s, apb_clk edge %0d after the release", where, edge_count));
+          else if (apb_pready !== (edge_count == 4))
+            fail($sformatf("%s: apb_pready %b at apb_clk edge %0d after the release, expected at edge 4 alone",
+                           where, apb_pready, edge_count));
+          if (edge_count == 4 && (apb_pslverr !== errors_expected[a] || (!writes[a] && apb_prdata !== results[a])))
+            fail($sformatf("%s: held access ends with PSLVERR %b and %h, expected PSLVERR %b and %h", where,
+                           apb_pslverr, apb_prdata, errors_expected[a], results[a]));
+          #5.1;
+        end
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_pwrite = 0;
+        apb_expect(SCRATCH, addresses[a] == SCRATCH && writes[a] ? wdata : 32'h0, '1,
+                   {where, ", SCRATCH after the reset"});
+        apb_expect(CONTROL, 32'h0, 32'h1, {where, ", CONTROL after the reset"});
+      end
+    $display("APB resets in the access phase: %0d registers and addresses, %0d points of the fall each",
+             $size(addresses), $size(falls));
   endtask
 
   task automatic run_registers();
