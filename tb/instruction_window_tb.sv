@@ -2232,8 +2232,8 @@ module tb;
   // Core resets during reads of the six core registers that can hold values
   // other than 0. A read that a reset meets ends with OKAY and the value from
   // before it, or with PSLVERR and 0. The reset start moves by a sixth of a
-  // core clock period per round, from the edge that raises the request to
-  // the edge that ends the transfer, and the registers take turns, so each
+  // core clock period per round, from before the edge that raises the request
+  // to the edge that ends the transfer, and the registers take turns, so each
   // sees a start in every core clock period of the span. The resets of every
   // other period last 40 cycles, the rest 16. A reset clears every register
   // but the record memory, so each round sets its register up again.
@@ -2250,6 +2250,7 @@ module tb;
     bit [63:0] record;
     int waits;
     real step_ns;
+    real first_ns;
     real last_ns;
 
     // Record of queue 0 at ROB index 0
@@ -2281,6 +2282,7 @@ module tb;
     apb_expect(EXCEPTION, 32'h8000_0302, '1, "EXCEPTION before the reads in a core reset");
     waits = apb_waits > waits ? apb_waits : waits;
     step_ns = period_ns / REGISTERS;
+    first_ns = 10.0;                 // between the setup edge and the edge that raises the request
     last_ns = 10.0 * waits + 15.0;   // the edge that ends the transfer
 
     foreach (names[r]) begin
@@ -2289,7 +2291,7 @@ module tb;
     end
     long_completed = 0;
     long_refused = 0;
-    for (int round = 0; 15.0 + round * step_ns <= last_ns; round++) begin
+    for (int round = 0; first_ns + round * step_ns <= last_ns; round++) begin
       int turn;
       int length;
       int queue;
@@ -2298,7 +2300,7 @@ module tb;
       string outcome;
       turn = round % REGISTERS;
       length = lengths[(round / REGISTERS) % 2];
-      offset = 15.0 + round * step_ns;
+      offset = first_ns + round * step_ns;
       queue = 1 + round % 5;
       // The queues are empty, so the model needs no hold window for hold_issue
       case (addresses[turn])
