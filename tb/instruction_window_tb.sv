@@ -23,7 +23,24 @@ module tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #5.0 apb_clk = ~apb_clk;
+  // One low phase of apb_clk can be lengthened, which moves the phase of
+  // apb_clk against clk, as asynchronous clocks may.
+  real apb_stretch = 0.0;
+  initial forever begin
+    #5.0 apb_clk = ~apb_clk;
+    if (!apb_clk && apb_stretch > 0.0) begin
+      #(apb_stretch);
+      apb_stretch = 0.0;
+    end
+  end
+
+  realtime clk_edge_seen = 0.0;
+  real clk_period_seen = 1.0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_edge_seen;
+    clk_edge_seen = $realtime;
+  end
 
 
   // DESIGN
@@ -131,10 +148,11 @@ module tb;
   event cycle_done;
   bit trace = 0;
   bit vector_mode = 0;
+  string fail_context = "";   // names the round of a sweep in its failures
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL cycle %0d: %s%s", cycle, fail_context, message);
     if (errors >= 10) begin
       $error("BENCH FAIL: too many errors");
       $finish;
@@ -1169,6 +1187,7 @@ module tb;
   bit [31:0] apb_rdata;
   bit apb_error;
   int apb_waits;
+  event access_done;   // at the sample of the completing edge
 
   task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata);
     @(negedge apb_clk);
@@ -1192,6 +1211,7 @@ module tb;
       fail($sformatf("APB access to %h never completes", address));
     apb_rdata = apb_prdata;
     apb_error = apb_pslverr;
+    -> access_done;
     @(negedge apb_clk);
     apb_psel = 0;
     apb_penable = 0;
@@ -2196,6 +2216,186 @@ module tb;
     drain("core resets during COMMAND writes");
   endtask
 
+  // CORE RESET BESIDE A CORE-REGISTER ACCESS
+  localparam int BESIDE_KINDS = 4;
+  string beside_names [BESIDE_KINDS] = '{"CONTROL write", "COMMAND write", "CONTROL read", "RECORD_SEL read"};
+  int beside_refused [BESIDE_KINDS];
+  int beside_before [BESIDE_KINDS];
+  int beside_after [BESIDE_KINDS];
+
+  // One access whose setup edge comes setup_ns after the fall of rst_n (before
+  // it when negative). An access set up before the fall can be taken only
+  // before the reset, which then clears what it wrote, and one set up after
+  // the fall only after the reset. Rename sends 24 operations as soon as a
+  // COMMAND write ends with PSLVERR, and after the flush of one that ends
+  // OKAY. Each must issue and retire, with no dispatch_error.
+  task automatic reset_beside_access(int kind, int length, real setup_ns);
+    bit write;
+    bit [11:0] address;
+    bit [31:0] prior;
+    bit after_fall;
+    bit fell;
+    bit refused;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] value;
+    int unsigned first_id;
+    int retired_before;
+    int polls;
+    int waited;
+    real shift;
+    string side;
+    string outcome;
+
+    write = kind < 2;
+    address = kind == 1 ? COMMAND : kind == 3 ? RECORD_SEL : CONTROL;
+    prior = 32'h1;
+    if (kind == 3)
+      prior = {21'b0, 3'(1 + next_id % 5), 1'b0, 7'(next_id)};
+    if (!write)
+      apb_write(address, prior);
+    after_fall = setup_ns > 0.0;
+    fell = 0;
+    first_id = next_id;
+    retired_before = retired_seen;
+    side = "before";
+    if (after_fall)
+      side = "after";
+    fail_context = $sformatf("core reset of %0d cycles, %s set up %0.3f ns %s the fall of rst_n: ", length,
+                             beside_names[kind], after_fall ? setup_ns : -setup_ns, side);
+
+    // At 1.111 ns nine core periods almost equal one apb_clk period, so the
+    // phase of the two clocks barely moves. The next low phase of apb_clk is
+    // lengthened instead, by less than a core period, so that rst_n falls half
+    // a core period before a core clock edge and the setup edge follows the
+    // offset alone.
+    @(negedge apb_clk);
+    shift = clk_edge_seen - $realtime - 35.0 + setup_ns - 0.5 * clk_period_seen;
+    shift -= clk_period_seen * $floor(shift / clk_period_seen);
+    apb_stretch = shift;
+    @(negedge apb_clk);
+    #(shift);
+
+    // Setup edge 25 ns from here
+    fork
+      begin
+        #12.0;
+        apb_access(write, address, 32'h1);
+      end
+      begin
+        #(25.0 - setup_ns);
+        fell = 1;
+        core_reset(length, 0);
+      end
+      begin
+        @(access_done);
+        #0.6;
+        outcome = "OKAY";
+        if (apb_error === 1'b1)
+          outcome = "PSLVERR";
+        fail_context = {fail_context, outcome, ", then "};
+        if (kind == 1 && apb_error === 1'b1) begin
+          wait (fell);
+          push_fresh_groups();
+        end
+      end
+    join
+    refused = apb_error === 1'b1;
+    data = apb_rdata;
+    if (refused)
+      beside_refused[kind]++;
+    else if (after_fall)
+      beside_after[kind]++;
+    else
+      beside_before[kind]++;
+
+    polls = 0;
+    do begin
+      apb_access(0, APB_STATUS, 0);
+      polls++;
+    end while (apb_rdata[0] && polls < 8);
+    if (apb_rdata[0])
+      fail("core_in_reset still 1 after the reset");
+
+    case (kind)
+      0: begin
+        expected = !refused && after_fall;
+        apb_read(CONTROL, value);
+        if (value !== expected)
+          fail($sformatf("CONTROL reads %h, expected %h", value, expected));
+        if (value[0])
+          apb_write(CONTROL, 32'h0);
+      end
+      1: begin
+        if (!refused) begin
+          polls = 0;
+          do begin
+            apb_read(STATUS, value);
+            polls++;
+          end while (value[0] && polls < 20);
+          if (value[0])
+            fail("flush_busy never clears");
+          push_fresh_groups();
+        end
+        waited = 0;
+        while (!window_empty() && waited < 200) begin
+          @(cycle_done);
+          waited++;
+        end
+        for (int unsigned id = first_id; id < next_id; id++)
+          if (ops[id].issue_cycle < 0)
+            fail($sformatf("operation %0d sent after the reset never issued", id));
+        if (retired_seen - retired_before != next_id - first_id || next_id - first_id != 24)
+          fail($sformatf("%0d of %0d operations sent after the reset retired", retired_seen - retired_before,
+                         next_id - first_id));
+        check_status("STATUS");
+      end
+      default: begin
+        expected = refused || after_fall ? 32'h0 : prior;
+        if (data !== expected)
+          fail($sformatf("the read returns %h, expected %h", data, expected));
+      end
+    endcase
+    fail_context = "";
+  endtask
+
+  // Setup edges from three apb_clk periods before the fall of rst_n to two
+  // after it, in steps of a third of a core period, with resets of 16 and 17
+  // cycles. Even steps write CONTROL.hold_issue and COMMAND.flush, odd steps
+  // read CONTROL or RECORD_SEL.
+  task automatic reset_beside_accesses();
+    int lengths [2] = '{16, 17};
+    real step_ns;
+    int rounds;
+    step_ns = period_ns / 3.0;
+    rounds = 0;
+    for (int kind = 0; kind < BESIDE_KINDS; kind++) begin
+      beside_refused[kind] = 0;
+      beside_before[kind] = 0;
+      beside_after[kind] = 0;
+    end
+    for (int step = 0; step * step_ns <= 50.0; step++)
+      foreach (lengths[l]) begin
+        if (step % 2 == 0) begin
+          reset_beside_access(0, lengths[l], step * step_ns - 30.0);
+          reset_beside_access(1, lengths[l], step * step_ns - 30.0);
+          rounds += 2;
+        end else begin
+          reset_beside_access(2 + (step / 2 + l) % 2, lengths[l], step * step_ns - 30.0);
+          rounds++;
+        end
+      end
+    for (int kind = 0; kind < BESIDE_KINDS; kind++) begin
+      $display("core reset beside a %s: %0d ended with PSLVERR, %0d OKAY set up before the fall, %0d OKAY set up after it",
+               beside_names[kind], beside_refused[kind], beside_before[kind], beside_after[kind]);
+      if (beside_refused[kind] == 0 || beside_before[kind] == 0)
+        fail($sformatf("core reset beside a %s: the setup edges do not span both outcomes", beside_names[kind]));
+    end
+    $display("core reset beside an access: %0d rounds in steps of %0.3f ns", rounds, step_ns);
+    drain("core resets beside accesses");
+    check_status("status after the core resets beside accesses");
+  endtask
+
   // Operations that retire, then one that stops the ROB head with an
   // exception beside a slot for queue 6, which sets dispatch_error. None of
   // them goes to queue 0, whose record at ROB index 0 the read sweep reads.
@@ -2490,6 +2690,7 @@ module tb;
     reset_during_reads();
     reset_in_test_mode();
     reset_during_flush_write();
+    reset_beside_accesses();
     exception_sweep();
     reset_during_broadcasts();
   endtask
