@@ -267,6 +267,7 @@ module instruction_window (
   logic [2:0]   access_register;
   logic [10:0]  access_wdata;
   logic         acknowledge;
+  logic         access_error;
   logic [31:0]  core_read_data;
   logic [5:0]   record_read;
   logic [6:0]   record_index;
@@ -281,6 +282,7 @@ module instruction_window (
     .access_register        (access_register),
     .access_wdata           (access_wdata),
     .acknowledge            (acknowledge),
+    .access_error           (access_error),
     .read_data              (core_read_data),
     .flush_busy             (flush_busy),
     .exception_stop         (exception_stop),
@@ -311,6 +313,7 @@ module instruction_window (
     .apb_pslverr     (apb_pslverr),
     .core_in_reset   (core_in_reset),
     .acknowledge     (acknowledge),
+    .access_error    (access_error),
     .core_read_data  (core_read_data),
     .request         (request),
     .access_write    (access_write),

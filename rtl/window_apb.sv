@@ -16,6 +16,7 @@ module window_apb (
 
   input  logic        core_in_reset,      // from the core domain
   input  logic        acknowledge,        // from the core domain
+  input  logic        access_error,       // stable while acknowledge is high
   input  logic [31:0] core_read_data,     // stable while acknowledge is high
   output logic        request,
   output logic        access_write,
@@ -60,6 +61,8 @@ module window_apb (
 
   transfer_state_t state;
   logic            ready_q;
+  logic            error_q;
+  logic [31:0]     read_q;
 
   // ADDRESS DECODE
   // An access already in its access phase when the APB reset ends is taken
@@ -113,15 +116,17 @@ module window_apb (
   // A request is raised only once the acknowledge of the one before has been
   // seen low, which also covers a core still finishing an access abandoned by
   // an APB reset. While the core is in reset its registers answer at once
-  // with an error.
+  // with an error. Once raised, a request ends only on the acknowledge, whose
+  // outcome the core decides, because the core may have taken it before the
+  // reset status arrives here.
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
       state <= Idle;
       request <= 1'b0;
       ready_q <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      error_q <= 1'b0;
+      read_q <= '0;
     end else begin
       case (state)
         Idle: begin
@@ -130,16 +135,16 @@ module window_apb (
           end else if (setup) begin
             state <= Respond;
             ready_q <= 1'b1;
-            apb_pslverr <= !local_hit;
-            apb_prdata <= (local_hit && !apb_pwrite) ? local_value : 32'd0;
+            error_q <= !local_hit;
+            read_q <= (local_hit && !apb_pwrite) ? local_value : 32'd0;
           end
         end
         WaitLow: begin
           if (core_in_reset_sync) begin
             state <= Respond;
             ready_q <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
+            error_q <= 1'b1;
+            read_q <= '0;
           end else if (!acknowledge_sync) begin
             state <= Request;
             request <= 1'b1;
@@ -150,20 +155,14 @@ module window_apb (
             state <= Respond;
             request <= 1'b0;
             ready_q <= 1'b1;
-            apb_pslverr <= 1'b0;
-            apb_prdata <= access_write ? 32'd0 : core_read_data;
-          end else if (core_in_reset_sync) begin
-            state <= Respond;
-            request <= 1'b0;
-            ready_q <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
+            error_q <= access_error;
+            read_q <= (access_write || access_error) ? 32'd0 : core_read_data;
           end
         end
         Respond: begin
           state <= Idle;
           ready_q <= 1'b0;
-          apb_pslverr <= 1'b0;
+          error_q <= 1'b0;
         end
         default: begin
           state <= Idle;
@@ -174,10 +173,12 @@ module window_apb (
     end
   end
 
-  // The core's read data holds still while this side may take it: at the edge that takes it, it has
-  // the value that it had since the acknowledge's first synchronizer stage took the acknowledge.
+  // The core's outcome and read data hold still while this side may take them: at the edge that takes
+  // them, they have the values that they had since the acknowledge's first synchronizer stage took the
+  // acknowledge.
   assert property (@(posedge apb_clk) apb_reset_n && state == Request && acknowledge_sync
-                   |-> $stable(core_read_data) && core_read_data == $past(core_read_data, 2));
+                   |-> $stable(core_read_data) && core_read_data == $past(core_read_data, 2)
+                       && $stable(access_error) && access_error == $past(access_error, 2));
 
   // SCRATCH
   always_ff @(posedge apb_clk) begin
@@ -187,6 +188,10 @@ module window_apb (
       scratch <= apb_pwdata;
   end
 
-  assign apb_pready = ready_q;
+  // RESPONSE
+  // The synchronizer's output falls at once with apb_rst_n, so no access completes in an APB reset.
+  assign apb_pready = ready_q && apb_reset_n;
+  assign apb_pslverr = error_q && apb_reset_n;
+  assign apb_prdata = read_q & {32{apb_reset_n}};
 
 endmodule

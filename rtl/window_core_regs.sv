@@ -11,6 +11,7 @@ module window_core_regs (
   input  logic [10:0]  access_wdata,        // bit 7 is in no field
   // verilator lint_on UNUSEDSIGNAL
   output logic         acknowledge,
+  output logic         access_error,        // stable while acknowledge is high
   output logic [31:0]  read_data,           // stable while acknowledge is high
 
   input  logic         flush_busy,
@@ -42,7 +43,7 @@ module window_core_regs (
 
   // HANDSHAKE
   typedef enum logic [1:0] {
-    WaitLow,
+    Refuse,
     Idle,
     Record,
     Acknowledge
@@ -166,21 +167,31 @@ module window_core_regs (
   assign record_index = select_index;
 
   // ACCESS SEQUENCE
-  // After a core reset a request that is already high is ignored until it
-  // has been seen low. An access whose request fell before it finished, after
-  // an APB reset, completes without an acknowledge.
+  // In a reset, and after it until the request has been seen low, the core refuses: the acknowledge
+  // follows the request with access_error set, and nothing is taken. A request raised into a reset
+  // therefore ends with an error and no effect, however late the APB side sees the reset status. An
+  // access already acknowledged keeps its acknowledge and outcome through a reset, because access_error
+  // must not change while the acknowledge is high. An access whose request fell before it finished,
+  // after an APB reset, completes without an acknowledge.
+  logic keep_acknowledge;
+
   assign register_done = accept && !(record_access && record_valid_queue);
   assign record_done = (state == Record) && (record_cycles == RecordLatency - 2'd1);
   assign capture = register_done || record_done;
+  assign keep_acknowledge = (state == Acknowledge) && request_sync;
 
   always_ff @(posedge clk) begin
     if (!window_reset_n) begin
-      state <= WaitLow;
       record_cycles <= '0;
-      acknowledge <= 1'b0;
+      if (!keep_acknowledge) begin
+        state <= Refuse;
+        acknowledge <= request_sync;
+        access_error <= 1'b1;
+      end
     end else begin
       case (state)
-        WaitLow: begin
+        Refuse: begin
+          acknowledge <= request_sync;
           if (!request_sync)
             state <= Idle;
         end
@@ -189,6 +200,7 @@ module window_core_regs (
           if (register_done) begin
             state <= Acknowledge;
             acknowledge <= 1'b1;
+            access_error <= 1'b0;
           end else if (accept) begin
             state <= Record;
           end
@@ -198,6 +210,7 @@ module window_core_regs (
           if (record_done && request_sync) begin
             state <= Acknowledge;
             acknowledge <= 1'b1;
+            access_error <= 1'b0;
           end else if (record_done) begin
             state <= Idle;
           end
@@ -209,8 +222,9 @@ module window_core_regs (
           end
         end
         default: begin
-          state <= WaitLow;
+          state <= Refuse;
           acknowledge <= 1'b0;
+          access_error <= 1'b1;
         end
       endcase
     end

@@ -114,8 +114,8 @@ reason = "access fields held while the request is high, which the core takes onl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_regs.read_data*"]
-reason = "read data held while the acknowledge is high, which the APB side takes only after its synchronized acknowledge"
+from = ["u_core_regs.read_data*", "u_core_regs.access_error*"]
+reason = "read data and the access outcome, held while the acknowledge is high, which the APB side takes only after its synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
