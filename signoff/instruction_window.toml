@@ -37,6 +37,8 @@ name = "scheduler_queue"
 lef = "build/scheduler_queue/scheduler_queue.lef"
 gds = "build/scheduler_queue/final.gds"
 lib = { slow = "build/scheduler_queue/scheduler_queue_slow.lib", typical = "build/scheduler_queue/scheduler_queue_typical.lib", fast = "build/scheduler_queue/scheduler_queue_fast.lib" }
+# The level check reads the partition's run at the same grade.
+report = "build/signoff/scheduler_queue/report.json"
 
 [[allow]]
 what = "unread_input"

@@ -60,29 +60,47 @@ foreach inst $column {
 }
 
 # PINS
+# The pins keep the places of the released footprint, so that the top and chip integration see the same
+# abstract at every release. Every signal port must have a row, on its planned edge.
 source $::env(FLOW_DIR)/pins.tcl
-set north {}
-set south {}
+source $::env(FLOW_DIR)/scheduler_queue/pin_table.tcl
+set die [$block getDieArea]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set die_bottom [expr {double([$die yMin]) / $dbu}]
+set rows [dict create]
+foreach row $released_pins {
+  dict set rows [lindex $row 0] $row
+}
 set unplanned {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[has_prefix $name $partition_south_prefixes]} {
-    lappend south $name
-  } elseif {[has_prefix $name $partition_north_prefixes]} {
-    lappend north $name
-  } else {
+  if {![dict exists $rows $name]} {
     lappend unplanned $name
+    continue
   }
+  lassign [dict get $rows $name] name layer x y width height
+  if {[has_prefix $name $partition_south_prefixes]} {
+    set edge_y $die_bottom
+  } elseif {[has_prefix $name $partition_north_prefixes]} {
+    set edge_y $die_top
+  } else {
+    error "port $name has no planned edge"
+  }
+  if {abs(abs($y - $edge_y) - $height / 2) > 0.001} {
+    error "pin $name at y $y is not on its planned edge"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict unset rows $name
 }
 if {[llength $unplanned] > 0} {
-  error "ports without a planned edge: [lrange $unplanned 0 19]"
+  error "ports without a row in the pin table: [lrange $unplanned 0 19]"
 }
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+if {[dict size $rows] > 0} {
+  error "pin table rows without a port: [lrange [dict keys $rows] 0 19]"
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
