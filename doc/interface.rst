@@ -36,7 +36,8 @@ Clocks, resets and test
 Port              Dir   Width  Description
 ================  ====  =====  ===============================================
 ``clk``           in    1      Core clock, 850 MHz (1176 ps).
-``rst_n``         in    1      Core reset, active low, asynchronous assertion.
+``rst_n``         in    1      Core reset, active low, taken at the third
+                               ``clk`` edge after it falls.
 ``apb_clk``       in    1      APB clock, 100 MHz, asynchronous to ``clk``.
 ``apb_rst_n``     in    1      APB reset, active low, asynchronous assertion.
 ``scan_en``       in    1      Scan shift enable.
@@ -381,7 +382,11 @@ Completion and APB record read      The read of one ROB entry's record
 Completion to an unallocated entry  Dropped. The ROB is unchanged and
                                     ``STATUS.completion_error`` is set. The
                                     record memory may be written.
-Completion during a core reset      Ignored.
+Completion during a core reset      Not allowed (see `Ordering rules for the
+                                    environment`_). One sampled at the first
+                                    two edges after ``rst_n`` falls still
+                                    writes its record, and one sampled from
+                                    the third edge is ignored.
 Completion across a core reset      Not allowed for an operation issued before
                                     the reset, nor its load return (see
                                     `Ordering rules for the environment`_).
@@ -469,15 +474,21 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is synchronized in the core domain (asserted at once, released on
-the clock). The top and all six partitions leave reset on the same edge, and
-``credit_reset`` falls one cycle later. While the core is in reset:
+the clock) and registered twice more on its way to the window's registers, so
+they take the reset at the third ``clk`` edge after ``rst_n`` falls. Inputs
+sampled at the first two edges are taken as usual, and a completion sampled
+then still writes its record. From the third edge until the window leaves
+reset:
 
 * ``disp_``, ``cmpl_`` and ``ldret_`` are ignored;
 * every queue, the ROB, the busy table, the core registers and the pending
   credit counts are cleared (each queue's count then starts at 32 and the
   ROB's at 128);
-* outputs other than ``credit_reset`` are 0;
+* outputs other than ``credit_reset`` are driven 0;
 * APB accesses to core registers complete with PSLVERR.
+
+The top and all six partitions leave reset on the same edge, and
+``credit_reset`` falls one cycle later.
 
 The APB domain is not disturbed. ``rst_n`` must be held low for at least 16
 core cycles, because every clock gate of a register with a reset is forced

@@ -498,21 +498,24 @@ no tag on ``retire_``, because rename restores its own free list.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears every queue, the ROB, the busy table, the core registers
-and the owed credits, and sets every core output but ``credit_reset`` to 0.
-``disp_``, ``cmpl_`` and ``ldret_`` are ignored while it lasts. Each queue's
-count then starts at its depth and the ROB's at 128. The APB domain keeps
-running, and core register accesses meanwhile end with PSLVERR.
+The synchronizer asserts the core reset at once, and two register stages
+carry it to the top's registers and to the partitions', so every register
+takes it at the third ``clk`` edge after ``rst_n`` falls. Inputs sampled at
+the first two edges are taken as usual. From the third edge the reset clears
+every queue, the ROB, the busy table, the core registers and the owed
+credits, and sets every core output but ``credit_reset`` to 0, and ``disp_``,
+``cmpl_`` and ``ldret_`` are ignored until it ends. Each queue's count then
+starts at its depth and the ROB's at 128. The APB domain keeps running, and
+core register accesses meanwhile end with PSLVERR.
 
-``rst_n`` is held for at least 16 core cycles. The reset reaches the last
-register within a few edges (two synchronizer stages and two register stages
-on the way to the partitions), and every ``clock_gate`` of a register with a
-reset is forced open while its domain is in reset, so that a register behind a
-shut gate still sees its synchronous reset. The core registers' read data is
-the one data-only register behind a gate. It has no reset and its gate stays
-shut in reset, because the APB block may still take it after a reset has
-cleared the acknowledge (release 1.1). The execution side must not deliver a
-completion or load return after the reset for an operation issued before it.
+``rst_n`` is held for at least 16 core cycles. Every ``clock_gate`` of a
+register with a reset is forced open while its domain is in reset, so that a
+register behind a shut gate still sees its synchronous reset. The core
+registers' read data is the one data-only register behind a gate. It has no
+reset and its gate stays shut in reset, because the APB block may still
+take it after a reset has cleared the acknowledge (release 1.1). The
+execution side must not deliver a completion or load return after the reset
+for an operation issued before it.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
