@@ -9,8 +9,10 @@ unless it is given as a bound.
 Conventions
 -----------
 
-* All core-side ports are sampled and driven on the rising edge of ``clk``.
-  APB ports are sampled and driven on the rising edge of ``apb_clk``.
+* All core-side ports are sampled and driven on the rising edge of ``clk``,
+  except that ``credit_reset`` is asserted asynchronously (see `Credits (to
+  rename)`_). APB ports are sampled and driven on the rising edge of
+  ``apb_clk``.
 * "Edge n" is a rising edge of ``clk``. An input "sampled at edge n" was
   driven in the cycle that ends at edge n. A registered output "driven from
   edge n" changes just after edge n and is sampled by the environment at edge
@@ -96,7 +98,11 @@ Port                Width  Description
 ``credit_queue``    6      One credit for queue k this cycle (bit k).
 ``credit_rob``      3      Number of ROB credits this cycle, 0 to 4.
 ``credit_reset``    1      High from the start of a core reset until the
-                           whole window has left reset.
+                           whole window has left reset. It is asserted
+                           asynchronously, through the asynchronous clear of
+                           the reset synchronizer, and deasserted on ``clk``,
+                           so rename takes it as an asynchronous reset or
+                           through a synchronizer.
 ==================  =====  ==================================================
 
 Rename holds one counter per queue and one for the ROB. It must own a queue

@@ -91,7 +91,9 @@ Ports                    Dir   Clock        Delay (ps)   Source
 ``ldret_*``              in    core_clk     590          limits
 ``issue_*``              out   core_clk     590          limits
 ``retire_*``             out   core_clk     470          limits
-``credit_*``             out   core_clk     470          chosen, registered like ``retire_``
+``credit_*``             out   core_clk     470          chosen. ``credit_reset`` falls from a
+                                                           register and rises at once with
+                                                           ``rst_n``.
 ``apb_p*``               both  apb_clk      4000         limits
 ``scan_in[59:0]``        in    core_clk     530          chosen for ``func``, 4000 in ``shift``
 ``scan_out[59:0]``       out   core_clk     470          chosen for ``func``, 4000 in ``shift``
