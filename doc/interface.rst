@@ -26,7 +26,9 @@ Conventions
 * Output fields other than a valid bit hold their last value while that valid
   bit is low. All outputs are 0 after a reset of their domain, except
   ``scan_out``, which follows the last flop of each chain and is defined only
-  in test mode.
+  in test mode, and the partition's ``record_data``, which is the record
+  memory's read port, holds its last read through a reset and is undefined
+  from power-up until the first read.
 
 Top ports
 ---------
