@@ -39,7 +39,8 @@ Clocks, resets and test
 ================  ====  =====  ===============================================
 Port              Dir   Width  Description
 ================  ====  =====  ===============================================
-``clk``           in    1      Core clock, 850 MHz (1176 ps).
+``clk``           in    1      Core clock, 900 MHz (1111 ps) or 850 MHz
+                               (1176 ps) by speed grade.
 ``rst_n``         in    1      Core reset, active low, taken at the third
                                ``clk`` edge after it falls.
 ``apb_clk``       in    1      APB clock, 100 MHz, asynchronous to ``clk``.

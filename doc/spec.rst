@@ -10,8 +10,9 @@ port. It collects the completions, retires operations in program order and
 returns their previous registers to the free list.
 
 The design is built on the ASAP7 kit with the customer's restricted cell set.
-It runs on one core clock of 850 MHz (1176 ps) and a 100 MHz APB clock. The
-ports, their timing in cycles, the outcome wherever requests meet, and the
+It runs on one core clock and a 100 MHz APB clock. One layout serves two
+speed grades, with the core clock at 900 MHz (1111 ps) or 850 MHz (1176 ps).
+The ports, their timing in cycles, the outcome wherever requests meet, and the
 registers are defined in the interface specification. This note gives the
 structure behind them, the two loops that set the clock, the sizes that follow
 from them, and the floorplan, clocking and power plan.
