@@ -330,9 +330,13 @@ pending, rename holds exactly 32 credits for each queue and 128 for the ROB.
 Sustained rates
 ~~~~~~~~~~~~~~~
 
-The window accepts four operations per cycle, retires four per cycle and issues
-six per cycle (one per queue), all sustained as long as credits are returned
-and operations are ready.
+The window accepts four operations per cycle and retires four per cycle,
+sustained as long as credits are returned and operations are ready. A queue
+issues one operation per cycle while its ready entries share one latency or
+need no broadcast, so the six queues together issue up to six. Mixing
+latencies in one queue costs issue cycles through the broadcast slot rule
+and the mark (see `Wakeup and select`_). Over a long run issue is bounded by
+dispatch at four a cycle.
 
 Ordering rules for the environment
 ----------------------------------

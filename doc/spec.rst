@@ -39,8 +39,8 @@ Top        ``instruction_window``                         Dispatch, busy table, 
 Queue k serves issue port k and completion port k. The whole block holds about
 160,000 placed cells and 18 SRAM macros.
 
-The sustained rates are four dispatches, six issues (one per queue) and four
-retirements per cycle. Each queue accepts at most one operation a cycle,
+The window sustains four dispatches and four retirements per cycle, and issues
+up to six (one per queue). Each queue accepts at most one operation a cycle,
 because its payload memory has one write port, so the slots of one dispatch
 group name different queues. An operation whose sources are ready reaches its
 port six cycles after rename's slot is sampled, or at most two cycles later
