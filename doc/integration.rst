@@ -17,13 +17,11 @@ pin order, supply grid and macro places of release 1.1 at both levels, which
 ``make check-footprint-LEVEL`` compares with summaries of the release 1.1
 layouts, and adds spare cells.
 
-Release 3.0 sells the same block in two speed grades, 900 MHz and 850 MHz,
-signed off on one layout. Its outline, pins, pin order and supply grid equal
-release 2.0's, and the footprint check still compares the top with release
-1.1's summaries, so the block stays drop-in. The external port budgets are the
-same in picoseconds at both grades, so a block of either grade needs nothing
-faster from its neighbours than release 2.0 did. Figures that differ between
-the grades name their run.
+Release 3.0 gives the same block two speed grades, 900 MHz and 850 MHz,
+signed off on one layout in its release run (``runs/release-3.0.rst``). The
+external port budgets are the same in picoseconds at both grades, so a block
+of either grade needs nothing faster from its neighbours than release 2.0 did.
+Figures that differ between the grades name their run.
 
 Outline and layers
 ------------------
@@ -48,6 +46,12 @@ outline. The tables below are printed by ``make integration-tables``
 (``scripts/integration_tables.py``) from the routed DEF and the views of the
 run named above. Positions are pin centres in um, rounded to 0.01 um, and the
 pitch is the smallest step between neighbours of a group.
+
+The layout of release 3.0 keeps the outline, supply grid and macro places of
+release 1.1, but its pins are not those of the tables. 498 of the partition's
+531 pins and 1,224 of the top's 2,084 pins stand elsewhere, and the pin order
+along each edge differs (``runs/release-3.0.rst``), so the block is not
+drop-in.
 
 South edge, execution ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,10 +154,24 @@ own M9 straps, which are its supply pins in the abstract.
   partition and 2% in the top. The chip's own drop up to the bumps is outside
   that budget.
 
-Power and IR drop are estimates, because the payload and record memories have
-one typical Liberty view for all corners. The release run read 197.0 mW at TT
-for the workload, 30.6 mW of it in each partition, and an IR drop of both
-levels of 1.80% on ``VDD`` and 2.33% on ``VSS``.
+The release run of 3.0 (``runs/release-3.0.rst``) read the power below at TT
+on the workload, and the static IR drop at that power. Both are estimates,
+because the payload and record memories have one typical Liberty view for all
+corners.
+
+=====================================  ========  ========
+Figure                                 900 MHz   850 MHz
+=====================================  ========  ========
+Block power                            209.1 mW  197.7 mW
+Power of each partition                32.3 mW   30.6 mW
+Static IR drop on ``VSS``, partition   0.82%     0.78%
+Static IR drop on ``VSS``, top         1.64%     1.64%
+Static IR drop on ``VSS``, in all      2.47%     2.42%
+=====================================  ========  ========
+
+The 850 MHz block power adds the top's own cells and six partitions from the
+850 MHz runs, because the 850 MHz top's own run counted its partitions at
+900 MHz.
 
 Clocks
 ------
@@ -295,7 +313,8 @@ commit. The ECO changed no pin, so the abstract of release 1.1 equals that of
 release 1.0, and that of release 2.0 equals both.
 
 One set of views serves both speed grades of release 3.0, since they are one
-layout. The abstract, netlist, SPEF and Liberty views are the same for both.
+layout. The abstract, netlist, SPEF and Liberty views are the same for both,
+and the abstract carries the moved pins (see `Pin placement`_).
 The timing models carry no clock of their own, and the chip times them with
 its clock. The partition's model states a minimum period for its clock pin,
 the longest path inside it, which both grades must meet. Only the constraints

@@ -173,8 +173,7 @@ Power of the spares, 900    0.037 mW                0.306 mW
 ==========================  ======================  ======================
 
 The east margin, open to the placer as in release 2.0, now holds one cell
-(10 in release 2.0, up to 64.6 um from a cluster). Both levels' footprints
-equal release 1.1.
+(10 in release 2.0, up to 64.6 um from a cluster).
 
 .. image:: instruction_window-spares-3.0.png
    :width: 480
