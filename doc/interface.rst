@@ -123,7 +123,9 @@ Port                   Width  Per port
 ``issue_valid``        6      An operation issues on this port.
 ``issue_payload``      552    Payload as dispatched (92).
 ``issue_src_tag``      144    Source tags as dispatched (3 x 8).
-``issue_dst_tag``      48     Destination tag.
+``issue_dst_tag``      48     Destination tag as dispatched, driven while
+                              ``issue_valid`` is high whatever
+                              ``issue_dst_valid``.
 ``issue_dst_valid``    6      Destination valid.
 ``issue_rob_index``    42     ROB index allocated at dispatch (7).
 =====================  =====  ================================================
@@ -587,7 +589,12 @@ Port                  Dir   Width  Description
                                    again on arrival.
 ``disp_valid``        in    1      Write bundle from the crossbar (D2).
 ``disp_src_tag``      in    24
-``disp_src_ready``    in    3      Source ready as seen at the top in D1.
+``disp_src_ready``    in    3      Source ready as seen at the top in D1. The
+                                   partition itself compares ``disp_src_tag``
+                                   with ``wake_`` from the cycle in which the
+                                   bundle is on ``disp_`` until the entry is
+                                   written, and with its own latency-1 winner
+                                   in D3.
 ``disp_dst_tag``      in    8
 ``disp_dst_valid``    in    1
 ``disp_latency``      in    2
@@ -612,14 +619,21 @@ Port                  Dir   Width  Description
                                    reset.
 ``done_exception``    out   1      Held while ``done_valid`` is low, outside
                                    reset.
-``record_read``       in    1      Record read request.
+``record_read``       in    1      Record read request. The read sees every
+                                   completion sampled on ``cmpl_`` before the
+                                   edge that samples ``record_read``, and none
+                                   sampled at or after it.
 ``record_index``      in    7
 ``record_data``       out   64     Read data, two cycles after the request,
                                    held until the next request's data.
 ``credit_valid``      out   1      One queue credit.
 ``credit_drop``       in    2      Dropped slots for this queue (0 to 3).
 ``flush_hold``        in    1      Stop select.
-``flush_clear``       in    1      Clear the queue (one-cycle pulse).
+``flush_clear``       in    1      Clear the queue (one-cycle pulse). It is
+                                   registered on arrival, so the entries, both
+                                   pending broadcast stages and ``bcast_`` are
+                                   cleared at the next edge, and ``bcast_`` is
+                                   not loaded at that edge.
 ``scan_en``           in    1
 ``test_mode``         in    1
 ``scan_in``           in    8
