@@ -531,10 +531,11 @@ normally.
 Registers
 ---------
 
-Addresses are byte addresses. Unmapped addresses complete with PSLVERR high, a
-read returning 0. Accesses to the APB-domain registers complete with no wait
-state. Accesses to core registers cross to the core clock through a
-four-phase request and acknowledge handshake and take several APB cycles.
+Addresses are byte addresses. Unmapped addresses complete with no wait state
+and PSLVERR high, a read returning 0. Accesses to the APB-domain registers
+complete with no wait state. Accesses to core registers cross to the core
+clock through a four-phase request and acknowledge handshake and take several
+APB cycles.
 
 =======  ================  ======  ======  =====================================
 Offset   Name              Domain  Access  Fields
@@ -558,21 +559,28 @@ Bits     Name                  Access  Meaning
 =======  ====================  ======  ========================================
 [0]      flush_busy            RO      A flush is in progress.
 [1]      exception_stop        RO      The ROB head is done with an exception.
-[2]      dispatch_error        W1C     A dispatch conflict was seen (sticky).
+[2]      dispatch_error        W1C     Slots were dropped for a conflict or
+                                       because they were sampled during a
+                                       flush (sticky).
 [3]      completion_error      W1C     A completion to an unallocated ROB
                                        entry was dropped (sticky).
 [14:8]   head                  RO      ROB index of the head.
 [23:16]  count                 RO      Allocated ROB entries, 0 to 128.
 =======  ====================  ======  ========================================
 
+The fields of one read are taken at one core edge, each as its register stood
+after the edge before. ``count`` and ``exception_stop`` are registered from the
+ROB, so they describe it one edge earlier than ``head`` does.
+
 ``EXCEPTION`` holds [6:0] the head's ROB index, [10:8] the queue that
-completed it, and [31] valid, which equals ``STATUS.exception_stop``.
+completed it, which reads 0 while valid is 0, and [31] valid, which equals
+``STATUS.exception_stop``.
 
 A read of ``RECORD_LOW`` or ``RECORD_HIGH`` reads the record of entry
 ``RECORD_SEL.index`` from the record memory of queue ``RECORD_SEL.queue``. A
 queue number of 6 or 7 reads 0. The record of an entry is defined only after
 its completion. ``CONTROL.hold_issue`` stops select in every queue while it is
-set. Writes to read-only registers are ignored.
+set. Writes to read-only registers are ignored and complete without error.
 
 Partition ports
 ---------------
