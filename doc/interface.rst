@@ -221,12 +221,12 @@ ROB indices are allocated in order. After a reset or a flush the next index is
 0, and each kept valid slot of a group takes the next index in slot order
 (modulo 128). Dropped slots take none.
 
-A source is ready at dispatch when ``disp_src_valid`` is low, or when its tag
-is not busy, unless an older slot of the same group has a valid destination
-with the same tag, in which case it is not ready whatever the busy table and
-the spine say. Otherwise a tag broadcast on the spine while the operation is
-between edges s and s+3 also makes the source ready (see `Wakeup and
-select`_), so no broadcast is missed.
+A source with ``disp_src_valid`` low is always ready. A used source is ready
+at dispatch when its tag is not busy, unless an older slot of the same group
+has a valid destination with the same tag, in which case it is not ready
+whatever the busy table and the spine say. Otherwise a tag broadcast on the
+spine while the operation is between edges s and s+3 also makes the source
+ready (see `Wakeup and select`_), so no broadcast is missed.
 
 Wakeup and select
 ~~~~~~~~~~~~~~~~~
@@ -352,7 +352,10 @@ Execution must keep these two rules. The testbench asserts both at its driver.
 
 Rename must send at most one valid slot per queue per cycle and must own the
 credits for what it sends. Rename must not dispatch while a flush is in
-progress (``STATUS.flush_busy``).
+progress (``STATUS.flush_busy``). Rename must not reuse a tag before
+``retire_`` or a flush has freed it, because a late broadcast of the tag's
+previous producer could otherwise reach a group-dependent source in D2 or D3
+and make it ready.
 
 Where requests meet
 -------------------
@@ -476,7 +479,8 @@ Rename must have stopped dispatching. The window then:
    which reaches ``issue_`` two edges later;
 4. clears every queue, the ROB and the busy table, and adds one credit for
    every entry it cleared;
-5. clears ``STATUS.flush_busy``. The next ROB index is 0.
+5. clears ``STATUS.flush_busy`` eight cycles after the edge that clears the
+   ROB and the busy table. The next ROB index is 0.
 
 Retirement goes on normally during steps 1 to 3. Operations issued during the
 flush complete as usual. Flushed operations free no tag on ``retire_``;
