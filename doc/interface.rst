@@ -325,8 +325,8 @@ retired, flushed or dropped entry.
 
 After a core reset each queue's count starts at its depth (32) and the ROB's at
 128, so rename receives every credit again, one per cycle per queue and four
-per cycle for the ROB, starting in the first cycle after ``credit_reset``
-falls or later. The totals are exact: when the window is idle and no credit is
+per cycle for the ROB, starting in the first cycle with ``credit_reset`` low.
+The totals are exact: when the window is idle and no credit is
 pending, rename holds exactly 32 credits for each queue and 128 for the ROB.
 
 Sustained rates
@@ -506,6 +506,9 @@ reset:
 * outputs other than ``credit_reset`` are driven 0;
 * APB accesses to core registers complete with PSLVERR.
 
+The record memories are not cleared, so a record read after the reset returns
+the last record written to its entry.
+
 The top and all six partitions leave reset on the same edge, and
 ``credit_reset`` falls one cycle later.
 
@@ -517,20 +520,24 @@ reset, and its gate stays shut in reset. It holds the last value taken for
 the APB block, which may still sample it after the reset has cleared the
 acknowledge.
 
-In the first cycle with ``credit_reset`` low every port accepts transfers.
+In the first cycle with ``credit_reset`` low every core-side port accepts
+transfers. The core registers answer over APB once
+``APB_STATUS.core_in_reset`` reads 0, a few APB cycles later.
 
 APB reset
 ~~~~~~~~~
 
 ``apb_rst_n`` is synchronized in the APB domain by two ``apb_clk`` stages,
 so the APB block leaves reset at the second edge after ``apb_rst_n`` rises.
-An access whose setup phase falls on that edge is taken one cycle later and
-completes with one wait state. The reset clears the APB-domain registers
-(``SCRATCH``) and any APB access in progress. The core domain and its
-registers are not disturbed, and traffic on the core ports goes on. An access
-that was waiting on the core is abandoned, and the core side completes its half
-of the handshake on its own. The first access after the APB reset ends works
-normally.
+The reset clears the APB-domain registers (``SCRATCH``) and any APB access in
+progress. An access whose setup phase falls on the release edge is taken one
+cycle later and completes with one wait state. An access that the requester
+holds in its access phase through the reset is taken after it as if its setup
+phase fell on the release edge, and completes with its data. The core domain
+and its registers are not disturbed, and traffic on the core ports goes on.
+An access that was waiting on the core is abandoned, and the core side
+completes its half of the handshake on its own. The first access after the
+APB reset ends works normally.
 
 Registers
 ---------
