@@ -215,7 +215,9 @@ partition's input, so the top and all six partitions leave reset on one edge.
 * ``rst_n`` must be held low for at least 16 ``clk`` cycles.
 * ``apb_rst_n`` must be held low for at least 4 ``apb_clk`` cycles.
 * Either reset may be applied alone. A core reset leaves the APB domain
-  running, and an APB reset leaves core traffic running.
+  running, and an APB reset leaves core traffic running. The core side runs
+  whether or not ``apb_clk`` runs.
+* The APB domain must be reset before its first access.
 * ``credit_reset`` tells rename when the core side is out of reset, as the
   interface specification defines.
 
