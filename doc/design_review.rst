@@ -150,11 +150,16 @@ and release 2.0 carries the fix in the RTL.
        a new request and flush a window that rename has begun to refill, so
        the new operations never retire.
      - Serious
-     - None needed. After a core reset the core side accepts no request
-       until it has seen the request low, and the APB side raises a new
-       request only after it has seen the acknowledge low.
-     - ``+test=core_reset`` (102 resets of 16 to 40 cycles across a
-       ``COMMAND.flush`` write, each followed by operations that must retire).
+     - The core half refuses every request in a core reset and after it
+       until it has seen the request low, with an outcome bit beside the
+       read data, and takes nothing. The APB half ends a raised request only
+       on the core's acknowledge, with that bit as PSLVERR. A write that ends
+       with PSLVERR has no effect, and one that the core takes after the
+       reset ends with OKAY, so the requester knows whether the flush ran.
+     - ``+test=core_reset``: resets of 16 and 17 cycles across writes and
+       reads of the core registers whose setup is sampled from three APB
+       cycles before the fall of ``rst_n`` to two after it, at both grades.
+       A write that ends with PSLVERR must leave no effect, a flush included.
    * - Younger entries can take the broadcast slot that the oldest ready
        entry needs in every cycle. With latencies 3, 3, 1, 2, 2, 2 and so on
        into one queue, the latency-1 entry waited 20 cycles in the reference
@@ -173,8 +178,10 @@ and release 2.0 carries the fix in the RTL.
        edge that samples it.
      - Serious
      - The read data has no reset and its clock gate is not forced open in
-       reset, so it loads only on a capture. An assertion holds it still
-       while the APB block may take it.
+       reset, so it loads only on a capture. An access acknowledged before a
+       reset keeps its acknowledge and its OKAY outcome until the request
+       falls. An assertion holds the read data and the outcome bit still
+       while the APB block may take them.
      - ``+test=core_reset`` (205 resets swept across reads of six core
        registers, some of 40 cycles), which fails on the 1.0 RTL
        (``make test-bench-release-1.0``), and the top's sign-off

@@ -220,6 +220,10 @@ partition's input, so the top and all six partitions leave reset on one edge.
 * The APB domain must be reset before its first access.
 * ``credit_reset`` tells rename when the core side is out of reset, as the
   interface specification defines.
+* ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the fall of
+  ``apb_rst_n``, so no APB access completes in an APB reset. A core-register
+  access that a core reset meets ends with PSLVERR high and no effect, unless
+  the core took it, as the interface specification details.
 
 In functional mode ``scan_en`` and ``test_mode`` are held low. A high
 ``test_mode`` takes both synchronizers out of the reset path, so the tester

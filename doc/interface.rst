@@ -423,17 +423,32 @@ APB access during a core reset      An access to a core register while
                                     ``APB_STATUS.core_in_reset`` is 1 completes
                                     at once with PSLVERR high. A read returns
                                     0. A write has no effect.
-Core reset during an APB access     An access to a core register completes
-                                    either with PSLVERR low and, for a read,
-                                    the register's value as it stood before
-                                    the reset, or with PSLVERR high and a read
-                                    value of 0. It ends without error only if
-                                    the core's acknowledge reached the APB
-                                    block first. The reset clears the core
-                                    registers whether or not a write reached
-                                    them. Release 1.0 could return 0 without
-                                    error here.
-APB access during an APB reset      Not accepted (``apb_pready`` is low).
+Core reset during an APB access     An access to a core register that the core
+                                    took before the reset completes with
+                                    PSLVERR low. A read returns the register's
+                                    value as it stood before the reset, and the
+                                    reset clears what a write wrote. The core
+                                    refuses every other request that reaches it
+                                    before the window leaves reset, a record
+                                    read still waiting for the record memory
+                                    included, and the access completes with
+                                    PSLVERR high.
+Core reset not yet in APB_STATUS    A core-register access whose setup phase is
+                                    sampled after ``rst_n`` falls and before
+                                    ``APB_STATUS.core_in_reset`` reads 1
+                                    completes at once with PSLVERR high if the
+                                    status rises before its request is raised.
+                                    Otherwise it waits for the core's answer.
+                                    It completes with PSLVERR high if its
+                                    request reaches the core before the window
+                                    leaves reset, and with PSLVERR low if the
+                                    request reaches the core only after that,
+                                    in which case it takes effect after the
+                                    reset like any access.
+APB access during an APB reset      Not accepted. ``apb_pready``,
+                                    ``apb_pslverr`` and ``apb_prdata`` are 0
+                                    from the fall of ``apb_rst_n`` until the
+                                    APB block leaves reset.
 ``STATUS`` clear and a new error    The error wins, and its bit stays set.
 ``RECORD_SEL`` write during a read  Not possible, because the core registers
                                     take one access at a time. A read of
@@ -504,7 +519,8 @@ reset:
   credit counts are cleared (each queue's count then starts at 32 and the
   ROB's at 128);
 * outputs other than ``credit_reset`` are driven 0;
-* APB accesses to core registers complete with PSLVERR.
+* the core registers refuse every new APB request, and they go on refusing
+  after the reset until they have seen the request low.
 
 The record memories are not cleared, so a record read after the reset returns
 the last record written to its entry.
@@ -515,10 +531,7 @@ The top and all six partitions leave reset on the same edge, and
 The APB domain is not disturbed. ``rst_n`` must be held low for at least 16
 core cycles, because every clock gate of a register with a reset is forced
 open during reset and the synchronous reset needs those cycles to reach every
-register. The core registers' read data is a data-only register without a
-reset, and its gate stays shut in reset. It holds the last value taken for
-the APB block, which may still sample it after the reset has cleared the
-acknowledge.
+register.
 
 In the first cycle with ``credit_reset`` low every core-side port accepts
 transfers. The core registers answer over APB once
@@ -527,17 +540,18 @@ transfers. The core registers answer over APB once
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` is synchronized in the APB domain by two ``apb_clk`` stages,
-so the APB block leaves reset at the second edge after ``apb_rst_n`` rises.
-The reset clears the APB-domain registers (``SCRATCH``) and any APB access in
-progress. An access whose setup phase falls on the release edge is taken one
-cycle later and completes with one wait state. An access that the requester
-holds in its access phase through the reset is taken after it as if its setup
-phase fell on the release edge, and completes with its data. The core domain
-and its registers are not disturbed, and traffic on the core ports goes on.
-An access that was waiting on the core is abandoned, and the core side
-completes its half of the handshake on its own. The first access after the
-APB reset ends works normally.
+``apb_rst_n`` is synchronized in the APB domain by two ``apb_clk`` stages, so
+the APB block leaves reset at the second edge after ``apb_rst_n`` rises. The
+reset clears the APB-domain registers (``SCRATCH``) and any APB access in
+progress, and no access completes in it (see `Where requests meet`_). An
+access whose setup phase falls on the release edge is taken one cycle later
+and completes with one wait state. An access that the requester holds in its
+access phase through the reset is taken after it as if its setup phase fell on
+the release edge, and completes with its data. The core domain and its
+registers are not disturbed, and traffic on the core ports goes on. An access
+that was waiting on the core is abandoned, and the core side completes its
+half of the handshake on its own. The first access after the APB reset ends
+works normally.
 
 Registers
 ---------
@@ -546,7 +560,11 @@ Addresses are byte addresses. Unmapped addresses complete with no wait state
 and PSLVERR high, a read returning 0. Accesses to the APB-domain registers
 complete with no wait state. Accesses to core registers cross to the core
 clock through a four-phase request and acknowledge handshake and take several
-APB cycles.
+APB cycles. The core answers every request that reaches it with an outcome
+beside the read data, and a raised request ends only on that answer. It
+refuses a request during a core reset (see `Core reset`_). A core-register
+access that completes with PSLVERR high has no effect: a read returns 0, and a
+write changes no register, starts no flush and clears no ``STATUS`` bit.
 
 =======  ================  ======  ======  =====================================
 Offset   Name              Domain  Access  Fields

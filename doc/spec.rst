@@ -263,10 +263,21 @@ APB block
 
 The APB block runs on ``apb_clk`` and holds ``ID``, ``APB_STATUS`` and
 ``SCRATCH`` itself. It reaches the core registers through a four-phase request
-and acknowledge handshake over two-flop synchronizers, with the address and
-data held stable while the request is up. While the synchronized
-``core_in_reset`` is high, an access to a core register completes at once with
+and acknowledge handshake over two-flop synchronizers. The address and data
+are held stable while the request is up, and the read data and an outcome bit
+(``access_error``) while the acknowledge is up. An access to a core register
+whose setup finds the synchronized ``core_in_reset`` high, or sees it rise
+before the request is raised, completes at once with PSLVERR. Once the request
+is raised, the access ends only on the acknowledge, with the outcome bit as
 PSLVERR.
+
+The core half refuses every request while the core is in reset, and after
+the reset until it has seen the synchronized request low. Its acknowledge then
+follows the request with the outcome bit set, and it takes nothing. An access
+whose acknowledge is already high when a core reset arrives keeps it and its
+outcome until the request falls, and a record read that a reset meets while it
+waits for the memory is refused. An access that ends with PSLVERR therefore
+has no effect, however late the APB side sees the reset.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -507,22 +518,26 @@ every queue, the ROB, the busy table, the core registers and the owed
 credits, and sets every core output but ``credit_reset`` to 0, and ``disp_``,
 ``cmpl_`` and ``ldret_`` are ignored until it ends. Each queue's count then
 starts at its depth and the ROB's at 128. The APB domain keeps running, and
-core register accesses meanwhile end with PSLVERR.
+the core half of the handshake refuses its requests meanwhile (see `APB
+block`_).
 
 ``rst_n`` is held for at least 16 core cycles. Every ``clock_gate`` of a
 register with a reset is forced open while its domain is in reset, so that a
 register behind a shut gate still sees its synchronous reset. The core
 registers' read data is the one data-only register behind a gate. It has no
-reset and its gate stays shut in reset, because the APB block may still
-take it after a reset has cleared the acknowledge (release 1.1). The
-execution side must not deliver a completion or load return after the reset
-for an operation issued before it.
+reset and its gate stays shut in reset, because an access acknowledged before
+a reset keeps its acknowledge through it, and the APB block may take the data
+then. The execution side must not deliver a completion or load return after
+the reset for an operation issued before it.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 An APB reset clears ``SCRATCH`` and any APB access in progress and leaves the
-core domain and its traffic alone. A core-register access that was waiting on
+core domain and its traffic alone. ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are gated with the output of the APB reset synchronizer, which
+falls at once with ``apb_rst_n``, so all three are 0 from that fall and no
+access completes in the reset. A core-register access that was waiting on
 the handshake is abandoned, and the core side finishes its half of the
 handshake by itself, so the next access after the reset works normally.
 

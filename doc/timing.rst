@@ -126,20 +126,23 @@ hold
 ``apb_clk`` to ``core_clk``, max one   both        Request into a two-flop synchronizer, and
 core period, no hold                               access fields held until the acknowledge
 ``core_clk`` to ``apb_clk``, max one   both        Acknowledge and core reset status into two-flop
-core period, no hold                               synchronizers, and read data held while
-                                                   the acknowledge is high
+core period, no hold                               synchronizers, and read data and the outcome
+                                                   bit held while the acknowledge is high
 =====================================  ==========  ================================================
 
 Each bound is one period of the faster clock it meets, so the core bounds
 follow the grade's period (1111 or 1176 ps) from the same variable. The APB
-reset gets one APB period, because it also reaches ``apb_pready`` at once,
-and that path carries the port's 4 ns output delay.
+reset gets one APB period, because it also reaches ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` at once, through the reset synchronizer's
+asynchronous clear and an AND gate, and those paths carry the ports' 4 ns
+output delay.
 
-The crossing entries of the top name the request, the acknowledge and the
-core reset status as synchronized, the access fields and read data as
-qualified by them, and both reset pins as resets in ``func``. In ``shift``
-test mode bypasses the reset synchronizers, so both pins are listed there as
-driven by the tester. The partition has one clock and no crossing.
+The crossing entries of the top name the request, the acknowledge and the core
+reset status as synchronized, the access fields, the read data and the outcome
+bit (``access_error``) as qualified by them, and both reset pins as resets in
+``func``. In ``shift`` test mode bypasses the reset synchronizers, so both
+pins are listed there as driven by the tester. The partition has one clock and
+no crossing.
 
 Derates in the timing views
 ---------------------------
