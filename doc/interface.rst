@@ -323,11 +323,12 @@ the queue (at select, or at a flush) and for every slot dropped for that queue.
 The ROB returns ``min(pending, 4)`` credits per cycle and adds one for every
 retired, flushed or dropped entry.
 
-After a core reset each queue's count starts at its depth (32) and the ROB's at
-128, so rename receives every credit again, one per cycle per queue and four
-per cycle for the ROB, starting in the first cycle with ``credit_reset`` low.
-The totals are exact: when the window is idle and no credit is
-pending, rename holds exactly 32 credits for each queue and 128 for the ROB.
+After a core reset each queue's count starts at its depth (32) and the ROB's
+at 128, so rename receives every credit again, four per cycle for the ROB
+from the first cycle with ``credit_reset`` low and one per cycle per queue
+from the second. The totals are exact: when the window is idle and no credit
+is pending, rename holds exactly 32 credits for each queue and 128 for the
+ROB.
 
 Sustained rates
 ~~~~~~~~~~~~~~~
