@@ -9,8 +9,10 @@ unless it is given as a bound.
 Conventions
 -----------
 
-* All core-side ports are sampled and driven on the rising edge of ``clk``.
-  APB ports are sampled and driven on the rising edge of ``apb_clk``.
+* All core-side ports are sampled and driven on the rising edge of ``clk``,
+  except that ``credit_reset`` is asserted asynchronously (see `Credits (to
+  rename)`_). APB ports are sampled and driven on the rising edge of
+  ``apb_clk``.
 * "Edge n" is a rising edge of ``clk``. An input "sampled at edge n" was
   driven in the cycle that ends at edge n. A registered output "driven from
   edge n" changes just after edge n and is sampled by the environment at edge
@@ -24,7 +26,9 @@ Conventions
 * Output fields other than a valid bit hold their last value while that valid
   bit is low. All outputs are 0 after a reset of their domain, except
   ``scan_out``, which follows the last flop of each chain and is defined only
-  in test mode.
+  in test mode, and the partition's ``record_data``, which is the record
+  memory's read port, holds its last read through a reset and is undefined
+  from power-up until the first read.
 
 Top ports
 ---------
@@ -35,8 +39,10 @@ Clocks, resets and test
 ================  ====  =====  ===============================================
 Port              Dir   Width  Description
 ================  ====  =====  ===============================================
-``clk``           in    1      Core clock, 850 MHz (1176 ps).
-``rst_n``         in    1      Core reset, active low, asynchronous assertion.
+``clk``           in    1      Core clock, 900 MHz (1111 ps) or 850 MHz
+                               (1176 ps) by speed grade.
+``rst_n``         in    1      Core reset, active low, taken at the third
+                               ``clk`` edge after it falls.
 ``apb_clk``       in    1      APB clock, 100 MHz, asynchronous to ``clk``.
 ``apb_rst_n``     in    1      APB reset, active low, asynchronous assertion.
 ``scan_en``       in    1      Scan shift enable.
@@ -95,7 +101,11 @@ Port                Width  Description
 ``credit_queue``    6      One credit for queue k this cycle (bit k).
 ``credit_rob``      3      Number of ROB credits this cycle, 0 to 4.
 ``credit_reset``    1      High from the start of a core reset until the
-                           whole window has left reset.
+                           whole window has left reset. It is asserted
+                           asynchronously, through the asynchronous clear of
+                           the reset synchronizer, and deasserted on ``clk``,
+                           so rename takes it as an asynchronous reset or
+                           through a synchronizer.
 ==================  =====  ==================================================
 
 Rename holds one counter per queue and one for the ROB. It must own a queue
@@ -113,7 +123,9 @@ Port                   Width  Per port
 ``issue_valid``        6      An operation issues on this port.
 ``issue_payload``      552    Payload as dispatched (92).
 ``issue_src_tag``      144    Source tags as dispatched (3 x 8).
-``issue_dst_tag``      48     Destination tag.
+``issue_dst_tag``      48     Destination tag as dispatched, driven while
+                              ``issue_valid`` is high whatever
+                              ``issue_dst_valid``.
 ``issue_dst_valid``    6      Destination valid.
 ``issue_rob_index``    42     ROB index allocated at dispatch (7).
 =====================  =====  ================================================
@@ -209,12 +221,12 @@ ROB indices are allocated in order. After a reset or a flush the next index is
 0, and each kept valid slot of a group takes the next index in slot order
 (modulo 128). Dropped slots take none.
 
-A source is ready at dispatch when ``disp_src_valid`` is low, or when its tag
-is not busy, unless an older slot of the same group has a valid destination
-with the same tag, in which case it is not ready whatever the busy table and
-the spine say. Otherwise a tag broadcast on the spine while the operation is
-between edges s and s+3 also makes the source ready (see `Wakeup and
-select`_), so no broadcast is missed.
+A source with ``disp_src_valid`` low is always ready. A used source is ready
+at dispatch when its tag is not busy, unless an older slot of the same group
+has a valid destination with the same tag, in which case it is not ready
+whatever the busy table and the spine say. Otherwise a tag broadcast on the
+spine while the operation is between edges s and s+3 also makes the source
+ready (see `Wakeup and select`_), so no broadcast is missed.
 
 Wakeup and select
 ~~~~~~~~~~~~~~~~~
@@ -311,18 +323,23 @@ the queue (at select, or at a flush) and for every slot dropped for that queue.
 The ROB returns ``min(pending, 4)`` credits per cycle and adds one for every
 retired, flushed or dropped entry.
 
-After a core reset each queue's count starts at its depth (32) and the ROB's at
-128, so rename receives every credit again, one per cycle per queue and four
-per cycle for the ROB, starting in the first cycle after ``credit_reset``
-falls or later. The totals are exact: when the window is idle and no credit is
-pending, rename holds exactly 32 credits for each queue and 128 for the ROB.
+After a core reset each queue's count starts at its depth (32) and the ROB's
+at 128, so rename receives every credit again, four per cycle for the ROB
+from the first cycle with ``credit_reset`` low and one per cycle per queue
+from the second. The totals are exact: when the window is idle and no credit
+is pending, rename holds exactly 32 credits for each queue and 128 for the
+ROB.
 
 Sustained rates
 ~~~~~~~~~~~~~~~
 
-The window accepts four operations per cycle, retires four per cycle and issues
-six per cycle (one per queue), all sustained as long as credits are returned
-and operations are ready.
+The window accepts four operations per cycle and retires four per cycle,
+sustained as long as credits are returned and operations are ready. A queue
+issues one operation per cycle while its ready entries share one latency or
+need no broadcast, so the six queues together issue up to six. Mixing
+latencies in one queue costs issue cycles through the broadcast slot rule
+and the mark (see `Wakeup and select`_). Over a long run issue is bounded by
+dispatch at four a cycle.
 
 Ordering rules for the environment
 ----------------------------------
@@ -336,7 +353,10 @@ Execution must keep these two rules. The testbench asserts both at its driver.
 
 Rename must send at most one valid slot per queue per cycle and must own the
 credits for what it sends. Rename must not dispatch while a flush is in
-progress (``STATUS.flush_busy``).
+progress (``STATUS.flush_busy``). Rename must not reuse a tag before
+``retire_`` or a flush has freed it, because a late broadcast of the tag's
+previous producer could otherwise reach a group-dependent source in D2 or D3
+and make it ready.
 
 Where requests meet
 -------------------
@@ -381,7 +401,11 @@ Completion and APB record read      The read of one ROB entry's record
 Completion to an unallocated entry  Dropped. The ROB is unchanged and
                                     ``STATUS.completion_error`` is set. The
                                     record memory may be written.
-Completion during a core reset      Ignored.
+Completion during a core reset      Not allowed (see `Ordering rules for the
+                                    environment`_). One sampled at the first
+                                    two edges after ``rst_n`` falls still
+                                    writes its record, and one sampled from
+                                    the third edge is ignored.
 Completion across a core reset      Not allowed for an operation issued before
                                     the reset, nor its load return (see
                                     `Ordering rules for the environment`_).
@@ -400,17 +424,32 @@ APB access during a core reset      An access to a core register while
                                     ``APB_STATUS.core_in_reset`` is 1 completes
                                     at once with PSLVERR high. A read returns
                                     0. A write has no effect.
-Core reset during an APB access     An access to a core register completes
-                                    either with PSLVERR low and, for a read,
-                                    the register's value as it stood before
-                                    the reset, or with PSLVERR high and a read
-                                    value of 0. It ends without error only if
-                                    the core's acknowledge reached the APB
-                                    block first. The reset clears the core
-                                    registers whether or not a write reached
-                                    them. Release 1.0 could return 0 without
-                                    error here.
-APB access during an APB reset      Not accepted (``apb_pready`` is low).
+Core reset during an APB access     An access to a core register that the core
+                                    took before the reset completes with
+                                    PSLVERR low. A read returns the register's
+                                    value as it stood before the reset, and the
+                                    reset clears what a write wrote. The core
+                                    refuses every other request that reaches it
+                                    before the window leaves reset, a record
+                                    read still waiting for the record memory
+                                    included, and the access completes with
+                                    PSLVERR high.
+Core reset not yet in APB_STATUS    A core-register access whose setup phase is
+                                    sampled after ``rst_n`` falls and before
+                                    ``APB_STATUS.core_in_reset`` reads 1
+                                    completes at once with PSLVERR high if the
+                                    status rises before its request is raised.
+                                    Otherwise it waits for the core's answer.
+                                    It completes with PSLVERR high if its
+                                    request reaches the core before the window
+                                    leaves reset, and with PSLVERR low if the
+                                    request reaches the core only after that,
+                                    in which case it takes effect after the
+                                    reset like any access.
+APB access during an APB reset      Not accepted. ``apb_pready``,
+                                    ``apb_pslverr`` and ``apb_prdata`` are 0
+                                    from the fall of ``apb_rst_n`` until the
+                                    APB block leaves reset.
 ``STATUS`` clear and a new error    The error wins, and its bit stays set.
 ``RECORD_SEL`` write during a read  Not possible, because the core registers
                                     take one access at a time. A read of
@@ -456,7 +495,8 @@ Rename must have stopped dispatching. The window then:
    which reaches ``issue_`` two edges later;
 4. clears every queue, the ROB and the busy table, and adds one credit for
    every entry it cleared;
-5. clears ``STATUS.flush_busy``. The next ROB index is 0.
+5. clears ``STATUS.flush_busy`` eight cycles after the edge that clears the
+   ROB and the busy table. The next ROB index is 0.
 
 Retirement goes on normally during steps 1 to 3. Operations issued during the
 flush complete as usual. Flushed operations free no tag on ``retire_``;
@@ -469,46 +509,63 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is synchronized in the core domain (asserted at once, released on
-the clock). The top and all six partitions leave reset on the same edge, and
-``credit_reset`` falls one cycle later. While the core is in reset:
+the clock) and registered twice more on its way to the window's registers, so
+they take the reset at the third ``clk`` edge after ``rst_n`` falls. Inputs
+sampled at the first two edges are taken as usual, and a completion sampled
+then still writes its record. From the third edge until the window leaves
+reset:
 
 * ``disp_``, ``cmpl_`` and ``ldret_`` are ignored;
 * every queue, the ROB, the busy table, the core registers and the pending
   credit counts are cleared (each queue's count then starts at 32 and the
   ROB's at 128);
-* outputs other than ``credit_reset`` are 0;
-* APB accesses to core registers complete with PSLVERR.
+* outputs other than ``credit_reset`` are driven 0;
+* the core registers refuse every new APB request, and they go on refusing
+  after the reset until they have seen the request low.
+
+The record memories are not cleared, so a record read after the reset returns
+the last record written to its entry.
+
+The top and all six partitions leave reset on the same edge, and
+``credit_reset`` falls one cycle later.
 
 The APB domain is not disturbed. ``rst_n`` must be held low for at least 16
 core cycles, because every clock gate of a register with a reset is forced
 open during reset and the synchronous reset needs those cycles to reach every
-register. The core registers' read data is a data-only register without a
-reset, and its gate stays shut in reset. It holds the last value taken for
-the APB block, which may still sample it after the reset has cleared the
-acknowledge.
+register.
 
-In the first cycle with ``credit_reset`` low every port accepts transfers.
+In the first cycle with ``credit_reset`` low every core-side port accepts
+transfers. The core registers answer over APB once
+``APB_STATUS.core_in_reset`` reads 0, a few APB cycles later.
 
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` is synchronized in the APB domain by two ``apb_clk`` stages,
-so the APB block leaves reset at the second edge after ``apb_rst_n`` rises.
-An access whose setup phase falls on that edge is taken one cycle later and
-completes with one wait state. The reset clears the APB-domain registers
-(``SCRATCH``) and any APB access in progress. The core domain and its
+``apb_rst_n`` is synchronized in the APB domain by two ``apb_clk`` stages, so
+the APB block leaves reset at the second edge after ``apb_rst_n`` rises. The
+reset clears the APB-domain registers (``SCRATCH``) and any APB access in
+progress, and no access completes in it (see `Where requests meet`_). An
+access whose setup phase falls on the release edge is taken one cycle later
+and completes with one wait state. An access that the requester holds in its
+access phase through the reset is taken after it as if its setup phase fell on
+the release edge, and completes with its data. The core domain and its
 registers are not disturbed, and traffic on the core ports goes on. An access
-that was waiting on the core is abandoned, and the core side completes its half
-of the handshake on its own. The first access after the APB reset ends works
-normally.
+that was waiting on the core is abandoned, and the core side completes its
+half of the handshake on its own. The first access after the APB reset ends
+works normally.
 
 Registers
 ---------
 
-Addresses are byte addresses. Unmapped addresses complete with PSLVERR high, a
-read returning 0. Accesses to the APB-domain registers complete with no wait
-state. Accesses to core registers cross to the core clock through a
-four-phase request and acknowledge handshake and take several APB cycles.
+Addresses are byte addresses. Unmapped addresses complete with no wait state
+and PSLVERR high, a read returning 0. Accesses to the APB-domain registers
+complete with no wait state. Accesses to core registers cross to the core
+clock through a four-phase request and acknowledge handshake and take several
+APB cycles. The core answers every request that reaches it with an outcome
+beside the read data, and a raised request ends only on that answer. It
+refuses a request during a core reset (see `Core reset`_). A core-register
+access that completes with PSLVERR high has no effect: a read returns 0, and a
+write changes no register, starts no flush and clears no ``STATUS`` bit.
 
 =======  ================  ======  ======  =====================================
 Offset   Name              Domain  Access  Fields
@@ -532,21 +589,28 @@ Bits     Name                  Access  Meaning
 =======  ====================  ======  ========================================
 [0]      flush_busy            RO      A flush is in progress.
 [1]      exception_stop        RO      The ROB head is done with an exception.
-[2]      dispatch_error        W1C     A dispatch conflict was seen (sticky).
+[2]      dispatch_error        W1C     Slots were dropped for a conflict or
+                                       because they were sampled during a
+                                       flush (sticky).
 [3]      completion_error      W1C     A completion to an unallocated ROB
                                        entry was dropped (sticky).
 [14:8]   head                  RO      ROB index of the head.
 [23:16]  count                 RO      Allocated ROB entries, 0 to 128.
 =======  ====================  ======  ========================================
 
+The fields of one read are taken at one core edge, each as its register stood
+after the edge before. ``count`` and ``exception_stop`` are registered from the
+ROB, so they describe it one edge earlier than ``head`` does.
+
 ``EXCEPTION`` holds [6:0] the head's ROB index, [10:8] the queue that
-completed it, and [31] valid, which equals ``STATUS.exception_stop``.
+completed it, which reads 0 while valid is 0, and [31] valid, which equals
+``STATUS.exception_stop``.
 
 A read of ``RECORD_LOW`` or ``RECORD_HIGH`` reads the record of entry
 ``RECORD_SEL.index`` from the record memory of queue ``RECORD_SEL.queue``. A
 queue number of 6 or 7 reads 0. The record of an entry is defined only after
 its completion. ``CONTROL.hold_issue`` stops select in every queue while it is
-set. Writes to read-only registers are ignored.
+set. Writes to read-only registers are ignored and complete without error.
 
 Partition ports
 ---------------
@@ -563,7 +627,12 @@ Port                  Dir   Width  Description
                                    again on arrival.
 ``disp_valid``        in    1      Write bundle from the crossbar (D2).
 ``disp_src_tag``      in    24
-``disp_src_ready``    in    3      Source ready as seen at the top in D1.
+``disp_src_ready``    in    3      Source ready as seen at the top in D1. The
+                                   partition itself compares ``disp_src_tag``
+                                   with ``wake_`` from the cycle in which the
+                                   bundle is on ``disp_`` until the entry is
+                                   written, and with its own latency-1 winner
+                                   in D3.
 ``disp_dst_tag``      in    8
 ``disp_dst_valid``    in    1
 ``disp_latency``      in    2
@@ -588,14 +657,21 @@ Port                  Dir   Width  Description
                                    reset.
 ``done_exception``    out   1      Held while ``done_valid`` is low, outside
                                    reset.
-``record_read``       in    1      Record read request.
+``record_read``       in    1      Record read request. The read sees every
+                                   completion sampled on ``cmpl_`` before the
+                                   edge that samples ``record_read``, and none
+                                   sampled at or after it.
 ``record_index``      in    7
 ``record_data``       out   64     Read data, two cycles after the request,
                                    held until the next request's data.
 ``credit_valid``      out   1      One queue credit.
 ``credit_drop``       in    2      Dropped slots for this queue (0 to 3).
 ``flush_hold``        in    1      Stop select.
-``flush_clear``       in    1      Clear the queue (one-cycle pulse).
+``flush_clear``       in    1      Clear the queue (one-cycle pulse). It is
+                                   registered on arrival, so the entries, both
+                                   pending broadcast stages and ``bcast_`` are
+                                   cleared at the next edge, and ``bcast_`` is
+                                   not loaded at that edge.
 ``scan_en``           in    1
 ``test_mode``         in    1
 ``scan_in``           in    8
