@@ -63,9 +63,9 @@ def test_configurations_differ_in_the_grade_alone(level):
             assert mode["vars"] == {"CORE_PERIOD": str(round(period * 1000))}
 
 
-def test_faster_top_reads_the_faster_partition_run():
+def test_each_top_reads_the_partition_run_of_its_grade():
     for name in ("instruction_window_900", "instruction_window_metal"):
         partition = next(macro for macro in read_config(name)["macro"] if macro["name"] == "scheduler_queue")
         assert partition["report"] == "build/signoff/scheduler_queue_900/report.json"
     partition = next(macro for macro in read_config("instruction_window")["macro"] if macro["name"] == "scheduler_queue")
-    assert "report" not in partition
+    assert partition["report"] == "build/signoff/scheduler_queue/report.json"
