@@ -149,6 +149,31 @@ define signoff_grade_steps
 	$(call signoff_step,reset-x-$(TOP_LEVEL)-$(1),$(MAKE) $(SIGNOFF_VERIFY) reset-x-$(TOP_LEVEL) GRADE=$(1))
 endef
 
+# The own checks that follow the whole runs
+define own_check_steps
+	$(call signoff_grade_steps,900)
+	$(call signoff_grade_steps,850)
+	$(call signoff_step,floorplan-$(PARTITION),$(MAKE) check-final-floorplan-$(PARTITION))
+	$(call signoff_step,floorplan-$(TOP_LEVEL),$(MAKE) check-final-floorplan-$(TOP_LEVEL))
+	$(call signoff_step,footprint-$(PARTITION),$(MAKE) check-footprint-$(PARTITION))
+	$(call signoff_step,footprint-$(TOP_LEVEL),$(MAKE) check-footprint-$(TOP_LEVEL))
+	$(call signoff_step,cells-$(PARTITION),$(MAKE) check-cells-final-$(PARTITION))
+	$(call signoff_step,cells-$(TOP_LEVEL),$(MAKE) check-cells-final-$(TOP_LEVEL))
+	$(call signoff_step,spares-$(PARTITION),$(MAKE) check-spares-$(PARTITION))
+	$(call signoff_step,spares-$(TOP_LEVEL),$(MAKE) check-spares-$(TOP_LEVEL))
+	$(call signoff_step,scan-shift-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(PARTITION))
+	$(call signoff_step,scan-shift-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(TOP_LEVEL))
+endef
+
+define signoff_verdict
+	@echo "signoff: logs in $(SIGNOFF_LOGS)"
+	@if grep -q ' FAIL ' $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: FAIL in $$(grep -c ' FAIL ' $(SIGNOFF_SUMMARY)) steps: $$(awk '$$2 == "FAIL" { printf "%s ", $$1 }' $(SIGNOFF_SUMMARY))"; \
+	  exit 1; \
+	fi
+	@echo "signoff: PASS, every step passed"
+endef
+
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -166,24 +191,18 @@ signoff:
 	$(call signoff_step,signoff-$(TOP_LEVEL)_900,$(call signoff_whole,$(TOP_LEVEL)_900,--release))
 	$(call signoff_step,signoff-$(TOP_LEVEL),$(call signoff_whole,$(TOP_LEVEL)))
 	$(call signoff_step,signoff-metal-rehearsal,$(MAKE) signoff-metal)
-	$(call signoff_grade_steps,900)
-	$(call signoff_grade_steps,850)
-	$(call signoff_step,floorplan-$(PARTITION),$(MAKE) check-final-floorplan-$(PARTITION))
-	$(call signoff_step,floorplan-$(TOP_LEVEL),$(MAKE) check-final-floorplan-$(TOP_LEVEL))
-	$(call signoff_step,footprint-$(PARTITION),$(MAKE) check-footprint-$(PARTITION))
-	$(call signoff_step,footprint-$(TOP_LEVEL),$(MAKE) check-footprint-$(TOP_LEVEL))
-	$(call signoff_step,cells-$(PARTITION),$(MAKE) check-cells-final-$(PARTITION))
-	$(call signoff_step,cells-$(TOP_LEVEL),$(MAKE) check-cells-final-$(TOP_LEVEL))
-	$(call signoff_step,spares-$(PARTITION),$(MAKE) check-spares-$(PARTITION))
-	$(call signoff_step,spares-$(TOP_LEVEL),$(MAKE) check-spares-$(TOP_LEVEL))
-	$(call signoff_step,scan-shift-$(PARTITION),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(PARTITION))
-	$(call signoff_step,scan-shift-$(TOP_LEVEL),$(MAKE) $(SIGNOFF_VERIFY) scan-shift-$(TOP_LEVEL))
-	@echo "signoff: logs in $(SIGNOFF_LOGS)"
-	@if grep -q ' FAIL ' $(SIGNOFF_SUMMARY); then \
-	  echo "signoff: FAIL in $$(grep -c ' FAIL ' $(SIGNOFF_SUMMARY)) steps: $$(awk '$$2 == "FAIL" { printf "%s ", $$1 }' $(SIGNOFF_SUMMARY))"; \
-	  exit 1; \
-	fi
-	@echo "signoff: PASS, every step passed"
+	$(own_check_steps)
+	$(signoff_verdict)
+
+# OWN CHECKS ALONE
+# The own checks of a finished layout and its whole runs, without redoing either.
+.PHONY: signoff-own-checks
+signoff-own-checks:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@printf '%-36s %-6s %8s\n' step result time > $(SIGNOFF_SUMMARY)
+	$(own_check_steps)
+	$(signoff_verdict)
 
 # SETUP PATHS BY CLASS
 # The worst setup path of every endpoint under CLASS_SLACK_BOUND ps at the slow corner, counted by class, for

@@ -183,3 +183,16 @@ def test_signoff_runs_every_step_after_a_failure(tmp_path):
         assert f"flat-timing-{grade}" in names and f"ir-levels-{grade}" in names
     assert steps[-1][0] == "scan-shift-instruction_window"
     assert "signoff: FAIL in 4 steps" in result.stdout
+
+
+def test_own_checks_alone_run_no_layout_and_no_signoff(tmp_path):
+    result = subprocess.run(["make", "--no-print-directory", "-f", "signoff/checks.mk", "signoff-own-checks",
+                             "MAKE=false", "SIGNOFF_EXE=false", f"CHECKS_BUILD={tmp_path}", "BUILD=build"],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode != 0, result.stdout
+    steps = [line.split() for line in (tmp_path / "signoff_logs" / "summary.txt").read_text().splitlines()[1:]]
+    names = [name for name, *_ in steps]
+    assert len(steps) == 24, result.stdout
+    assert not [name for name in names if name.startswith(("layout-", "signoff-"))]
+    assert all(verdict == "FAIL" for name, verdict, *_ in steps)
+    assert "signoff: FAIL in 24 steps" in result.stdout
