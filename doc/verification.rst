@@ -147,9 +147,12 @@ Runs
 Each run is selected with ``+test=NAME`` (and ``+seed=N``). Times are the CPU
 time of the compiled Verilator model (``-O1``, as the sign-off command builds
 it), one run after another on a shared machine, 10.9 s for all twelve at
-commit ``790f9ca``, but for ``core_reset``, which was timed again with the read
-sweep of six registers. The same runs took about 8 s in all on a quieter
-machine before the record trials and the broadcast resets were added.
+commit ``790f9ca``, but for ``core_reset`` and ``apb_reset``, which were timed
+again with their reset sweeps (below). The same runs took about 8 s
+in all on a quieter machine before the record trials and the broadcast resets
+were added. With those sweeps the sign-off command's ``bench`` check takes
+20.0 s of simulation for all twelve at 1.176 ns and 22.9 s at 1.111 ns,
+against 13.1 s and 13.9 s before them on the same machine.
 ``make bench-sim`` runs all twelve in the four-state simulator, in CI too, and
 ``BENCH_PATTERN`` selects runs by their plusargs. It failed all twelve on the
 copy with the reset term of queue 1's second broadcast stage removed (below),
@@ -217,7 +220,10 @@ where the stage starts unknown.
        a core-register read`_). Then 102 core resets of 16 to 40 cycles
        during a write of ``COMMAND.flush``, starting from before its setup
        phase to after its response, each followed by 24 ready operations
-       that must issue and retire and by a ``STATUS`` read. Then an
+       that must issue and retire and by a ``STATUS`` read. Then core resets
+       of 16 and 17 cycles beside writes and reads of core registers whose
+       setup edge moves across the fall of ``rst_n`` (`Core reset beside a
+       core-register access`_). Then an
        exception at each of the 128 ROB indices, each reached from a core
        reset of 16 cycles by operations that retire, with ``EXCEPTION`` read
        at every eighth index. Then two core resets while every queue selects
@@ -226,13 +232,15 @@ where the stage starts unknown.
        one round and latency 3 in the other.
      - Core reset alone with credits, core reset during an APB request, core
        reset during a core-register read
-     - 6.4 to 7.0 s, timed with the read sweep (below)
+     - 11.2 s at 1.176 ns, 13.1 s at 1.111 ns
    * - ``apb_reset``
      - APB resets in mid-traffic, with and without an access in flight, and
        an access in the first APB cycle after each, which must complete with
-       one wait state.
+       one wait state. Then APB resets inside the access phase of accesses to
+       each APB-domain register and to unmapped addresses (`APB reset in an
+       access phase`_).
      - APB reset alone
-     - 0.3 s
+     - 1.2 s
    * - ``registers``
      - Every register, unmapped addresses, writes to read-only registers,
        ``hold_issue`` idle and in traffic, records of every queue, a record
@@ -391,16 +399,20 @@ memory, so each round sets up its register again before the read.
        the reset, so the read takes this record.
 
 Each round starts a core reset a sixth of a core clock period later than the
-round before, from 15 ns after the setup phase (the ``apb_clk`` edge that
-raises the request) to the edge that ends a read without a reset, 205 rounds
-in all. The six registers take turns, so each gets a reset start in every
-core clock period of the span, and the span covers every ``apb_clk`` edge at
-which the acknowledge can be seen. The resets of every other core clock period
-last 40 cycles and the rest 16, so each register meets both lengths. A read
-must end with OKAY and the value set up before the reset, or with PSLVERR and
-0. The run fails unless every register, and the 40-cycle resets taken
-together, see both outcomes. After the sweep, ``core_reset`` ends one core
-reset in functional mode and one with ``test_mode`` high (below).
+round before, from 10 ns after the start of the setup phase, between the
+``apb_clk`` edge that samples it and the edge that raises the request, to the
+edge that ends a read without a reset. That is 230 rounds at 1.176 ns and 244
+at 1.111 ns. The resets that start before the request is raised make the core
+refuse it, so every register ends some reads with PSLVERR, although an
+acknowledge that the core has already sent keeps its OKAY through a reset. The
+six registers take turns, so each gets a reset start in every core clock
+period of the span, and the span covers every ``apb_clk`` edge at which the
+acknowledge can be seen. The resets of every other core clock period last 40
+cycles and the rest 16, so each register meets both lengths. A read must end
+with OKAY and the value set up before the reset, or with PSLVERR and 0. The
+run fails unless every register, and the 40-cycle resets taken together, see
+both outcomes. After the sweep, ``core_reset`` ends one core reset in
+functional mode and one with ``test_mode`` high (below).
 
 The sweep makes ``core_reset`` about a quarter longer (51,953 core cycles
 against 41,249 with the sweep of release 1.1, which read three registers). In
@@ -492,12 +504,89 @@ functional mode``. The bench of release 1.0 never drove ``test_mode`` high, so
 this branch of ``reset_sync`` was not covered then. It replaces, in the
 coverage count, the branch of the read data's reset that the fix removed.
 
+Core reset beside a core-register access
+----------------------------------------
+
+``core_reset`` moves the setup edge of a core-register access across the fall
+of ``rst_n``, from 30 ns before it to 20 ns after it, in steps of a third of a
+core clock period taken from ``+period_ns``, so each grade's run sweeps at its
+own period. Each step runs once with a core reset of 16 cycles and once with
+one of 17. Even steps write 1 to ``CONTROL`` and to ``COMMAND``, and odd steps
+read ``CONTROL`` or ``RECORD_SEL`` after writing a value other than 0 to it,
+408 rounds at 1.111 ns and 384 at 1.176 ns.
+
+Before each round the bench lengthens one low phase of ``apb_clk`` by less
+than a core period, so that ``rst_n`` falls half a core period before a
+``clk`` edge. The clocks are asynchronous, but at 1.111 ns nine core periods
+come within a few picoseconds of one APB period, and without the stretch the
+sweep would meet the core clock at a single phase.
+
+A request is raised after its setup edge, so an access set up before the fall
+can be taken only before the reset, which then clears what it wrote, and one
+set up after the fall only after the reset. Once the access has ended and
+``APB_STATUS.core_in_reset`` reads 0, the outcome is checked as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Access
+     - PSLVERR
+     - OKAY, set up before the fall
+     - OKAY, set up after the fall
+   * - ``CONTROL`` write
+     - ``CONTROL`` reads 0.
+     - ``CONTROL`` reads 0.
+     - ``CONTROL`` reads 1.
+   * - ``COMMAND`` write
+     - Rename sends 24 operations from the edge that ends the write. Each must
+       issue and retire, and ``STATUS`` must then show neither
+       ``flush_busy`` nor ``dispatch_error``.
+     - Rename waits until ``STATUS.flush_busy`` reads 0, then sends the same
+       operations, with the same checks.
+     - As before the fall.
+   * - Read
+     - Returns 0.
+     - Returns the value written before the reset.
+     - Returns 0, the value after the reset.
+
+The run fails unless each of the four accesses ends with PSLVERR in some round
+and with OKAY in another. At 1.111 ns the writes set up 10.7 and 11.5 ns after
+the fall of a reset of 16 cycles, and the read set up 11.1 ns after it, end
+with OKAY and act after the reset. At 1.176 ns no access of the sweep does.
+With a reset of 16 cycles, every request raised before
+``APB_STATUS.core_in_reset`` reads 1 then reaches the core before the window
+leaves reset, unless ``rst_n`` falls within a few picoseconds of a ``clk``
+edge, because 17 core periods come within 8 ps of two APB periods.
+
+APB reset in an access phase
+----------------------------
+
+After its three rounds, ``apb_reset`` lets ``apb_rst_n`` fall inside the
+access phase of reads of ``ID``, ``APB_STATUS``, ``SCRATCH`` and address
+0x00C, and of writes of ``SCRATCH`` and address 0x200, at 0.5, 2.5, 4.5, 5.5,
+7.5 and 9.5 ns after the setup edge, 36 rounds in all. ``apb_penable`` rises
+5 ns after the setup edge, so in half the rounds the fall comes first. The
+requester holds the access through the reset, which lasts more than four APB
+cycles, and releases ``apb_rst_n`` at a falling edge of ``apb_clk``.
+
+* ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` must be 0 50 ps after the
+  fall, 100 ps before the next ``apb_clk`` edge, 50 ps after each edge in the
+  reset and 100 ps before each of the first two edges after the release.
+* ``apb_pready`` must be low before the third edge after the release and high
+  before the fourth, as for an access whose setup phase falls on the release
+  edge. The access must then end with ``ID``, 0 from ``APB_STATUS`` or 0 from
+  the cleared ``SCRATCH``, without error, and with PSLVERR and 0 at an
+  unmapped address.
+* ``SCRATCH``, written with another value before each round, must read the
+  held write's value after a write of ``SCRATCH`` and 0 after every other
+  access. ``CONTROL`` must still read 0.
+
 Speed grades
 ------------
 
-From release 3.0 the testbench of release 2.0 is locked: ``tb/`` must keep
-equal copies of ``instruction_window_tb.sv``, ``window_model_pkg.sv`` and the
-vectors, and ``tb/pending`` is the list of open sign-off items. The bench is
+From release 3.0 the vectors of release 2.0 are locked: ``tb/`` must keep
+equal copies of them, and ``tb/pending`` is the list of open sign-off items. The bench is
 cycle-exact, so a change that moved any output by a cycle would fail it. The
 sign-off command runs it with the clock of each grade's design file, 1.111 ns
 or 1.176 ns. The four-state reset simulations of both levels run at each
@@ -508,8 +597,10 @@ Results on the RTL
 ------------------
 
 Every run passes in Verilator and in the four-state simulator, on the RTL
-with the mark of Wakeup and select. The sign-off command's ``bench`` check
-passes for both ``instruction_window`` and ``scheduler_queue``. The first RTL
+with the mark of Wakeup and select. With the reset sweeps of ``core_reset``
+and ``apb_reset``, all twelve runs pass in both simulators at 1.111 ns and at
+1.176 ns. The sign-off command's ``bench`` check passes for both
+``instruction_window`` and ``scheduler_queue``. The first RTL
 failed ``apb_reset``, where an access whose setup phase fell in the first
 ``apb_clk`` cycle after ``apb_rst_n`` rose never completed. The APB block now
 starts an access on ``apb_psel`` alone.
