@@ -54,3 +54,11 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 [[fault]]
 patch = "tests/cases/core_reset/read_data_reset.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/core_reset/taken_after_refusal.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/apb_reset/pready_in_reset.patch"
+fails = "bench:run/test=apb_reset"

@@ -44,9 +44,9 @@ endef
 bench-sim: $(BENCH_LIST)
 	$(call bench_runs,$(BENCH_LIST),designs/instruction_window.json,$(BENCH_RUN_LOGS),$(BENCH_PATTERN))
 
-# BENCH ON THE RTL OF RELEASE 1.0
-# The fault patch of the top's sign-off configuration undoes the read data's fix, so applied to a copy of rtl/ it
-# gives the RTL of release 1.0, on which core_reset must end with the line BENCH_RELEASE_1_0_FAILURE.
+# BENCH ON THE READ DATA OF RELEASE 1.0
+# The first fault patch of the top's sign-off configuration puts back the read data of release 1.0, which a core
+# reset cleared, into a copy of rtl/, on which core_reset must end with the line BENCH_RELEASE_1_0_FAILURE.
 BENCH_RELEASE_1_0 := $(BENCH_BUILD)/release_1.0
 BENCH_RELEASE_1_0_PATCH := tests/cases/core_reset/read_data_reset.patch
 BENCH_RELEASE_1_0_FAILURE := ^BENCH FAIL cycle [0-9]+: [A-Z_]+ read with a core reset [0-9.]+ ns after its setup phase: OKAY with 00000000,
