@@ -1,5 +1,10 @@
 // Self-checking top-level testbench of the instruction window.
 module tb;
+  // The cell models' 10 ps precision would otherwise carry over to the bench
+  // in some file lists, round the core period and merge the fine setup steps.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import window_model_pkg::*;
 
   localparam int ARCH_REGS = 32;
@@ -2362,13 +2367,18 @@ module tb;
   // Setup edges from three apb_clk periods before the fall of rst_n to two
   // after it, in steps of a third of a core period, with resets of 16 and 17
   // cycles. Even steps write CONTROL.hold_issue and COMMAND.flush, odd steps
-  // read CONTROL or RECORD_SEL.
+  // read CONTROL or RECORD_SEL. Both writes then take 2 ps steps across the
+  // last setup that the APB side sends to the core in a 16-cycle reset.
   task automatic reset_beside_accesses();
+    localparam int FINE_SPAN_PS = 41;
     int lengths [2] = '{16, 17};
     real step_ns;
+    real bound_ns;
     int rounds;
+    int fine_rounds;
     step_ns = period_ns / 3.0;
     rounds = 0;
+    fine_rounds = 0;
     for (int kind = 0; kind < BESIDE_KINDS; kind++) begin
       beside_refused[kind] = 0;
       beside_before[kind] = 0;
@@ -2385,13 +2395,30 @@ module tb;
           rounds++;
         end
       end
+
+    // Fine steps for 16-cycle resets
+    // A setup edge up to 1.5 core periods plus one apb_clk period after the
+    // fall still raises a request, as the APB side has not yet seen
+    // core_in_reset. A request raised more than 18.5 core periods after the
+    // fall still looks low to the core at its first edge out of the reset.
+    // Setups between the two bounds meet both, in a window 20 ns less 17 core
+    // periods wide (8 ps at 1.176 ns). The steps are 2 ps, at odd picoseconds
+    // from the bound so that no apb_clk edge meets a clk edge.
+    bound_ns = $floor((1.5 * clk_period_seen + 10.0) * 1000.0 + 0.5) / 1000.0;
+    for (int offset = -FINE_SPAN_PS; offset <= FINE_SPAN_PS; offset += 2) begin
+      reset_beside_access(0, 16, bound_ns + offset / 1000.0);
+      reset_beside_access(1, 16, bound_ns + offset / 1000.0);
+      fine_rounds += 2;
+    end
+
     for (int kind = 0; kind < BESIDE_KINDS; kind++) begin
       $display("core reset beside a %s: %0d ended with PSLVERR, %0d OKAY set up before the fall, %0d OKAY set up after it",
                beside_names[kind], beside_refused[kind], beside_before[kind], beside_after[kind]);
       if (beside_refused[kind] == 0 || beside_before[kind] == 0)
         fail($sformatf("core reset beside a %s: the setup edges do not span both outcomes", beside_names[kind]));
     end
-    $display("core reset beside an access: %0d rounds in steps of %0.3f ns", rounds, step_ns);
+    $display("core reset beside an access: %0d rounds in steps of %0.3f ns, %0d in steps of 2 ps around %0.3f ns",
+             rounds, step_ns, fine_rounds, bound_ns);
     drain("core resets beside accesses");
     check_status("status after the core resets beside accesses");
   endtask
