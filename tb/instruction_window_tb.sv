@@ -2157,14 +2157,16 @@ module tb;
     end
   endfunction
 
-  // Core reset during a COMMAND write. Whatever the write's outcome, no flush
-  // may follow the reset, so every operation sent after it must issue and
-  // retire.
+  // Core reset during a COMMAND write. Operations are sent once the write has
+  // ended and, if it ended OKAY, once its flush is over, because rename must
+  // not dispatch in a flush. Every one of them must issue and retire.
   task automatic reset_during_flush_write();
     int lengths [6] = '{16, 18, 21, 25, 31, 40};
     int span_ns;
     int rounds;
     int refused;
+    int polls;
+    bit [31:0] value;
     rounds = 0;
     refused = 0;
     apb_access(1, CONTROL, 32'h0);
@@ -2188,17 +2190,28 @@ module tb;
           begin
             @(negedge apb_clk);
             #(start_ns);
-            fork
-              core_reset(lengths[l], 0);
-              begin
-                @(posedge clk);
-                push_fresh_groups();
-              end
-            join
+            core_reset(lengths[l], 0);
           end
         join
         rounds++;
         refused += apb_error === 1'b1;
+
+        if (apb_error !== 1'b1) begin
+          polls = 0;
+          do begin
+            apb_access(0, APB_STATUS, 0);
+            polls++;
+          end while (apb_rdata[0] && polls < 8);
+          polls = 0;
+          do begin
+            apb_read(STATUS, value);
+            polls++;
+          end while (value[0] && polls < 20);
+          if (value[0])
+            fail($sformatf("reset %0d cycles long at %0.1f ns into a COMMAND write: flush_busy never clears",
+                           lengths[l], start_ns));
+        end
+        push_fresh_groups();
 
         waited = 0;
         while (!window_empty() && waited < 200) begin
@@ -2213,7 +2226,7 @@ module tb;
           fail($sformatf("reset %0d cycles long at %0.1f ns into a COMMAND write: %0d of %0d operations sent after the reset retired",
                          lengths[l], start_ns, retired_seen - retired_before, next_id - first_id));
         apb_expect(APB_STATUS, 32'h0, 32'h1, "core_in_reset after a reset during a COMMAND write");
-        check_status($sformatf("first access after a reset %0d cycles long at %0.1f ns into a COMMAND write",
+        check_status($sformatf("STATUS after a reset %0d cycles long at %0.1f ns into a COMMAND write",
                                lengths[l], start_ns));
       end
     $display("core reset during a COMMAND write: %0d rounds, %0d ended with PSLVERR, %0d completed", rounds, refused,
