@@ -150,9 +150,10 @@ it), one run after another on a shared machine, 10.9 s for all twelve at
 commit ``790f9ca``, but for ``core_reset`` and ``apb_reset``, which were timed
 again with their reset sweeps (below). The same runs took about 8 s
 in all on a quieter machine before the record trials and the broadcast resets
-were added. With those sweeps the sign-off command's ``bench`` check takes
-20.0 s of simulation for all twelve at 1.176 ns and 22.9 s at 1.111 ns,
-against 13.1 s and 13.9 s before them on the same machine.
+were added. With those sweeps, their fine steps included, the sign-off
+command's ``bench`` check takes 22.7 s of simulation for all twelve at
+1.176 ns and 22.3 s at 1.111 ns, against 20.3 s at 1.176 ns without the fine
+steps and 13.1 s and 13.9 s without the sweeps.
 ``make bench-sim`` runs all twelve in the four-state simulator, in CI too, and
 ``BENCH_PATTERN`` selects runs by their plusargs. It failed all twelve on the
 copy with the reset term of queue 1's second broadcast stage removed (below),
@@ -219,8 +220,9 @@ where the stage starts unknown.
        value other than 0, and a core reset in test mode (`Core reset during
        a core-register read`_). Then 102 core resets of 16 to 40 cycles
        during a write of ``COMMAND.flush``, starting from before its setup
-       phase to after its response, each followed by 24 ready operations
-       that must issue and retire and by a ``STATUS`` read. Then core resets
+       phase to after its response. Once the write has ended, and any flush
+       it started is over, 24 ready operations follow that must issue and
+       retire, and then a ``STATUS`` read. Then core resets
        of 16 and 17 cycles beside writes and reads of core registers whose
        setup edge moves across the fall of ``rst_n`` (`Core reset beside a
        core-register access`_). Then an
@@ -553,11 +555,29 @@ set up after the fall only after the reset. Once the access has ended and
 The run fails unless each of the four accesses ends with PSLVERR in some round
 and with OKAY in another. At 1.111 ns the writes set up 10.7 and 11.5 ns after
 the fall of a reset of 16 cycles, and the read set up 11.1 ns after it, end
-with OKAY and act after the reset. At 1.176 ns no access of the sweep does.
-With a reset of 16 cycles, every request raised before
-``APB_STATUS.core_in_reset`` reads 1 then reaches the core before the window
-leaves reset, unless ``rst_n`` falls within a few picoseconds of a ``clk``
-edge, because 17 core periods come within 8 ps of two APB periods.
+with OKAY and act after the reset. At 1.176 ns no access of these steps does.
+
+Both writes then take finer steps with a reset of 16 cycles. A request is
+raised one APB period after its setup edge, and the APB block still raises it
+when the setup edge comes up to 1.5 core periods plus 10 ns after the fall,
+before it has seen ``core_in_reset``. A request raised more than 18.5 core
+periods after the fall still looks low to the core at its first edge out of
+the reset, so the core first sees it after the reset. Setups between the two
+bounds lie in a window 20 ns less 17 core periods wide, 1.1 ns at 1.111 ns
+and 8 ps at 1.176 ns, which steps of a third of a core period can miss. The
+fine steps are 2 ps, from 41 ps before the upper bound to 41 ps after it,
+at odd picoseconds from it so that no ``apb_clk`` edge meets a ``clk`` edge.
+That is 42 setup edges, each with a ``CONTROL`` and a ``COMMAND`` write, 84
+rounds at either grade, with the same checks as above. With
+``tests/cases/core_reset/taken_after_refusal.patch`` applied to a copy of
+``rtl/``, ``core_reset`` fails at both grades, at 1.176 ns in the fine steps
+alone, where a ``CONTROL`` write set up 11.757 ns after the fall ends with
+PSLVERR and ``CONTROL`` then reads 1.
+
+The bench sets its own time precision of 1 ps. In the four-state
+simulator's file list it follows the cell models, whose 10 ps would
+otherwise carry over to it, round the core period to 1.18 ns at 1.176 ns and
+close the window.
 
 APB reset in an access phase
 ----------------------------
@@ -615,8 +635,9 @@ broadcast sweep come while all six ports issue.
 
 In the flush sweep the load issues in the 13 rounds with offsets 0 to 12, so
 offset 12 is the last select cycle, and the flush waits for its completion in
-each of them. Of the 102 core resets during a ``COMMAND`` write, 42 end the
-write with PSLVERR and 60 let it complete, and no flush follows any of them.
+each of them. Of the 102 core resets during a ``COMMAND`` write at 1.176 ns,
+34 end the write with PSLVERR and 68 let it complete in the sign-off
+command's ``bench`` check (33 and 69 in the four-state simulator).
 The slot streams of ``latency`` hold 10 ready operations back for their slot,
 none of them past eight cycles. In the mark sweep all 384 patterns issue at the
 offsets of the table, with the key at its entry. The exception sweep stops the
