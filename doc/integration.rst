@@ -47,11 +47,11 @@ outline. The tables below are printed by ``make integration-tables``
 run named above. Positions are pin centres in um, rounded to 0.01 um, and the
 pitch is the smallest step between neighbours of a group.
 
-The layout of release 3.0 keeps the outline, supply grid and macro places of
-release 1.1, but its pins are not those of the tables. 498 of the partition's
-531 pins and 1,224 of the top's 2,084 pins stand elsewhere, and the pin order
-along each edge differs (``runs/release-3.0.rst``), so the block is not
-drop-in.
+The partition's floorplan places every pin from a table of the release 1.1
+footprint (``flow/scheduler_queue/pin_table.tcl``), and the top places its
+execution and scan pins over the partition's, so release 3.0 keeps the pins,
+pin order, outline, supply grid and macro places of release 1.1 at both
+levels and the tables hold (``runs/release-3.0.rst``).
 
 South edge, execution ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +320,7 @@ release 1.0, and that of release 2.0 equals both.
 
 One set of views serves both speed grades of release 3.0, since they are one
 layout. The abstract, netlist, SPEF and Liberty views are the same for both,
-and the abstract carries the moved pins (see `Pin placement`_).
+and the abstract's pins are those of release 1.1.
 The timing models carry no clock of their own, and the chip times them with
 its clock. The partition's model states a minimum period for its clock pin,
 the longest path inside it, which both grades must meet. Only the constraints

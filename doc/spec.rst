@@ -672,6 +672,9 @@ The six partitions stand in one row along the south edge in port order, queue
 crosses another partition. The rename-facing pins and ``ldret_`` sit in the
 middle of the south edge on M7, which the top may use over the partitions,
 and run north on M7 to the band. The integration notes give the pin order.
+The partition's pins keep the places of release 1.1, read from a table that
+``scripts/pin_table.py`` generates from that release's footprint, so that
+every release offers the same abstract.
 
 The band along the north holds the top's own logic. Dispatch, D1 and the busy
 table sit at the centre, the ROB banks either side of them, and the spine runs
