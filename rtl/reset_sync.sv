@@ -20,7 +20,20 @@ module reset_sync (
     end
   end
 
-  // Test mode hands the pin straight through so that scan controls the reset.
-  assign rst_sync_n = test_mode ? rst_n : second_stage;
+  // TEST BYPASS
+  // Test mode hands the pin straight through so that scan controls the reset. The selection is a kit
+  // cell, so that synthesis cannot merge it into the logic behind it: a merged select had kept the pin in
+  // a redundant term that reached every register of the domain while test_mode is 0.
+  logic functional;
+
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (second_stage),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
