@@ -160,6 +160,8 @@ and release 2.0 carries the fix in the RTL.
        reads of the core registers whose setup is sampled from three APB
        cycles before the fall of ``rst_n`` to two after it, at both grades.
        A write that ends with PSLVERR must leave no effect, a flush included.
+       The top's sign-off configurations plant the old handshake as a fault
+       that this run catches at both grades.
    * - Younger entries can take the broadcast slot that the oldest ready
        entry needs in every cycle. With latencies 3, 3, 1, 2, 2, 2 and so on
        into one queue, the latency-1 entry waited 20 cycles in the reference
@@ -182,8 +184,9 @@ and release 2.0 carries the fix in the RTL.
        reset keeps its acknowledge and its OKAY outcome until the request
        falls. An assertion holds the read data and the outcome bit still
        while the APB block may take them.
-     - ``+test=core_reset`` (205 resets swept across reads of six core
-       registers, some of 40 cycles), which fails on the 1.0 RTL
+     - ``+test=core_reset`` (230 resets at 1.176 ns and 244 at 1.111 ns
+       swept across reads of six core registers, some of 40 cycles), which
+       fails with the 1.0 read data
        (``make test-bench-release-1.0``), and the top's sign-off
        configuration, whose fault plants the 1.0 read data.
 

@@ -162,16 +162,12 @@ corners.
 =====================================  ========  ========
 Figure                                 900 MHz   850 MHz
 =====================================  ========  ========
-Block power                            209.1 mW  197.7 mW
-Power of each partition                32.3 mW   30.6 mW
+Block power                            209.4 mW  197.9 mW
+Power of each partition                32.4 mW   30.6 mW
 Static IR drop on ``VSS``, partition   0.82%     0.78%
-Static IR drop on ``VSS``, top         1.64%     1.64%
-Static IR drop on ``VSS``, in all      2.47%     2.42%
+Static IR drop on ``VSS``, top         1.65%     1.56%
+Static IR drop on ``VSS``, in all      2.47%     2.33%
 =====================================  ========  ========
-
-The 850 MHz block power adds the top's own cells and six partitions from the
-850 MHz runs, because the 850 MHz top's own run counted its partitions at
-900 MHz.
 
 Clocks
 ------

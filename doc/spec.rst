@@ -449,10 +449,10 @@ tree after timing-driven placement and before repair
   repair sizes the cells to what their paths need but does not rebuild the
   tree.
 
-A partition holds 72 roots and 1,211 leaves, which are the first-stage
-buffers of every wake path. In the release layout repair had sized most of
-them down to ``BUFx2``, ``INVx1`` and ``INVx2``, and 137 of the 1,283 stayed
-SLVT (251 LVT, 895 RVT).
+In the release layout a partition holds 72 roots and 1,229 leaves, which are
+the first-stage buffers of every wake path. Repair had sized most of them
+down to ``BUFx2``, ``INVx1`` and ``INVx2``, and 146 of the 1,301 stayed SLVT
+(256 LVT, 899 RVT).
 
 Latency rule
 ------------
@@ -825,7 +825,7 @@ margins closed the top's setup after routing fell from +24 to -53 ps, and
 sign-off read +4.6 ps, on the wake paths to the end partitions and the ROB's
 east bank. The plan leaves the east margin unsampled, and the spare check
 reports its cells apart. In the release run of 2.0 10 cells stood there, up
-to 64.6 um from a cluster, and in that of 3.0 one cell, 20.6 um from a
+to 64.6 um from a cluster, and in that of 3.0 one cell, 18.7 um from a
 cluster. The measured spread and count of each level are in the release
 records.
 
@@ -858,10 +858,11 @@ SLVT cells may make up at most 25% of the instances at each level. In each
 partition the wake fan-out trees start as SLVT, and the layout's repair may
 then use SLVT on any path, in practice select, the winner-tag mux and the own
 tag's buffers, and may size it away where a path has room. The release layout
-holds 916 SLVT cells, 4.2% of the partition, against 0.3% in release 2.0. The
+holds 847 SLVT cells, 3.9% of the partition, against 0.3% in release 2.0. The
 cell check holds the share on every final netlist. The whole wake cone of a
 partition is about 8,960 cells, more than the cap of about 5,350, so the
-compares stay mostly RVT and LVT. The top uses no SLVT, as in release 2.0.
+compares stay mostly RVT and LVT. The top's repair uses no SLVT, as in
+release 2.0, and one SLVT gate that synthesis placed remains.
 It closes at 1111 ps without, and in a trial with SLVT its repair took about
 4,800 fewer cells, over which 2.0's 774 spare cells would exceed the 2% spare
 cap (``runs/closing-900-1.rst``).

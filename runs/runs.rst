@@ -41,10 +41,11 @@ Run                               Level               Stage reached    WNS      
 ``scheduler_queue-900-2``         scheduler_queue     timing, 1111 ps  +36.8 ps   0.0 ns    +18.0 FF  0         0    n/a
 ``instruction_window-900-1``      instruction_window  timing, 1111 ps  +64.1 ps   0.0 ns    +13.2 FF  0         0    n/a
 ``instruction_window-900-2``      instruction_window  routed           +31.8 ps   0.0 ns    +21.4 FF  0         0    n/a
-``release-3.0``                   scheduler_queue     sign-off, 900    +41.0 ps   0.0 ns    +14.8 FF  0         0    2970 um2
-``release-3.0``                   scheduler_queue     sign-off, 850    +106.0 ps  0.0 ns    +14.8 FF  0         0    2970 um2
-``release-3.0``                   instruction_window  sign-off, 900    +34.1 ps   0.0 ns    +18.1 FF  0         0    5392 um2
-``release-3.0``                   instruction_window  sign-off, 850    +99.1 ps   0.0 ns    +18.1 FF  0         0    5392 um2
+``release-3.0``                   scheduler_queue     sign-off, 900    +39.2 ps   0.0 ns    +10.7 FF  0         0    2978 um2
+``release-3.0``                   scheduler_queue     sign-off, 850    +104.2 ps  0.0 ns    +10.7 FF  0         0    2978 um2
+``release-3.0``                   instruction_window  sign-off, 900    +44.9 ps   0.0 ns    +16.0 FF  0         0    5388 um2
+``release-3.0``                   instruction_window  sign-off, 850    +109.9 ps  0.0 ns    +16.0 FF  0         0    5388 um2
+``instruction_window_metal-4``    instruction_window  metal, sign-off  +44.9 ps   0.0 ns    +16.0 FF  0         0    5388 um2
 ================================  ==================  ===============  =========  ========  ========  ========  ===  ========
 
 Runs ``scheduler_queue-backend-4`` and ``instruction_window-backend-6`` are the
@@ -82,6 +83,10 @@ release 2.0's area. The ``-900`` rows are the trial layouts of
 ``closing-900-1.rst``, timed at 1111 ps by sign-off's timing checks alone, so
 their area is not given. The last is the flow's own routed timing.
 
-The four ``release-3.0`` rows are the whole runs of ``make signoff`` at commit
-``b61dfd4``, one layout judged at 900 MHz and at 850 MHz, recorded in
-``release-3.0.rst``.
+The four ``release-3.0`` rows are the whole runs of the release run at commit
+``98ac717``, one layout judged at 900 MHz and at 850 MHz, recorded in
+``release-3.0.rst`` with the earlier run at ``b61dfd4``, whose pins had moved
+(partition +41.0 ps and +14.8 ps, top +34.1 ps and +18.1 ps at 900 MHz). The
+APB mend between them is ``apb-handshake-1.rst``. Run ``instruction_window_metal-4`` is the
+metal-only rehearsal of the release run at ``98ac717``, signed off at
+900 MHz.

@@ -4,37 +4,37 @@ instruction_window,bench_issue_per_cycle,6
 instruction_window,bench_queued_issue_cycles,46
 instruction_window,bench_ready_issue_cycles,6
 instruction_window,bench_retire_per_cycle,4
-instruction_window,cell_area_um2,5391.51
+instruction_window,cell_area_um2,5387.76
 instruction_window,core_area_um2,61623
 instruction_window,die_area_um2,62214.8
-instruction_window,excepted_endpoints,586
+instruction_window,excepted_endpoints,642
 instruction_window,exceptions,20
-instruction_window,hold_slack_ns,0.018084
+instruction_window,hold_slack_ns,0.015992
 instruction_window,max_delays_ns,11.176
 instruction_window,period_ns,1.176
-instruction_window,power_mw,208.242
-instruction_window,setup_slack_ns,0.099114
-instruction_window,synth_cells,20382
-instruction_window,timed_endpoints,24313
-instruction_window,wire_length_um,563942
+instruction_window,power_mw,197.927
+instruction_window,setup_slack_ns,0.109884
+instruction_window,synth_cells,20347
+instruction_window,timed_endpoints,24316
+instruction_window,wire_length_um,562624
 instruction_window_900,bench_dispatch_per_cycle,4
 instruction_window_900,bench_issue_per_cycle,6
 instruction_window_900,bench_queued_issue_cycles,46
 instruction_window_900,bench_ready_issue_cycles,6
 instruction_window_900,bench_retire_per_cycle,4
-instruction_window_900,cell_area_um2,5391.51
+instruction_window_900,cell_area_um2,5387.76
 instruction_window_900,core_area_um2,61623
 instruction_window_900,die_area_um2,62214.8
-instruction_window_900,excepted_endpoints,586
+instruction_window_900,excepted_endpoints,642
 instruction_window_900,exceptions,20
-instruction_window_900,hold_slack_ns,0.018084
+instruction_window_900,hold_slack_ns,0.015992
 instruction_window_900,max_delays_ns,11.111
 instruction_window_900,period_ns,1.111
-instruction_window_900,power_mw,209.056
-instruction_window_900,setup_slack_ns,0.034114
-instruction_window_900,synth_cells,20382
-instruction_window_900,timed_endpoints,24313
-instruction_window_900,wire_length_um,563942
+instruction_window_900,power_mw,209.351
+instruction_window_900,setup_slack_ns,0.044884
+instruction_window_900,synth_cells,20347
+instruction_window_900,timed_endpoints,24316
+instruction_window_900,wire_length_um,562624
 instruction_window_eco,bench_dispatch_per_cycle,4
 instruction_window_eco,bench_issue_per_cycle,6
 instruction_window_eco,bench_queued_issue_cycles,46
@@ -58,50 +58,50 @@ instruction_window_metal,bench_issue_per_cycle,6
 instruction_window_metal,bench_queued_issue_cycles,46
 instruction_window_metal,bench_ready_issue_cycles,6
 instruction_window_metal,bench_retire_per_cycle,4
-instruction_window_metal,cell_area_um2,5391.51
+instruction_window_metal,cell_area_um2,5387.76
 instruction_window_metal,core_area_um2,61623
 instruction_window_metal,die_area_um2,62214.8
-instruction_window_metal,excepted_endpoints,586
+instruction_window_metal,excepted_endpoints,642
 instruction_window_metal,exceptions,20
-instruction_window_metal,hold_slack_ns,0.018084
+instruction_window_metal,hold_slack_ns,0.015992
 instruction_window_metal,max_delays_ns,11.111
 instruction_window_metal,period_ns,1.111
-instruction_window_metal,power_mw,209.056
-instruction_window_metal,setup_slack_ns,0.034114
-instruction_window_metal,synth_cells,20382
-instruction_window_metal,timed_endpoints,24313
-instruction_window_metal,wire_length_um,563944
+instruction_window_metal,power_mw,209.351
+instruction_window_metal,setup_slack_ns,0.044884
+instruction_window_metal,synth_cells,20347
+instruction_window_metal,timed_endpoints,24316
+instruction_window_metal,wire_length_um,562626
 scheduler_queue,bench_dispatch_per_cycle,4
 scheduler_queue,bench_issue_per_cycle,6
 scheduler_queue,bench_queued_issue_cycles,46
 scheduler_queue,bench_ready_issue_cycles,6
 scheduler_queue,bench_retire_per_cycle,4
-scheduler_queue,cell_area_um2,2970.08
+scheduler_queue,cell_area_um2,2977.67
 scheduler_queue,core_area_um2,6458.36
 scheduler_queue,die_area_um2,6648.48
 scheduler_queue,excepted_endpoints,0
 scheduler_queue,exceptions,4
-scheduler_queue,hold_slack_ns,0.014788
+scheduler_queue,hold_slack_ns,0.010658
 scheduler_queue,period_ns,1.176
-scheduler_queue,power_mw,30.579
-scheduler_queue,setup_slack_ns,0.105963
+scheduler_queue,power_mw,30.6407
+scheduler_queue,setup_slack_ns,0.104177
 scheduler_queue,synth_cells,16134
 scheduler_queue,timed_endpoints,11144
-scheduler_queue,wire_length_um,176440
+scheduler_queue,wire_length_um,178161
 scheduler_queue_900,bench_dispatch_per_cycle,4
 scheduler_queue_900,bench_issue_per_cycle,6
 scheduler_queue_900,bench_queued_issue_cycles,46
 scheduler_queue_900,bench_ready_issue_cycles,6
 scheduler_queue_900,bench_retire_per_cycle,4
-scheduler_queue_900,cell_area_um2,2970.08
+scheduler_queue_900,cell_area_um2,2977.67
 scheduler_queue_900,core_area_um2,6458.36
 scheduler_queue_900,die_area_um2,6648.48
 scheduler_queue_900,excepted_endpoints,0
 scheduler_queue_900,exceptions,4
-scheduler_queue_900,hold_slack_ns,0.014788
+scheduler_queue_900,hold_slack_ns,0.010658
 scheduler_queue_900,period_ns,1.111
-scheduler_queue_900,power_mw,32.3447
-scheduler_queue_900,setup_slack_ns,0.040963
+scheduler_queue_900,power_mw,32.4098
+scheduler_queue_900,setup_slack_ns,0.039177
 scheduler_queue_900,synth_cells,16134
 scheduler_queue_900,timed_endpoints,11144
-scheduler_queue_900,wire_length_um,176440
+scheduler_queue_900,wire_length_um,178161
